@@ -1,0 +1,425 @@
+Seamark-PMU interface
+=====================
+
+Seamark-PMU is the performance accounting unit of one SMT8 core. Every core
+cycle it takes a trace of 24 pipeline slots, 16 event channels and the
+occupancy of six shared structures, and keeps, for each of the eight threads,
+``COUNTERS`` 48-bit counters (128 in this build). Software reads and writes
+the counters and the control registers over a four-phase register port on its
+own clock. This note gives everything that is visible at the ports, in enough
+detail to build a testbench from it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - function
+   * - ``clk``
+     - core clock, 1.0 GHz; every slot, event, occupancy and ``irq`` port is
+       sampled or driven on its rising edge
+   * - ``reg_clk``
+     - register-port clock, 250 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - core reset, active low, asserted asynchronously
+   * - ``reg_rst_n``
+     - register-port reset, active low, asserted asynchronously
+   * - ``scan_en``, ``test_mode``
+     - held at 0 in functional mode; ``test_mode`` = 1 bypasses the reset
+       synchronizers for scan
+
+In scan shift both clocks run at 100 MHz, ``test_mode`` = 1 and ``scan_en`` = 1.
+``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. Chains 4t to 4t+3
+run through partition t, chains 32 to 34 through the top's ``clk`` registers,
+and chain 35 through the ``reg_clk`` registers. Chains are stitched after
+placement, so in the RTL every ``scan_out`` bit is 0 and ``scan_in`` is unread.
+
+Port list
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``slot_dis_valid``, ``slot_iss_valid``, ``slot_ret_valid``
+     - in
+     - 8 each
+     - clk
+     - slot lane j of dispatch, issue, retire holds an instruction
+   * - ``slot_dis_thread``, ``slot_iss_thread``, ``slot_ret_thread``
+     - in
+     - 24 each
+     - clk
+     - lane j's thread at bits 3j+2:3j
+   * - ``slot_dis_status``, ``slot_iss_status``, ``slot_ret_status``
+     - in
+     - 64 each
+     - clk
+     - lane j's status at bits 8j+7:8j
+   * - ``event_valid``, ``event_thread``, ``event_code``
+     - in
+     - 16, 48, 96
+     - clk
+     - event channel c: valid bit c, thread at 3c+2:3c, code at 6c+5:6c
+   * - ``occ_level``
+     - in
+     - 288
+     - clk
+     - entries of structure k held by thread t, at bits 36t+6k+5:36t+6k
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1, 1
+     - reg_clk
+     - request and write strobe of the register port
+   * - ``reg_addr``, ``reg_wdata``
+     - in
+     - 12, 64
+     - reg_clk
+     - address and write data, stable while ``reg_req`` is high
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 64
+     - reg_clk
+     - acknowledge and read data; ``reg_rdata`` is valid while ``reg_ack`` is
+       high, is 0 after a write and is 0 whenever ``reg_ack`` is low
+   * - ``irq``
+     - out
+     - 8
+     - clk
+     - interrupt lines, routed from the threads by ``IRQ_ROUTE``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 36, 36
+     - shift
+     - scan chains
+
+The slot, event and occupancy ports have no backpressure: every value is
+taken in every cycle.
+
+Pin cycles
+----------
+
+Pin cycle n is the set of values on the slot, event and occupancy ports that
+the rising edge n of ``clk`` samples. Every rule below that names a cycle
+means a pin cycle, counted in core clock edges.
+
+Slot accounting
+---------------
+
+Each slot of each pin cycle is charged to exactly one category of exactly one
+thread. The category comes from the slot's valid bit and status byte.
+
+.. list-table:: Slot categories
+   :header-rows: 1
+
+   * - condition
+     - category
+     - meaning
+   * - valid = 1 and status[7] = 0
+     - 0
+     - used slot
+   * - otherwise, status[3:0] = k, k = 0 to 5
+     - 1 + k
+     - stalled or empty because shared structure k is full
+   * - otherwise, status[3:0] = 6
+     - 7
+     - instruction fetch miss
+   * - otherwise, status[3:0] = 7
+     - 8
+     - branch mispredict recovery
+   * - otherwise, status[3:0] = 8
+     - 9
+     - dispatch serialization
+   * - otherwise, status[3:0] = 9
+     - 10
+     - operand dependency
+   * - otherwise, status[3:0] = 10
+     - 11
+     - execution unit busy
+   * - otherwise, status[3:0] = 11
+     - 12
+     - load data miss
+   * - otherwise, status[3:0] = 12
+     - 13
+     - store data wait
+   * - otherwise, status[3:0] = 13
+     - 14
+     - slot taken by another thread
+   * - otherwise, status[3:0] = 14
+     - 15
+     - pipeline flush
+   * - otherwise, status[3:0] = 15
+     - 16
+     - other
+
+Status bits 6:4 are ignored. "Otherwise" covers an empty slot (valid = 0)
+and a stalled one (valid = 1, status[7] = 1) alike. The shared structures
+are 0 reorder buffer, 1 issue queue, 2 load queue, 3 store queue, 4 rename
+registers and 5 miss buffers; the names are only labels.
+
+A slot in categories 1 to 6 (structure k full) is charged to the holder of k
+in the same pin cycle. The holder is the thread with the largest
+``occ_level`` for k over all eight threads, whatever their enables, with the
+lowest thread index on a tie. If every thread holds zero entries of k, the
+slot is charged to its own thread. Every other slot is charged to its own
+thread.
+
+A slot is counted when its charged thread is enabled in that pin cycle. A
+slot charged to a disabled thread is counted nowhere, even if its own thread
+is enabled.
+
+Counter map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - counts
+   * - 17s + c, s = 0 to 2, c = 0 to 16
+     - slots of stage s (0 dispatch, 1 issue, 2 retire) in category c charged
+       to this thread; up to 8 a cycle
+   * - 51
+     - pin cycles in which this thread is enabled
+   * - 52 to ``COUNTERS`` - 1
+     - events on any of the 16 channels whose code equals the counter's
+       ``EVSEL`` code, whose thread is this thread, while the thread is
+       enabled and the counter's ``EVSEL`` enable is set; up to 16 a cycle
+
+Counters are 48 bits and wrap modulo 2^48. The wrap sets the counter's
+overflow flag. For each stage and pin cycle, the slot counts added over the
+enabled threads equal the number of slots of that stage whose charged thread
+is enabled, and with every thread enabled that is 8 per stage and 24 per
+cycle.
+
+Register map
+------------
+
+Addresses are 12 bits. Data is 64 bits. An unmapped address reads 0 and
+ignores writes.
+
+.. list-table:: Counter space (address bit 11 = 0)
+   :header-rows: 1
+
+   * - address
+     - access
+     - function
+   * - {0, t[2:0], i[7:0]}, i < ``COUNTERS``
+     - read, write
+     - counter i of thread t in data bits 47:0; bits 63:48 read 0 and are
+       ignored on a write
+   * - {0, t, i}, i >= ``COUNTERS``
+     - 
+     - unmapped
+
+.. list-table:: Thread control space (address bit 11 = 1, bits 10:8 = thread t)
+   :header-rows: 1
+
+   * - offset (bits 7:0)
+     - name
+     - access
+     - reset
+     - function
+   * - 0x00 + w, w = 0 to 2
+     - ``OVF[w]``
+     - read, write 1 to clear
+     - 0
+     - bit b is the overflow flag of counter 64w + b
+   * - 0x04 + w, w = 0 to 2
+     - ``IRQEN[w]``
+     - read, write
+     - 0
+     - bit b enables counter 64w + b's flag onto the thread's interrupt
+   * - 0x08
+     - ``ECC_STATUS``
+     - read, write 1 to clear
+     - 0
+     - bit 0: a single-bit error was corrected; bit 1: an uncorrectable error
+       was detected
+   * - 0x09
+     - ``ECC_INJECT``
+     - read, write
+     - 0
+     - bits 54:0 flip mask, bit 56 bank, bit 63 armed
+   * - 0x10 + w, w = 0 to 23
+     - ``EVSEL[w]``
+     - read, write
+     - 0
+     - byte j (bits 8j+7:8j) selects for counter 8w + j: bit 6 enable, bits
+       5:0 event code
+
+Bits of ``OVF``, ``IRQEN`` and ``EVSEL`` that name no counter (index at or
+above ``COUNTERS``), and the ``EVSEL`` bytes of counters 0 to 51, read 0 and
+ignore writes. Bit 7 of every ``EVSEL`` byte reads 0.
+
+.. list-table:: Top control space (address bit 11 = 1, bits 10:8 = 0)
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - function
+   * - 0xF0
+     - ``ENABLE``
+     - read, write
+     - 0
+     - bit t enables accounting for thread t
+   * - 0xF1
+     - ``IRQ_ROUTE``
+     - read, write
+     - 0xFAC688
+     - bits 3t+2:3t give the ``irq`` line of thread t's interrupt (reset:
+       thread t to line t)
+   * - 0xF2
+     - ``STATUS``
+     - read
+     - 
+     - bit 0: memory initialization has finished
+
+Offsets 0xF0 to 0xFF with bits 10:8 other than 0 are unmapped, as are all
+other offsets. ``irq[l]`` is the OR of the interrupts of every thread t whose
+``IRQ_ROUTE`` field is l. Thread t's interrupt is the OR over its counters of
+``OVF`` and ``IRQEN``.
+
+Register port protocol
+----------------------
+
+The port is a four-phase handshake on ``reg_clk``. The master sets
+``reg_addr``, ``reg_we`` and ``reg_wdata``, then raises ``reg_req`` and holds
+all four until ``reg_ack`` rises. ``reg_ack`` rises in the same cycle as
+valid ``reg_rdata``. The master then lowers ``reg_req``, and ``reg_ack``
+falls after it. The master may raise ``reg_req`` for the next transfer once
+``reg_ack`` is low. One transfer is in progress at a time.
+
+The request crosses into the core domain through a two-flop synchronizer.
+Let r be the ``reg_clk`` edge that first samples ``reg_req`` high while the
+port is idle and out of reset. The port passes the request on at edge r+1 of
+``reg_clk``, and the core domain samples it at E0, the third rising edge of
+``clk`` after that edge. Without metastability (in simulation) E0 is exactly
+that edge; in silicon it may be one core edge later. While the memory
+initialization after a core reset runs, E0 waits for its end.
+
+.. list-table:: Access timing in core cycles after E0, without contention
+   :header-rows: 1
+
+   * - access
+     - read data registered in the core domain
+   * - counter read or write
+     - E0 + 7 or E0 + 8, depending on the bank phase; at most 8
+   * - thread control register
+     - E0 + 3
+   * - top control register
+     - E0 + 1
+
+``reg_ack`` then rises three to four ``reg_clk`` edges later, after the
+result crosses back through a synchronizer.
+
+What a counter access covers
+----------------------------
+
+A counter read returns the exact count as of pin cycle E0: every counted
+slot and event of pin cycles up to and including E0, and none of later
+cycles. A counter write sets the counter to the written value as of pin
+cycle E0: counts of pin cycles up to E0 are replaced, and counts of later
+cycles add to the written value. A read includes the carry of its own add,
+so a counter that wrapped reads as the count modulo 2^48.
+
+An ``ENABLE`` write takes effect from pin cycle E0 + 2: cycles up to E0 + 1
+use the old value. An ``EVSEL`` write takes effect from pin cycle E0.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a counter read or write meets the counter's background update
+     - the access sees every count up to pin cycle E0; no count is lost or
+       counted twice, whatever the phase of the background update
+   * - a write of 1 to an ``OVF`` bit meets a wrap of the same counter
+     - the flag stays set
+   * - an access while the memory initialization runs
+     - the access waits for the end of the initialization, then proceeds
+   * - an ``ENABLE`` change meets traffic
+     - each pin cycle is counted under one value, as above; a thread that is
+       disabled keeps its counts, which stay readable and writable
+   * - an ``EVSEL`` change meets traffic
+     - each pin cycle is counted under one selection
+   * - ``ECC_INJECT`` armed, then a counter write of the selected bank
+     - the write stores its word with the masked bits inverted, and disarms
+       ``ECC_INJECT``
+
+Thread t's counters 0 to 63 lie in bank 0 and counters 64 to 127 in bank 1.
+
+Memory protection
+-----------------
+
+Counters are stored with a SEC-DED code of 7 check bits over the 48 count
+bits. A single inverted bit is corrected when the counter is next read or
+updated, and sets ``ECC_STATUS`` bit 0. Two inverted bits are detected, set
+``ECC_STATUS`` bit 1, and the 48 count bits are used as stored, so the count
+is off by the inverted count bits. The corrected or detected word is written
+back re-encoded. The flip mask of ``ECC_INJECT`` covers bits 47:0 (count) and
+54:48 (check) of the stored word. Outcomes for three or more inverted bits are
+not specified.
+
+Overflow and interrupts
+-----------------------
+
+A counter's overflow flag is set when its count wraps. The flag is set within
+148 core cycles of the wrap (one background update interval), or at the read
+of that counter if that comes first, and stays set until software writes 1
+to it. A set and a clear in the same cycle leave it set. ``irq`` follows the
+flags and enables within 3 core cycles. The flag of a thread that is disabled
+right after its wrap is still set within that interval.
+
+Reset behaviour
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - clears every count, flag, enable and selection, sets ``IRQ_ROUTE`` to
+       its reset value, drives ``irq`` low, and clears the core side of the
+       register port. A transfer in progress is abandoned without
+       ``reg_ack``. After release the counter memory is initialized for 64
+       cycles, and accesses wait for it.
+   * - ``reg_rst_n``
+     - clears the register side of the port and ``reg_ack``. Counting goes
+       on and every count and register keeps its value. A transfer that the
+       core domain has not sampled is dropped. One that it has sampled
+       completes inside (a write takes effect), and its result is discarded.
+       No new transfer is accepted before that completes.
+
+Either reset also clears the other domain's side of the handshake, through a
+synchronizer. No transfer is accepted, and ``reg_ack`` stays low, while
+either reset is asserted or its release is being synchronized. If
+``reg_req`` is high when the port leaves reset, it starts a new transfer.
+
+Each reset must be held low for at least 3 ``reg_clk`` periods and 8
+``clk`` periods, 12 ns at the specified clocks. This covers both
+synchronizers, the reset's pipeline into the partitions, the clock-gate
+latch and two gated edges. The resets may overlap or come in either order.
+
+Interrupt and output values after reset
+---------------------------------------
+
+After either reset has been applied for its minimum length, ``irq``,
+``reg_ack`` and ``reg_rdata`` are 0 and known, from any start state.

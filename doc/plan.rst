@@ -1,0 +1,365 @@
+Seamark-PMU plan
+================
+
+Seamark-PMU counts, for each of the eight threads of an SMT8 core, where
+every dispatch, issue and retire slot went and how often each of 64 event
+codes occurred. It is built in ASAP7 at 1.0 GHz as two levels: the top,
+``pmu_top``, and eight copies of one hardened partition, ``pmu_part``, one per
+thread (``u_part0`` to ``u_part7``). The top samples the trace, finds the
+holder of each shared structure, classifies every slot and event and fans
+the result out on shared nets. Each partition accumulates its own thread's
+counts in flops and folds them into SRAM counters protected by SEC-DED.
+What is seen at the ports and registers is specified in the interface note;
+this note gives the structure, the timing and the floorplan behind it.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - names
+   * - levels
+     - ``pmu_top``, ``pmu_part``
+   * - revisions
+     - A0 (base outline), B0 (height 0.94 of A0)
+   * - clocks
+     - ``clk`` 1.0 ns, ``reg_clk`` 4.0 ns, both 10 ns in scan shift
+   * - resets
+     - ``rst_n``, ``reg_rst_n``
+   * - modes
+     - ``func``, ``shift``
+   * - sizing parameter
+     - ``COUNTERS``, 128
+   * - SRAM
+     - ``fakeram7_64x28`` behind ``pmu_sram``
+   * - clock gate
+     - ``pmu_clock_gate`` (``ICGx1_ASAP7_75t_R``)
+
+Pipeline
+--------
+
+A slot or event of pin cycle s moves through these registers. Each row is one
+core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - level
+     - register
+   * - s
+     - top
+     - input stage: slots, events and the ``ENABLE`` vector at the west
+       column; occupancy in the spine
+   * - s + 1
+     - top
+     - classifier: holders, category, charged thread and counted bit per slot;
+       charged thread and counted bit per event; counted-cycle bit per thread
+   * - s + 2
+     - partition
+     - input registers
+   * - s + 3
+     - partition
+     - increments: population counts per counter
+   * - s + 4
+     - partition
+     - accumulator: ``acc <= (take ? 0 : acc) + inc``
+
+The holder search and the classifier share one stage. Each holder is an
+8-way maximum of 6-bit values with its index, three levels of compare and
+select, and the classifier is a 7:1 select by cause, so the stage holds about
+450 ps of logic against 850 ps. Keeping them together makes the slot path
+one cycle shorter, which is what lets a counter read cover its own sampling
+cycle within the 8-cycle budget (see "Counter access" below). The fan-out
+from the classifier to the partitions gets no extra register stage for the
+same reason: any stage there would push the covered pin cycle back.
+
+The classifier's fan-out is 24 slots x 9 bits, 16 events x 10 bits and 8
+counted-cycle bits, 384 bits in all, on nets shared by all eight partitions.
+Each partition compares the charged thread with its tied ``thread_id``.
+
+Partition
+---------
+
+Ports of ``pmu_part``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock; synchronous reset from the top's synchronizer
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan; ``scan_out`` is 0 in the RTL
+   * - ``thread_id``
+     - in
+     - 3
+     - tied in the top to the partition's index
+   * - ``thread_enable``
+     - in
+     - 1
+     - this thread's enable from the top's input stage
+   * - ``slot_cat``, ``slot_thread``, ``slot_count``
+     - in
+     - 120, 72, 24
+     - per slot j = 8s + lane: category (5 bits), charged thread, counted
+   * - ``event_code``, ``event_thread``, ``event_count``
+     - in
+     - 96, 48, 16
+     - per event channel: code, thread, counted
+   * - ``cycle_count``
+     - in
+     - 8
+     - counted-cycle bit per thread
+   * - ``req_sel``
+     - in
+     - 1
+     - one-cycle request to this partition
+   * - ``req_write``, ``req_control``, ``req_index``, ``req_wdata``
+     - in
+     - 1, 1, 8, 64
+     - shared request bus: write, control space, counter or register index,
+       write data
+   * - ``rsp_valid``, ``rsp_data``
+     - out
+     - 1, 64
+     - one-cycle response, registered
+   * - ``irq``
+     - out
+     - 1
+     - OR of enabled overflow flags, registered
+   * - ``init_busy``
+     - out
+     - 1
+     - memory initialization running
+
+Per cycle the partition registers its inputs, decodes and counts, and
+accumulates:
+
+- Slot counter 17s + c gets the number of lanes of stage s whose slot is
+  counted, charged to this thread and in category c (0 to 8, 4 bits).
+- Counter 51 gets this thread's counted-cycle bit.
+- Event counter i gets the number of channels that are counted, charged to
+  this thread and carry the code of ``EVSEL`` byte i, if its enable is set
+  (0 to 16, 5 bits). ``EVSEL`` is read at the increment register.
+- The accumulators are 12 bits. The longest interval between two takes of
+  one counter is 148 cycles (128 for the fold round plus 2 for each of at
+  most 10 accesses that can fall inside it, since accesses are at least 16
+  cycles apart). After a reset the 64-cycle initialization comes on top, 212
+  cycles, and 16 x 212 = 3,392 fits in 12 bits.
+
+Fold banks
+~~~~~~~~~~
+
+Counters are folded into two banks of 64 words. Counter i lies in bank i / 64
+at word i mod 64. A bank is one single-port memory of 56-bit words, two
+``fakeram7_64x28`` side by side (bits 27:0 and 55:28), with the count in bits
+47:0, the check bits in 54:48 and bit 55 written 0. A phase bit, common to
+both banks, alternates from reset: read edges are even, write edges odd.
+
+An operation read at edge R moves through these stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - R
+     - SRAM read (address, ``ce_in``)
+   * - R + 1
+     - raw word registered
+   * - R + 2
+     - corrected word registered; first level of the accumulator mux
+       registered at the take edge, R + 1 or R + 2
+   * - R + 3
+     - sum registered: base + taken accumulator, carry sets the overflow flag;
+       for a read this is the response
+   * - R + 4
+     - encoded word registered
+   * - R + 5
+     - SRAM write
+
+The accumulator reaches the add through a two-level 64:1 mux: eight 8:1
+selects by index bits 2:0, registered at the take edge, then an 8:1 select by
+index bits 5:3 ahead of the adder. A fold takes at R + 2. The take edge
+clears the accumulator: ``acc <= 0 + inc``.
+
+Forwarding. The word read at R misses the writes of the operations read at
+R - 2 and R - 4, which land at R + 3 and R + 1. The sum register and one
+older copy of it hold exactly those two results, with their indices, while
+the operation at R adds. The base is the newer matching result, else the
+older matching one, else the corrected word. A write's result is its data.
+
+A round-robin pointer per bank walks the words, one fold every two cycles,
+and stands still in a slot that a software access takes.
+
+Counter access
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - where
+     - step
+   * - E0
+     - top
+     - request register loads (the sampled request)
+   * - E1
+     - partition
+     - request input registers (ungated clock)
+   * - E2
+     - partition
+     - request stage: bank and word decoded; control registers written or
+       read here
+   * - R = E3 or E4
+     - partition
+     - the bank's next read edge
+   * - T = E5
+     - partition
+     - take edge, in both phases (R + 2 or R + 1)
+   * - R + 3 = E6 or E7
+     - partition
+     - sum register, ``rsp_valid``
+   * - E7 or E8
+     - top
+     - read register
+
+The taken value holds the counts of pin cycles up to T - 5 = E0, which is
+the covered cycle. A write takes and drops the accumulator at T, so counts of
+pin cycles after E0 add to the written value. In the phase where R = E4 the
+first mux level loads at R + 1 and holds at R + 2; the previous operation's
+sum loads at R + 1 from the value loaded at R, so nothing is overwritten.
+The latency, 7 or 8 cycles, is bounded by an assertion in the top.
+
+Control registers of the partition (``OVF``, ``IRQEN``, ``ECC_STATUS``,
+``ECC_INJECT``, ``EVSEL``) are written at E2 and answered at E2
+(``rsp_valid`` at E2), so the top loads the read register at E3.
+
+An ``OVF`` write of 1 clears a flag unless a carry sets it on the same edge.
+``ECC_INJECT`` armed for bank b inverts the mask bits of the encoded word of
+the next software counter write in bank b, then clears bit 63.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After reset each bank writes zero (whose check bits are zero) to words 0 to
+63, one a cycle, then starts folding at the next read edge. ``init_busy`` is
+high from reset until then. Accumulators count from reset. The top holds
+every access until no partition is busy.
+
+SEC-DED
+~~~~~~~
+
+A Hsiao code: data bit i < 35 has the i-th 7-bit value of weight 3 (in
+increasing order) as its column, data bit i >= 35 the (i - 35)-th value of
+weight 5. Check bit j is the XOR of the data bits whose column has bit j set.
+A syndrome equal to a data column flips that bit; a syndrome of weight one is
+a check-bit error; both set the corrected flag. Any other non-zero syndrome
+sets the uncorrectable flag and leaves the data as read.
+
+Clock gate
+~~~~~~~~~~
+
+``pmu_clock_gate`` sits at the root of the partition's clock, with its test
+enable on ``scan_en``. Its enable is the OR of:
+
+- ``thread_enable``, registered on the ungated clock, so that the gate opens
+  one edge before the first counted slot arrives;
+- a drain count on the ungated clock, reloaded to 140 while that register is
+  high, so that after a disable every accumulator is folded once (one fold
+  round of 128 cycles plus the fold pipeline), and a wrap caught in the last
+  counts sets its flag;
+- an access count on the ungated clock, loaded to 10 when a request arrives,
+  so that the clock runs until the response and the write-back are done,
+  even if the top has stopped waiting;
+- the registered reset and the initialization.
+
+The input registers for ``thread_enable``, ``req_sel`` and the request bus,
+and for ``rst_n``, are on the ungated clock.
+
+Top
+---
+
+- Input stage at the west column, occupancy registers in the spine.
+- Classifier: holders from unmasked occupancy, categories, charged threads
+  and counted bits, one stage.
+- Register port: ``reg_clk`` input registers and output registers
+  (``reg_ack``, ``reg_rdata``); a request level and a done level cross through
+  two-flop synchronizers; address, write strobe and data cross as held
+  values, qualified by the synchronized request.
+- Core-side access control: loads the request register at E0 once the
+  synchronized request is seen, no access is in flight and no partition is
+  initializing; sends ``req_sel`` to one partition; masks each ``rsp_valid``
+  and ``rsp_data`` with its own select register, ORs them column by column
+  and loads the read register once. After a register reset it finishes an
+  access already sent and drops its result.
+- ``ENABLE``, ``IRQ_ROUTE`` and ``STATUS``; ``irq`` output registers.
+- Reset synchronizers for each reset in each domain (four), bypassed by
+  ``test_mode``. Core-domain flops use the synchronized core reset ORed with
+  the synchronized register reset only where the handshake needs it.
+
+Resets and clocks
+-----------------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in each domain; every other flop has a synchronous reset,
+because ASAP7 scan flops have no asynchronous one. The minimum reset length
+is 3 ``reg_clk`` periods and 8 ``clk`` periods (12 ns): the core reset needs
+one edge for the partitions' reset register, one for the gate latch and two
+gated edges, and a ``reg_clk`` edge clears the other side of the handshake.
+
+Scan
+----
+
+Full scan. After the floorplan every flop with a synchronous reset is
+swapped for ``SDFHx1_ASAP7_75t_R``, and chains are stitched by location
+after global placement: 4 per partition, 3 on ``clk`` and 1 on ``reg_clk`` at
+the top. The reset synchronizers keep their asynchronous flops and are
+bypassed by ``test_mode``.
+
+Floorplan
+---------
+
+First numbers, to be set from the first placement.
+
+- Partition: about 20,000 placed cells at 0.14 um2 plus four macros of
+  87.8 um2 at 45% gives about 7,000 um2, for example 92 x 76 um. Pins on the
+  edge that faces the spine, on M5 and M3. The four macros against the far
+  edge, bank 0 under the slot counters and bank 1 under the event counters,
+  pin edges facing the logic.
+- Top: a west column of about 20 um for the slot and event pins and the input
+  stage; a 24 um spine between the rows for the classifier, the fan-out, the
+  register port and the gather; rows of four partitions, the south row R0
+  and the north row MX, with 10 um channels. Die about 420 x 178 um.
+- Occupancy pins on the south edge, register port and ``irq`` pins on the
+  north edge above the middle of the spine, slot and event pins on the west
+  edge below 0.94 of the die height.
+
+Power
+-----
+
+Partition: M1 and M2 rails, M5 and M6 straps, supply pins on M6. Top: rails
+and M5/M6 straps in its own area, M7 straps over the die joining the
+partitions. Each SRAM counts 0.5 mW. The 3% static drop is split 1.5% to the
+partition and 1.5% to the top.
+
+Timing budgets
+--------------
+
+1.0 ns at SS 0.63 V 100 C, 30 ps setup uncertainty and 5% OCV leave about
+0.85 ns of logic and wire a stage. The stages that the RTL has to meet as
+written: SRAM clock-to-output (218 ps, 240 with the 10% derate on a
+typical-only view) into the raw register; SEC-DED correction; the 48-bit add
+with the second mux level; the classifier; the fan-out across up to 400 um;
+the response hop from the partition's sum register through the masked
+column OR to the top's read register.
