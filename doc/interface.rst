@@ -4,7 +4,7 @@ Seamark-PMU interface
 Seamark-PMU is the performance accounting unit of one SMT8 core. Every core
 cycle it takes a trace of 24 pipeline slots, 16 event channels and the
 occupancy of six shared structures, and keeps, for each of the eight threads,
-``COUNTERS`` 48-bit counters (128 in this build). Software reads and writes
+``COUNTERS`` 48-bit counters (96 in this build). Software reads and writes
 the counters and the control registers over a four-phase register port on its
 own clock. This note gives everything that is visible at the ports, in enough
 detail to build a testbench from it.
@@ -286,7 +286,8 @@ ignore writes. Bit 7 of every ``EVSEL`` byte reads 0.
      - ``STATUS``
      - read
      - 
-     - bit 0: memory initialization has finished
+     - bit 0: memory initialization has finished; since every access
+       waits for that, it reads 1
 
 Offsets 0xF0 to 0xFF with bits 10:8 other than 0 are unmapped, as are all
 other offsets. ``irq[l]`` is the OR of the interrupts of every thread t whose
@@ -363,14 +364,15 @@ Requests that meet
      - the write stores its word with the masked bits inverted, and disarms
        ``ECC_INJECT``
 
-Thread t's counters 0 to 63 lie in bank 0 and counters 64 to 127 in bank 1.
+Thread t's counters 0 to 47 lie in bank 0 and counters 48 to 95 in bank 1.
 
 Memory protection
 -----------------
 
 Counters are stored with a SEC-DED code of 7 check bits over the 48 count
 bits. A single inverted bit is corrected when the counter is next read or
-updated, and sets ``ECC_STATUS`` bit 0. Two inverted bits are detected, set
+updated, and sets ``ECC_STATUS`` bit 0. A write reads the word that it
+replaces, so it reports that word's errors too. Two inverted bits are detected, set
 ``ECC_STATUS`` bit 1, and the 48 count bits are used as stored, so the count
 is off by the inverted count bits. The corrected or detected word is written
 back re-encoded. The flip mask of ``ECC_INJECT`` covers bits 47:0 (count) and
@@ -381,7 +383,7 @@ Overflow and interrupts
 -----------------------
 
 A counter's overflow flag is set when its count wraps. The flag is set within
-148 core cycles of the wrap (one background update interval), or at the read
+110 core cycles of the wrap (one background update interval), or at the read
 of that counter if that comes first, and stays set until software writes 1
 to it. A set and a clear in the same cycle leave it set. ``irq`` follows the
 flags and enables within 3 core cycles. The flag of a thread that is disabled
@@ -421,5 +423,7 @@ latch and two gated edges. The resets may overlap or come in either order.
 Interrupt and output values after reset
 ---------------------------------------
 
-After either reset has been applied for its minimum length, ``irq``,
-``reg_ack`` and ``reg_rdata`` are 0 and known, from any start state.
+After ``rst_n`` has been applied for its minimum length, ``irq``,
+``reg_ack`` and ``reg_rdata`` are 0 and known, from any start state. After
+``reg_rst_n`` alone, ``reg_ack`` and ``reg_rdata`` are 0 and ``irq`` keeps
+following the flags, which that reset leaves alone.

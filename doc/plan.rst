@@ -31,7 +31,7 @@ Names
    * - modes
      - ``func``, ``shift``
    * - sizing parameter
-     - ``COUNTERS``, 128
+     - ``COUNTERS``, 96 (see Sizing)
    * - SRAM
      - ``fakeram7_64x28`` behind ``pmu_sram``
    * - clock gate
@@ -152,16 +152,18 @@ accumulates:
   this thread and carry the code of ``EVSEL`` byte i, if its enable is set
   (0 to 16, 5 bits). ``EVSEL`` is read at the increment register.
 - The accumulators are 12 bits. The longest interval between two takes of
-  one counter is 148 cycles (128 for the fold round plus 2 for each of at
-  most 10 accesses that can fall inside it, since accesses are at least 16
-  cycles apart). After a reset the 64-cycle initialization comes on top, 212
-  cycles, and 16 x 212 = 3,392 fits in 12 bits.
+  one counter is 110 cycles: 96 for the fold round of a 48-word bank plus 2
+  for each of at most 7 accesses that can fall inside it, since accesses are
+  at least 16 cycles apart. After a reset the 64-cycle initialization comes
+  on top, 174 cycles, and 16 x 174 = 2,784 fits in 12 bits. At 128 counters
+  the same sums give 148, 212 and 3,392.
 
 Fold banks
 ~~~~~~~~~~
 
-Counters are folded into two banks of 64 words. Counter i lies in bank i / 64
-at word i mod 64. A bank is one single-port memory of 56-bit words, two
+Counters are folded into banks of at most 64 words: ceil(``COUNTERS`` / 64)
+banks with the counters spread evenly, two banks of 48 in this build.
+Counter i lies in bank i / 48 at word i mod 48. A bank is one single-port memory of 56-bit words, two
 ``fakeram7_64x28`` side by side (bits 27:0 and 55:28), with the count in bits
 47:0, the check bits in 54:48 and bit 55 written 0. A phase bit, common to
 both banks, alternates from reset: read edges are even, write edges odd.
@@ -198,6 +200,11 @@ R - 2 and R - 4, which land at R + 3 and R + 1. The sum register and one
 older copy of it hold exactly those two results, with their indices, while
 the operation at R adds. The base is the newer matching result, else the
 older matching one, else the corrected word. A write's result is its data.
+A forwarded result that carried an ``ECC_INJECT`` mask carries the mask along:
+the next operation that takes it sets the ECC status by the mask's weight and,
+for two or more bits, uses the count bits inverted as stored. Without this a
+fold that follows the injected write within four cycles would overwrite the
+injected word with clean data and the injection would be lost.
 
 A round-robin pointer per bank walks the words, one fold every two cycles,
 and stands still in a slot that a software access takes.
@@ -275,10 +282,11 @@ enable on ``scan_en``. Its enable is the OR of:
 
 - ``thread_enable``, registered on the ungated clock, so that the gate opens
   one edge before the first counted slot arrives;
-- a drain count on the ungated clock, reloaded to 140 while that register is
-  high, so that after a disable every accumulator is folded once (one fold
-  round of 128 cycles plus the fold pipeline), and a wrap caught in the last
-  counts sets its flag;
+- a drain count on the ungated clock, reloaded while that register is high
+  to the longest take interval plus the fold pipeline and the flag register
+  (110 + 8 cycles in this build), so that after a disable every accumulator
+  is folded once, even with accesses in between, and a wrap caught in the
+  last counts sets its flag;
 - an access count on the ungated clock, loaded to 10 when a request arrives,
   so that the clock runs until the response and the write-back are done,
   even if the top has stopped waiting;
