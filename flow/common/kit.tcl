@@ -1,0 +1,40 @@
+# PLATFORM
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set kit_lib_dir $kit_dir/lib/NLDM
+set kit_site asap7sc7p5t
+
+# LAYOUT VIEWS
+set tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $kit_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $kit_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list $kit_dir/lef/fakeram7_64x28.lef]
+
+# CELL CHOICE
+# LVT is the working flavour. Only the clock gate is taken from RVT, where the
+# design instantiates it, so every other RVT cell is barred.
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set barred_cells {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* DFFL*_ASAP7_75t_*
+    DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*
+    SDF*_ASAP7_75t_* ICG*_ASAP7_75t_L
+}
+set scan_cell SDFHx1_ASAP7_75t_L
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# TIMING VIEWS
+# Macro views have only a typical corner and come last, because the first
+# library read sets the units.
+proc kit_libraries {corner} {
+    set dir $::kit_lib_dir
+    set tag [string toupper $corner]
+    set files {}
+    foreach group {AO_LVT_%s_nldm_211120.lib.gz INVBUF_LVT_%s_nldm_220122.lib.gz
+                   OA_LVT_%s_nldm_211120.lib.gz SIMPLE_LVT_%s_nldm_211120.lib.gz
+                   SEQ_LVT_%s_nldm_220123.lib SEQ_RVT_%s_nldm_220123.lib} {
+        lappend files $dir/asap7sc7p5t_[format $group $tag]
+    }
+    lappend files $dir/fakeram7_64x28.lib
+    return $files
+}

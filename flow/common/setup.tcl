@@ -1,0 +1,82 @@
+source flow/common/kit.tcl
+
+# LAYOUT VIEWS
+proc read_layout_views {} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+}
+
+# TIMING VIEWS
+# One corner gives a plain session. Several are read as named corners.
+proc read_timing_views {corners} {
+    if {[llength $corners] == 1} {
+        foreach library [kit_libraries [lindex $corners 0]] { read_liberty $library }
+    } else {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach library [kit_libraries $corner] { read_liberty -corner $corner $library }
+        }
+    }
+    set barred $::barred_cells
+    foreach cell [get_lib_cells *_ASAP7_75t_R] {
+        if {[get_name $cell] ne $::clock_gate_cell} { lappend barred $cell }
+    }
+    set_dont_use $barred
+}
+
+# CONSTRAINTS
+# A query in the SDC that finds nothing, or a name in a query that matches
+# nothing, stops the run, so that a renamed port or cell cannot drop a
+# constraint without notice.
+proc read_constraints {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set options {}
+            set patterns {}
+            for {set index 0} {$index < [llength $args]} {incr index} {
+                set word [lindex $args $index]
+                if {$word in {-filter -of_objects}} {
+                    lappend options $word [lindex $args [incr index]]
+                } elseif {[string match -* $word]} {
+                    lappend options $word
+                } else {
+                    lappend patterns {*}$word
+                }
+            }
+            if {"-quiet" ni $options} {
+                foreach pattern $patterns {
+                    if {![llength [::loose_QUERY {*}$options $pattern]]} {
+                        error "QUERY: '$pattern' matches nothing"
+                    }
+                }
+            }
+            set found [::loose_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $options} {
+                error "QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $file} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::loose_$query ::$query
+    }
+    if {$failed} { error "$file: $message" }
+}
+
+# Every port, register and clock pin must be constrained.
+proc check_constraints {report} {
+    check_setup -verbose > $report
+    if {[file size $report] > 0} {
+        error "constraint gaps, see $report"
+    }
+}
+
+# STAGE OUTPUT
+proc write_stage {directory name} {
+    write_db $directory/$name.odb
+    write_def $directory/$name.def
+}

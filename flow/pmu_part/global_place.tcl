@@ -1,0 +1,29 @@
+source flow/pmu_part/setup.tcl
+
+read_db $build_dir/floorplan.odb
+read_timing_views $place_corner
+read_constraints $func_sdc
+source $kit_dir/setRC.tcl
+set_layers
+set block [ord::get_db_block]
+
+# SCAN SWAP
+swap_scan_flops $block DFFHQNx*_ASAP7_75t_L $scan_cell scan_en
+global_connect
+
+# FIRST PLACEMENT AND SCAN STITCH
+# A quick placement by wire length gives the flop locations for the chains.
+set density 0.6
+global_placement -density $density
+stitch_scan_chains $block $scan_cell $scan_chains scan_in scan_out $build_dir/scan_chains.txt
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -skip_initial_place -density $density
+
+# CHECKS AND OUTPUT
+check_constraints $build_dir/global_place.constraints.rpt
+global_connect
+check_supplies $block {VDD VSS} -floorplanning
+estimate_parasitics -placement
+report_timing_summary $build_dir global_place
+write_stage $build_dir global_place

@@ -1,0 +1,181 @@
+source flow/pmu_top/setup.tcl
+
+# SIZES
+set west_column 20.0                 ;# slot and event pins, input stage
+set spine 24.0                       ;# classifier, fan-out, register port
+set trace_span 120.0                 ;# slot and event pins around the spine
+set east_margin 2.0
+set edge_margin 1.08                 ;# four rows between die edge and partitions
+set partition_halo 0.54
+set max_channel 10.0
+set register_pin_pitch 0.384         ;# six M7 tracks
+set b0_height_ratio 0.94
+set b0_channel 5.0
+set b0_utilization 0.48
+
+# NETLIST
+read_verilog $netlist
+link_design $design
+read_constraints $func_sdc
+source $kit_dir/setRC.tcl
+
+# PARTITION
+set block [ord::get_db_block]
+set site [[[ord::get_db] findMaster $tap_cell] getSite]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set partition_master [[ord::get_db] findMaster pmu_part]
+set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+
+# Placed area and core of the partition, from the masters and rows of its
+# placed DEF.
+proc placed_partition {def_file} {
+    set channel [open $def_file]
+    set text [read $channel]
+    close $channel
+    set area 0.0
+    regexp {\nCOMPONENTS .*?\nEND COMPONENTS} $text components
+    foreach {line name} [regexp -all -inline -line {^\s*- \S+ (\S+) } $components] {
+        set master [[ord::get_db] findMaster $name]
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    set xs {}
+    set ys {}
+    foreach {line x y count step} [regexp -all -inline -line {^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)} $text] {
+        lappend xs $x [expr {$x + $count * $step}]
+        lappend ys $y
+    }
+    set height [expr {[ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]] + $::row_height}]
+    set width [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+    return [list $area $width $height]
+}
+lassign [placed_partition $partition_dir/place.def] placed_area partition_core_width partition_core_height
+
+proc grid_up {value step} { expr {ceil($value / $step - 1e-6) * $step} }
+proc grid_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
+proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
+
+# Partitions sit on a grid that puts their M3 and M5 pins on the top's tracks
+# and their edges on sites.
+set grid [$site getWidth]
+foreach layer {M3 M5} {
+    set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
+    set grid [expr {$grid * $pitch / [gcd $grid $pitch]}]
+}
+set partition_grid [ord::dbu_to_microns $grid]
+
+# OUTLINE
+set core_height [grid_up [expr {2 * $partition_height + $spine}] $row_height]
+set spine [expr {$core_height - 2 * $partition_height}]
+set die_height [expr {$core_height + 2 * $edge_margin}]
+
+# The width is set by B0, which keeps it and cuts the height to 0.94: the
+# partitions get shorter and wider at the same placed area and the channels
+# take up the difference.
+set b0_partition_height [grid_down [expr {($b0_height_ratio * $die_height - 2 * $edge_margin - $spine) / 2}] $row_height]
+set b0_core_height [expr {$b0_partition_height - ($partition_height - $partition_core_height)}]
+set b0_core_width [grid_up [expr {$placed_area / $b0_utilization / $b0_core_height}] $site_width]
+set b0_partition_width [expr {max($b0_core_width + $partition_width - $partition_core_width, $partition_width)}]
+set row_width [expr {4 * $b0_partition_width + 3 * $b0_channel}]
+set column_pitch [grid_up [expr {$partition_width + ($row_width - 4 * $partition_width) / 3}] $partition_grid]
+set channel [expr {$column_pitch - $partition_width}]
+set first_column [grid_up [expr {$edge_margin + $west_column}] $partition_grid]
+set core_width [grid_up [expr {$first_column - $edge_margin + 3 * $column_pitch + $partition_width + $east_margin}] $site_width]
+set die_width [expr {$core_width + 2 * $edge_margin}]
+puts [format "outline: die %.3f x %.3f um, partition %.3f x %.3f um, channel %.3f um, spine %.3f um" \
+    $die_width $die_height $partition_width $partition_height $channel $spine]
+puts [format "outline: partition placed area %.1f um2 (%.1f%%), B0 partition %.3f x %.3f um" $placed_area \
+    [expr {100 * $placed_area / $partition_core_width / $partition_core_height}] $b0_partition_width $b0_partition_height]
+if {$channel > $max_channel} {
+    error "A0 channel of $channel um is wider than $max_channel um"
+}
+
+initialize_floorplan -site $kit_site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $edge_margin $edge_margin [expr {$die_width - $edge_margin}] [expr {$die_height - $edge_margin}]]
+source $kit_dir/openRoad/make_tracks.tcl
+set_layers
+
+# PARTITIONS
+# The south row is R0 and the north row MX, so each pin edge faces the spine.
+set south_y $edge_margin
+set north_y [expr {$edge_margin + $partition_height + $spine}]
+for {set column 0} {$column < 4} {incr column} {
+    set x [expr {$first_column + $column * $column_pitch}]
+    place_inst -name u_part$column -location [list $x $south_y] -orientation R0 -status FIRM
+    place_inst -name u_part[expr {$column + 4}] -location [list $x $north_y] -orientation MX -status FIRM
+}
+check_macros $block {R0 MX}
+
+# KEEP-OUTS
+set halo [ord::microns_to_dbu $partition_halo]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    set box [$inst getBBox]
+    create_blockage -inst [$inst getName] -region [list \
+        [ord::dbu_to_microns [expr {[$box xMin] - $halo}]] [ord::dbu_to_microns [expr {[$box yMin] - $halo}]] \
+        [ord::dbu_to_microns [expr {[$box xMax] + $halo}]] [ord::dbu_to_microns [expr {[$box yMax] + $halo}]]]
+}
+
+# TAPS
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# PINS
+proc spread_pins {ports layers edge from to} {
+    set count [llength $ports]
+    set step [expr {($to - $from) / $count}]
+    set index 0
+    foreach port $ports {
+        set along [expr {$from + ($index + 0.5) * $step}]
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        switch $edge {
+            west  { set location [list 0 $along] }
+            east  { set location [list $::die_width $along] }
+            south { set location [list $along 0] }
+            north { set location [list $along $::die_height] }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set matched [lmap port [get_ports $pattern] { get_full_name $port }]
+        lappend names {*}[lsort -dictionary $matched]
+    }
+    return $names
+}
+
+set spine_middle [expr {$edge_margin + $partition_height + $spine / 2}]
+place_pin -pin_name clk -layer M6 -location [list 0 [expr {$spine_middle + 1.0}]] -force_to_die_boundary
+place_pin -pin_name rst_n -layer M6 -location [list 0 [expr {$spine_middle - 1.0}]] -force_to_die_boundary
+
+# Slot and event pins gather around the spine, where the input stage feeds the
+# classifier, and stay below the B0 die top and clear of the clock and reset.
+set trace_ports [port_names {slot_dis_* slot_iss_* slot_ret_* event_*}]
+set half [expr {[llength $trace_ports] / 2}]
+set west_bottom [expr {max($spine_middle - $trace_span / 2, $edge_margin)}]
+set west_top [expr {min($spine_middle + $trace_span / 2, $b0_height_ratio * $die_height - 1.0)}]
+spread_pins [lrange $trace_ports 0 [expr {$half - 1}]] {M4 M6} west $west_bottom [expr {$spine_middle - 2.0}]
+spread_pins [lrange $trace_ports $half end] {M4 M6} west [expr {$spine_middle + 2.0}] $west_top
+
+# Occupancy pins stay at the west end, where the holder search and the
+# classifier sit next to the input stage. The fan-out that follows them has a
+# cycle of its own to cross the spine.
+spread_pins [port_names {occ_level*}] {M7} south $edge_margin [expr {$first_column + $partition_width}]
+
+# Register port and interrupt pins sit above the middle of the spine.
+set register_ports [port_names {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* irq*}]
+set register_span [expr {[llength $register_ports] * $register_pin_pitch}]
+spread_pins $register_ports {M7} north [expr {($die_width - $register_span) / 2}] [expr {($die_width + $register_span) / 2}]
+
+# Scan and test pins face the spine on the east edge.
+set scan_ports [port_names {scan_en test_mode scan_in* scan_out*}]
+spread_pins $scan_ports {M4 M6} east [expr {$spine_middle - $spine / 2 + 0.5}] [expr {$spine_middle + $spine / 2 - 0.5}]
+
+write_stage $build_dir floorplan

@@ -1,0 +1,102 @@
+# TOP FILES
+TOP_SYNTH_DIR := $(BUILD)/pmu_top/synth
+TOP_DIR := $(BUILD)/pmu_top
+TOP_NETLIST := $(TOP_SYNTH_DIR)/pmu_top.v
+TOP_FLOORPLAN := $(TOP_DIR)/floorplan.odb
+TOP_PDN := $(TOP_DIR)/pdn.odb
+TOP_PLACE := $(TOP_DIR)/place.odb
+CHECK_DIR := $(BUILD)/checks
+
+TOP_RTL := $(filter-out $(PART_RTL),$(sort $(wildcard rtl/pmu_*.sv)))
+TOP_FUNC_SDC := constraints/pmu_top.func.sdc
+TOP_SDC := $(TOP_FUNC_SDC) constraints/pmu_top.shift.sdc /opt/signoff/sdc.tcl
+TOP_SETUP := $(COMMON_TCL) flow/pmu_top/setup.tcl $(TOP_SDC) $(PART_LEF) $(PART_LIB_SS)
+
+.PHONY: synth-top floorplan-top place-top check-floorplan test-check-floorplan \
+    b0-outline slvt-share clean-top
+
+# SYNTHESIS
+# The partitions come in as their slow timing view. The reset synchronizers
+# need the kit's flop with asynchronous clear, which the common cell choice
+# bars.
+synth-top: $(TOP_NETLIST)
+
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(PART_LIB_SS) flow/common/kit.tcl tools/synth.tcl
+TOP_SYNTH := $(call synthesize,pmu_top,$(TOP_SYNTH_DIR),$(TOP_FUNC_SDC),$(TOP_RTL),\
+    libs=$(PART_LIB_SS) allow=DFFASRHQNx1_ASAP7_75t_L)
+
+$(TOP_NETLIST).sum: $(TOP_SYNTH_INPUTS) FORCE
+	$(call signature,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH))
+
+$(TOP_NETLIST): $(TOP_NETLIST).sum
+	$(TOP_SYNTH) 2>&1 | tee $(TOP_SYNTH_DIR)/synth.log
+
+# FLOORPLAN AND POWER
+floorplan-top: $(TOP_PDN)
+
+TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SETUP) $(PART_PLACE) flow/pmu_top/floorplan.tcl
+TOP_FLOORPLAN_RUN := $(call layout,flow/pmu_top/floorplan.tcl)
+
+$(TOP_FLOORPLAN).sum: $(TOP_FLOORPLAN_INPUTS) FORCE
+	$(call signature,$(TOP_FLOORPLAN_INPUTS),$(TOP_FLOORPLAN_RUN))
+
+$(TOP_FLOORPLAN): $(TOP_FLOORPLAN).sum
+	$(TOP_FLOORPLAN_RUN) 2>&1 | tee $(TOP_DIR)/floorplan.log
+
+TOP_PDN_INPUTS := $(TOP_FLOORPLAN) $(TOP_SETUP) flow/pmu_top/pdn.tcl
+TOP_PDN_RUN := $(call layout,flow/pmu_top/pdn.tcl)
+
+$(TOP_PDN).sum: $(TOP_PDN_INPUTS) FORCE
+	$(call signature,$(TOP_PDN_INPUTS),$(TOP_PDN_RUN))
+
+$(TOP_PDN): $(TOP_PDN).sum
+	$(TOP_PDN_RUN) 2>&1 | tee $(TOP_DIR)/pdn.log
+
+# PLACEMENT
+place-top: $(TOP_PLACE)
+
+TOP_PLACE_INPUTS := $(TOP_PDN) $(TOP_SETUP) flow/pmu_top/place.tcl flow/pmu_top/scan.tcl
+TOP_PLACE_RUN := $(call layout,flow/pmu_top/place.tcl)
+
+$(TOP_PLACE).sum: $(TOP_PLACE_INPUTS) FORCE
+	$(call signature,$(TOP_PLACE_INPUTS),$(TOP_PLACE_RUN))
+
+$(TOP_PLACE): $(TOP_PLACE).sum
+	$(TOP_PLACE_RUN) 2>&1 | tee $(TOP_DIR)/place.log
+
+# FLOORPLAN CHECKS
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF_DIR)/fakeram7_64x28.lef
+lef_words = $(foreach lef,$(1),--lef $(lef))
+
+check-floorplan: $(PART_PLACE) $(TOP_PLACE)
+	python3 scripts/check_floorplan.py --level partition --def $(PART_DIR)/place.def \
+	    $(call lef_words,$(KIT_LEFS)) --settings flow/pmu_part/setup.tcl \
+	    --limits signoff/pmu_part.limits.toml --sram-orientations "R0 MY" \
+	    --report $(CHECK_DIR)/floorplan_pmu_part.txt
+	python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/place.def \
+	    $(call lef_words,$(KIT_LEFS) $(PART_LEF)) --settings flow/pmu_top/setup.tcl \
+	    --limits signoff/pmu_top.limits.toml --report $(CHECK_DIR)/floorplan_pmu_top.txt
+
+b0-outline: $(PART_PLACE) $(TOP_FLOORPLAN)
+	python3 scripts/b0_outline.py --top-def $(TOP_DIR)/floorplan.def --partition-def $(PART_DIR)/place.def \
+	    $(call lef_words,$(KIT_LEFS) $(PART_LEF)) --report $(CHECK_DIR)/b0_outline.txt
+
+slvt-share: $(PART_PLACE) $(TOP_PLACE)
+	python3 scripts/slvt_share.py $(PART_DIR)/place.def --report $(CHECK_DIR)/slvt_pmu_part.txt
+	python3 scripts/slvt_share.py $(TOP_DIR)/place.def --report $(CHECK_DIR)/slvt_pmu_top.txt
+
+# The check must pass on a clean small top and fail on each mutated copy, on
+# the rule that the mutation breaks.
+FLOORPLAN_CASES := $(CHECK_DIR)/floorplan_cases
+
+test-check-floorplan:
+	python3 tests/cases/floorplan_cases.py --out $(FLOORPLAN_CASES) $(call lef_words,$(KIT_LEFS))
+
+# CLEAN
+clean: clean-top
+
+clean-top:
+	rm -rf $(TOP_DIR) $(FLOORPLAN_CASES)
+	rm -f $(CHECK_DIR)/floorplan_pmu_*.txt $(CHECK_DIR)/b0_outline.txt $(CHECK_DIR)/slvt_pmu_*.txt
