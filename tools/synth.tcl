@@ -26,7 +26,7 @@ read_lef [concat [list $tech_lef] $cell_lefs $macro_lefs]
 set barred $barred_cells
 foreach cell [get_lib_cells */*_ASAP7_75t_R] {
     set name [get_property $cell name]
-    if {$name ne $clock_gate_cell} { lappend barred $name }
+    if {$name ni $instantiated_cells} { lappend barred $name }
 }
 set_dont_use $barred
 if {[llength $option(allow)]} { unset_dont_use $option(allow) }
@@ -44,12 +44,15 @@ foreach module $option(blackbox) { lappend read_words -blackbox $module }
 read_rtl {*}$read_words {*}$option(rtl)
 read_sdc -read_dir /opt/signoff $option(sdc)
 
+set fixed {}
 set gates {}
 foreach cell [get_cells -hierarchical *] {
     set master [get_property $cell liberty_cell]
-    if {$master ne "" && [get_name $master] eq $clock_gate_cell} { lappend gates $cell }
+    if {$master eq ""} continue
+    if {[get_name $master] in $instantiated_cells} { lappend fixed $cell }
+    if {[get_name $master] eq $clock_gate_cell} { lappend gates $cell }
 }
-if {[llength $gates]} { set_dont_touch $gates }
+if {[llength $fixed]} { set_dont_touch $fixed }
 
 # SYNTHESIS
 file delete -force $out/stages
