@@ -7,6 +7,7 @@ module pmu_reset_sync (
 );
 
   logic [1:0] stage;
+  logic       functional;
 
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
@@ -16,7 +17,21 @@ module pmu_reset_sync (
     end
   end
 
-  // Scan drives the reset straight from the pin.
-  assign rst_n = test_mode ? arst_n : stage[1];
+  // SCAN BYPASS
+  // Kit cells, kept as drawn: a mapped mux adds a consensus term through
+  // which the raw reset would reach the functional reset net even with
+  // test_mode held low.
+  INVx1_ASAP7_75t_R u_bypass_invert (
+    .Y (functional),
+    .A (test_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_select (
+    .Y  (rst_n),
+    .A1 (test_mode),
+    .A2 (arst_n),
+    .B1 (functional),
+    .B2 (stage[1])
+  );
 
 endmodule

@@ -11,9 +11,11 @@ set cell_lefs [list \
 set macro_lefs [list $kit_dir/lef/fakeram7_64x28.lef]
 
 # CELL CHOICE
-# LVT is the working flavour. Only the clock gate is taken from RVT, where the
-# design instantiates it, so every other RVT cell is barred.
+# LVT is the working flavour. The RTL instantiates a few RVT cells (the clock
+# gate and the scan bypass of the reset synchronizers), so every other RVT
+# cell is barred.
 set clock_gate_cell ICGx1_ASAP7_75t_R
+set instantiated_cells [list $clock_gate_cell INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R]
 set barred_cells {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* DFFL*_ASAP7_75t_*
@@ -32,7 +34,8 @@ proc kit_libraries {corner} {
     set files {}
     foreach group {AO_LVT_%s_nldm_211120.lib.gz INVBUF_LVT_%s_nldm_220122.lib.gz
                    OA_LVT_%s_nldm_211120.lib.gz SIMPLE_LVT_%s_nldm_211120.lib.gz
-                   SEQ_LVT_%s_nldm_220123.lib SEQ_RVT_%s_nldm_220123.lib} {
+                   SEQ_LVT_%s_nldm_220123.lib SEQ_RVT_%s_nldm_220123.lib
+                   AO_RVT_%s_nldm_211120.lib.gz INVBUF_RVT_%s_nldm_220122.lib.gz} {
         lappend files $dir/asap7sc7p5t_[format $group $tag]
     }
     lappend files $dir/fakeram7_64x28.lib
