@@ -17,13 +17,17 @@ PART_GLOBAL := $(PART_DIR)/global_place.odb
 PART_PLACE := $(PART_DIR)/place.odb
 PART_LEF := $(PART_DIR)/pmu_part.lef
 PART_LIB_SS := $(PART_DIR)/pmu_part_SS.lib
+PART_LIB_TT := $(PART_DIR)/pmu_part_TT.lib
 PART_LIB_FF := $(PART_DIR)/pmu_part_FF.lib
+PART_PLACE_NETLIST := $(PART_DIR)/place.v
+PART_SHIFT_CHECK := $(PART_DIR)/place.shift.constraints.rpt
+PART_EQUIV := $(PART_DIR)/equiv.rpt
 
 PART_RTL := $(sort $(wildcard rtl/pmu_part*.sv rtl/pmu_fold_bank*.sv \
     rtl/pmu_secded_*.sv rtl/pmu_sram.sv rtl/pmu_clock_gate.sv))
 PART_FUNC_SDC := constraints/pmu_part.func.sdc
 PART_SDC := $(PART_FUNC_SDC) constraints/pmu_part.shift.sdc /opt/signoff/sdc.tcl
-COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
+COMMON_TCL := $(filter-out flow/common/check_mode.tcl,$(sort $(wildcard flow/common/*.tcl)))
 PART_SETUP := $(COMMON_TCL) flow/pmu_part/setup.tcl $(PART_SDC)
 
 # SIGNATURES
@@ -38,7 +42,7 @@ define signature
 endef
 
 .PHONY: all synth-part floorplan-part global-place-part place-part abstract-part \
-    ci-part clean clean-part FORCE
+    check-shift-part equiv-part ci-part clean clean-part FORCE
 FORCE:
 
 all: abstract-part
@@ -91,14 +95,52 @@ $(PART_PLACE).sum: $(PART_PLACE_INPUTS) FORCE
 $(PART_PLACE): $(PART_PLACE).sum
 	$(PART_PLACE_RUN) 2>&1 | tee $(PART_DIR)/place.log
 
+$(PART_PLACE_NETLIST): $(PART_PLACE) ;
+
+# SHIFT MODE
+# The layout stages are checked against the functional constraints. The
+# placed partition, with its chains stitched, is checked again in shift mode.
+check-shift-part: $(PART_SHIFT_CHECK)
+
+PART_SHIFT_INPUTS := $(PART_PLACE) $(PART_SETUP) flow/common/check_mode.tcl
+PART_SHIFT_RUN := SETUP=flow/pmu_part/setup.tcl STAGE=place MODE=shift \
+    $(call layout,flow/common/check_mode.tcl)
+
+$(PART_SHIFT_CHECK).sum: $(PART_SHIFT_INPUTS) FORCE
+	$(call signature,$(PART_SHIFT_INPUTS),$(PART_SHIFT_RUN))
+
+$(PART_SHIFT_CHECK): $(PART_SHIFT_CHECK).sum
+	$(PART_SHIFT_RUN) 2>&1 | tee $(PART_DIR)/check_shift.log
+
+# EQUIVALENCE
+# The placed netlist against the RTL, with scan held off. The scan outputs
+# are tied low in the RTL and carry the chains in the netlist, so they are
+# left out on both sides.
+equiv-part: $(PART_EQUIV)
+
+KIT_LIBS_SS := $(shell echo 'source flow/common/kit.tcl; puts [kit_libraries ss]' | tclsh 2>/dev/null)
+KIT_TAP_CELL := $(shell echo 'source flow/common/kit.tcl; puts $$tap_cell' | tclsh 2>/dev/null)
+PART_EQUIV_INPUTS := $(PART_RTL) $(PART_NETLIST) $(PART_PLACE_NETLIST) flow/common/kit.tcl \
+    tools/equiv.py
+PART_EQUIV_RUN := $(call prove,pmu_part,$(PART_DIR)/equiv,$(PART_EQUIV),$(PART_RTL),\
+    $(KIT_LIBS_SS),$(PART_SYNTH_DIR)/stages,$(PART_PLACE_NETLIST),clk,scan_en=0,scan_out,\
+    $(KIT_TAP_CELL))
+
+$(PART_EQUIV).sum: $(PART_EQUIV_INPUTS) FORCE
+	$(call signature,$(PART_EQUIV_INPUTS),$(PART_EQUIV_RUN) $(EQUIV_VERSION))
+
+$(PART_EQUIV): $(PART_EQUIV).sum
+	@test -n "$(KIT_LIBS_SS)" || { echo "no kit libraries from flow/common/kit.tcl"; exit 1; }
+	$(PART_EQUIV_RUN) 2>&1 | tee $(PART_DIR)/equiv.log
+
 # ABSTRACT
 # The layout view and each timing view come from sessions of their own.
-abstract-part: $(PART_LEF) $(PART_LIB_SS) $(PART_LIB_FF)
+abstract-part: $(PART_LEF) $(PART_LIB_SS) $(PART_LIB_TT) $(PART_LIB_FF)
 
 PART_ABSTRACT_INPUTS := $(PART_PLACE) $(PART_SETUP) flow/pmu_part/abstract.tcl
 part_view = VIEW=$(1) $(call layout,flow/pmu_part/abstract.tcl)
 
-$(PART_LEF).sum $(PART_LIB_SS).sum $(PART_LIB_FF).sum: $(PART_ABSTRACT_INPUTS) FORCE
+$(PART_LEF).sum $(PART_LIB_SS).sum $(PART_LIB_TT).sum $(PART_LIB_FF).sum: $(PART_ABSTRACT_INPUTS) FORCE
 	$(call signature,$(PART_ABSTRACT_INPUTS),$(call part_view,$(@F)))
 
 $(PART_LEF): $(PART_LEF).sum
@@ -107,15 +149,11 @@ $(PART_LEF): $(PART_LEF).sum
 $(PART_LIB_SS): $(PART_LIB_SS).sum
 	$(call part_view,ss) 2>&1 | tee $(PART_DIR)/abstract_ss.log
 
+$(PART_LIB_TT): $(PART_LIB_TT).sum
+	$(call part_view,tt) 2>&1 | tee $(PART_DIR)/abstract_tt.log
+
 $(PART_LIB_FF): $(PART_LIB_FF).sum
 	$(call part_view,ff) 2>&1 | tee $(PART_DIR)/abstract_ff.log
-
-# CONTINUOUS INTEGRATION
-# Synthesis, floorplan, global and detailed placement of the partition. The
-# layout stages stop with an error on a constraint gap, a constraint that
-# matches nothing, an illegal macro, an open supply pin, an illegal
-# placement or a cell far from its tap.
-ci-part: place-part
 
 # CLEAN
 clean: clean-part
@@ -123,8 +161,61 @@ clean: clean-part
 clean-part:
 	rm -rf $(PART_DIR) $(PART_SYNTH_DIR)
 
-# TOP
-# The top's rules may use BUILD, PART_LEF, PART_LIB_SS and PART_LIB_FF, the
-# synthesize and layout calls of tools/tools.mk and the signature above, and
-# may add their own targets to all and clean.
+# TOP AND PARTITION BACK END
+# These rules may use BUILD, the PART_ files above, the calls of
+# tools/tools.mk and the signature above, and may add their own targets to
+# all and clean.
 -include flow/pmu_top/rules.mk
+-include flow/pmu_part/backend.mk
+
+# CONTINUOUS INTEGRATION
+# Synthesis, floorplan, global and detailed placement of the partition. The
+# layout stages stop with an error on a constraint gap in either mode, a
+# constraint that matches nothing, an illegal macro, an open supply pin, an
+# illegal placement or a cell far from its tap.
+ci-part: place-part check-shift-part
+
+.PHONY: ci signoff-part signoff-top early-part early-top clean-ci
+
+CI_DIR := $(BUILD)/ci
+SIGNOFF := signoff run -j $(THREADS)
+
+signoff-part:
+	$(SIGNOFF) signoff/pmu_part.toml --only lock,design,bench --out $(CI_DIR)/signoff_part
+
+signoff-top:
+	$(SIGNOFF) signoff/pmu_top.toml --only lock,design,bench --out $(CI_DIR)/signoff_top
+
+early-part: $(PART_PLACE)
+	$(SIGNOFF) signoff/pmu_part.toml --early $(PART_DIR)/place.def --out $(CI_DIR)/early_part
+
+early-top: abstract-part $(TOP_PLACE)
+	$(SIGNOFF) signoff/pmu_top.toml --early $(TOP_DIR)/place.def --out $(CI_DIR)/early_top
+
+# Every leg runs, whatever the legs before it gave. Each leg's output goes to
+# the console and to its own log, and the summary to legs.txt.
+CI_LEGS := signoff-part signoff-top ci-part equiv-part early-part early-top \
+    check-floorplan test-check-floorplan slvt-share b0-outline
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/legs.txt
+	@for leg in $(CI_LEGS); do \
+	    echo "=== $$leg"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$leg 2>&1 | tee $(CI_DIR)/$$leg.log; then \
+	        result=pass; else result=fail; fi; \
+	    printf '%-20s %s %5d s\n' $$leg $$result $$(( $$(date +%s) - start )) \
+	        | tee -a $(CI_DIR)/legs.txt; \
+	done
+	@echo "=== legs"
+	@cat $(CI_DIR)/legs.txt
+	@passed=$$(grep -c ' pass ' $(CI_DIR)/legs.txt || true); \
+	failed=$$(grep -c ' fail ' $(CI_DIR)/legs.txt || true); \
+	echo "$$passed passed, $$failed failed"; \
+	test "$$failed" -eq 0
+
+clean: clean-ci
+
+clean-ci:
+	rm -rf $(CI_DIR)

@@ -338,20 +338,77 @@ bypassed by ``test_mode``.
 Floorplan
 ---------
 
-First numbers, to be set from the first placement.
-
-- Partition: about 20,000 placed cells at 0.14 um2 plus four macros of
-  87.8 um2 at 45% gives about 7,000 um2, for example 92 x 76 um. Pins on the
-  edge that faces the spine, on M5 and M3. The four macros against the far
-  edge, bank 0 under the slot counters and bank 1 under the event counters,
-  pin edges facing the logic.
+- Partition: 22,669 placed cells (3,339 um2) and four macros of 87.8 um2,
+  3,690 um2 in all, at 45% give a core of 99.8 x 82.6 um and an outline of
+  100.872 x 83.700 um. Pins on the edge that faces the spine, on M5 and M3.
+  The four macros against the far edge, bank 0 under the slot counters and
+  bank 1 under the event counters, pin edges facing the logic.
 - Top: a west column of about 20 um for the slot and event pins and the input
-  stage; a 24 um spine between the rows for the classifier, the fan-out, the
-  register port and the gather; rows of four partitions, the south row R0
-  and the north row MX, with 10 um channels. Die about 420 x 178 um.
-- Occupancy pins on the south edge, register port and ``irq`` pins on the
-  north edge above the middle of the spine, slot and event pins on the west
-  edge below 0.94 of the die height.
+  stage; a 28 um spine between the rows for the occupancy registers, the
+  classifier, the fan-out, the register port and the gather; rows of four
+  partitions, the south row R0 and the north row MX, with channels of 5.8 um
+  that hold no cells. Die 445.3 x 197.6 um.
+- Occupancy pins on the south edge under the two west columns, register port
+  and ``irq`` pins on the north edge above the middle of the spine, slot and
+  event pins on the west edge below 0.94 of the die height.
+
+Floorplan numbers
+-----------------
+
+The sizes follow from the placed partition at ``COUNTERS`` = 96 and from the
+B0 outline, which keeps the A0 width and cuts the height to 0.94. B0 keeps
+the spine and the margins, so its partitions are shorter, and they get wider
+at the same placed area up to 48% utilization. The die width is set so that
+four B0 partitions and three channels of at least 5 um fit between the west
+column and the east margin. The A0 columns then stand on a 0.432 um grid,
+which puts the partitions' M3 and M5 pins on the top's tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - A0
+     - B0
+     - from
+   * - partition placed area
+     - 3,690 um2
+     - 3,690 um2
+     - cells and macros of the placed partition
+   * - partition
+     - 100.872 x 83.700 um
+     - 101.358 x 77.760 um
+     - placed area at 45% (44.8%), B0 at 48%, 0.54 um around the core
+   * - spine
+     - 28.08 um
+     - 28.08 um
+     - wires across its middle
+   * - channels
+     - 5.83 um
+     - 5.18 um
+     - at most 10 um in A0, at least 5 um in B0
+   * - die
+     - 445.284 x 197.640 um
+     - 445.284 x 185.760 um
+     - B0 partitions and channels, 94.0% of the A0 height in B0
+
+The partitions are placed at x = 21.168, 127.872, 234.576 and 341.280 um,
+the south row at y = 1.08 um (R0) and the north row at y = 112.86 um (MX).
+Outside the partitions and their halos the top's cells and taps take
+1,832 um2 of 17,474 um2 (10.5%).
+
+The spine width is set by the wires that cross it. A global route of the
+placed top carries about 870 nets across the middle of the spine, on M2, M4
+and M6. At 24 um these take 75% of the M4 tracks and 73% of the M6 tracks
+between the straps, 3.5% of the die is above what detailed routing can fill,
+and the worst slack after global routing is -0.4 ps. At 28 um the shares are
+69% and 62%, 2.5% of the die is above, and the worst slack is +53.5 ps.
+
+Each occupancy pin reaches its register at the south side of the spine on M7
+over the south row, about 85 um. The pins are kept under the two west columns
+because the holder search and the classifier share a stage and the classifier
+sits by the slot input stage at the west end. With the pins under the whole
+south row the holder results of the east structures arrive 63 ps late after
+placement. Under the two west columns the stage has 63 ps to spare.
 
 Power
 -----

@@ -71,7 +71,10 @@ proc read_constraints {file} {
 proc check_constraints {report} {
     check_setup -verbose > $report
     if {[file size $report] > 0} {
-        error "constraint gaps, see $report"
+        set channel [open $report]
+        set lines [lrange [split [read $channel] \n] 0 19]
+        close $channel
+        error "constraint gaps, see $report\n[join $lines \n]"
     }
 }
 

@@ -2,8 +2,7 @@ source flow/pmu_top/setup.tcl
 
 # SIZES
 set west_column 20.0                 ;# slot and event pins, input stage
-set spine 24.0                       ;# classifier, fan-out, register port
-set trace_span 120.0                 ;# slot and event pins around the spine
+set spine 28.0                       ;# occupancy registers, classifier, fan-out, register port
 set east_margin 2.0
 set edge_margin 1.08                 ;# four rows between die edge and partitions
 set partition_halo 0.54
@@ -120,8 +119,12 @@ foreach inst [$block getInsts] {
 }
 
 # TAPS
+# Row pieces narrower than half the west column are dropped, so the channels
+# and the east margin hold no cells. The placer would otherwise pull the
+# occupancy registers and the holder search toward the south pins and string
+# them along the narrow channels, far from the spine.
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $partition_halo -halo_width_y $partition_halo
+    -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width [expr {$west_column / 2}]
 
 # PINS
 proc spread_pins {ports layers edge from to} {
@@ -155,19 +158,49 @@ set spine_middle [expr {$edge_margin + $partition_height + $spine / 2}]
 place_pin -pin_name clk -layer M6 -location [list 0 [expr {$spine_middle + 1.0}]] -force_to_die_boundary
 place_pin -pin_name rst_n -layer M6 -location [list 0 [expr {$spine_middle - 1.0}]] -force_to_die_boundary
 
-# Slot and event pins gather around the spine, where the input stage feeds the
-# classifier, and stay below the B0 die top and clear of the clock and reset.
-set trace_ports [port_names {slot_dis_* slot_iss_* slot_ret_* event_*}]
+# Slot and event pins run along the west edge lane by lane, so that each
+# lane's input registers and its classifier logic sit together. They stay
+# below the B0 die top and clear of the clock and reset.
+set trace_ports {}
+foreach group {dis iss ret} {
+    for {set lane 0} {$lane < 8} {incr lane} {
+        lappend trace_ports "slot_${group}_valid\[$lane\]"
+        foreach bit {0 1 2} { lappend trace_ports "slot_${group}_thread\[[expr {3 * $lane + $bit}]\]" }
+        foreach bit {0 1 2 3 4 5 6 7} { lappend trace_ports "slot_${group}_status\[[expr {8 * $lane + $bit}]\]" }
+    }
+}
+for {set channel 0} {$channel < 16} {incr channel} {
+    lappend trace_ports "event_valid\[$channel\]"
+    foreach bit {0 1 2} { lappend trace_ports "event_thread\[[expr {3 * $channel + $bit}]\]" }
+    foreach bit {0 1 2 3 4 5} { lappend trace_ports "event_code\[[expr {6 * $channel + $bit}]\]" }
+}
+if {[lsort $trace_ports] ne [lsort [port_names {slot_* event_*}]]} {
+    error "the lane order does not match the slot and event ports"
+}
 set half [expr {[llength $trace_ports] / 2}]
-set west_bottom [expr {max($spine_middle - $trace_span / 2, $edge_margin)}]
-set west_top [expr {min($spine_middle + $trace_span / 2, $b0_height_ratio * $die_height - 1.0)}]
-spread_pins [lrange $trace_ports 0 [expr {$half - 1}]] {M4 M6} west $west_bottom [expr {$spine_middle - 2.0}]
+set west_top [expr {$b0_height_ratio * $die_height - 1.0}]
+spread_pins [lrange $trace_ports 0 [expr {$half - 1}]] {M4 M6} west $edge_margin [expr {$spine_middle - 2.0}]
 spread_pins [lrange $trace_ports $half end] {M4 M6} west [expr {$spine_middle + 2.0}] $west_top
 
-# Occupancy pins stay at the west end, where the holder search and the
-# classifier sit next to the input stage. The fan-out that follows them has a
-# cycle of its own to cross the spine.
-spread_pins [port_names {occ_level*}] {M7} south $edge_margin [expr {$first_column + $partition_width}]
+# Occupancy pins run along the south edge under the two west columns,
+# structure by structure (eight threads of six bits each), so that each holder
+# search takes its inputs from one stretch of the spine. They go north over the
+# partitions on M7 to their registers at the south side of the spine. The
+# holder search and the classifier share a stage, and the classifier sits by
+# the slot input stage at the west end, so pins further east leave the holder
+# results too far to travel in that stage.
+set occupancy_ports {}
+for {set structure 0} {$structure < 6} {incr structure} {
+    for {set thread 0} {$thread < 8} {incr thread} {
+        for {set bit 0} {$bit < 6} {incr bit} {
+            lappend occupancy_ports "occ_level\[[expr {36 * $thread + 6 * $structure + $bit}]\]"
+        }
+    }
+}
+if {[lsort $occupancy_ports] ne [lsort [port_names {occ_level*}]]} {
+    error "the structure order does not match the occupancy ports"
+}
+spread_pins $occupancy_ports {M7} south $first_column [expr {$first_column + $column_pitch + $partition_width}]
 
 # Register port and interrupt pins sit above the middle of the spine.
 set register_ports [port_names {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* irq*}]

@@ -11,9 +11,44 @@ set block [ord::get_db_block]
 swap_scan_flops $block DFFHQNx*_ASAP7_75t_L $scan_cell scan_en
 global_connect
 
+# REGIONS
+# The input registers of the trace keep to a strip along the west edge, next
+# to their pins, and the occupancy registers to the south rows of the spine,
+# where the M7 wires from their pins arrive. A region is closed to all other
+# cells, so both are kept narrow.
+proc keep_in_region {block name box patterns} {
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}$box
+    set count 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $region addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    if {$count == 0} { error "no instance for region $name" }
+    puts "region $name: $count instances"
+}
+
+set core [$block getCoreArea]
+set input_strip [ord::microns_to_dbu 8.0]       ;# about a tenth filled
+set input_east [expr {[$core xMin] + $input_strip}]
+keep_in_region $block input_stage [list [$core xMin] [$core yMin] $input_east [$core yMax]] \
+    {u_input_stage.sampled_slot_* u_input_stage.sampled_event_* u_input_stage.sampled_enable*}
+
+set south_partition [$block findInst u_part0]
+set spine_bottom [expr {[[$south_partition getBBox] yMax] + [[$south_partition getHalo] yMax]}]
+set occupancy_band [ord::microns_to_dbu 2.16]   ;# eight rows, about a tenth filled
+keep_in_region $block occupancy \
+    [list [$core xMin] $spine_bottom [$core xMax] [expr {$spine_bottom + $occupancy_band}]] \
+    {u_input_stage.sampled_occupancy*}
+
 # FIRST PLACEMENT
-# Rows are cut and placement is blocked under the partitions and their halos,
-# so the top's cells go to the west column, the spine and the channels.
+# Rows are cut under the partitions and their halos and dropped in the
+# channels, so the top's cells go to the west column and the spine.
 set density 0.6
 global_placement -density $density
 

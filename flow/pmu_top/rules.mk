@@ -1,5 +1,5 @@
 # TOP FILES
-TOP_SYNTH_DIR := $(BUILD)/pmu_top/synth
+TOP_SYNTH_DIR := $(BUILD)/synth_pmu_top
 TOP_DIR := $(BUILD)/pmu_top
 TOP_NETLIST := $(TOP_SYNTH_DIR)/pmu_top.v
 TOP_FLOORPLAN := $(TOP_DIR)/floorplan.odb
@@ -98,5 +98,5 @@ test-check-floorplan:
 clean: clean-top
 
 clean-top:
-	rm -rf $(TOP_DIR) $(FLOORPLAN_CASES)
+	rm -rf $(TOP_DIR) $(TOP_SYNTH_DIR) $(FLOORPLAN_CASES)
 	rm -f $(CHECK_DIR)/floorplan_pmu_*.txt $(CHECK_DIR)/b0_outline.txt $(CHECK_DIR)/slvt_pmu_*.txt

@@ -4,7 +4,7 @@ source flow/common/report.tcl
 
 set design pmu_top
 set build_dir $::env(BUILD)/pmu_top
-set netlist $build_dir/synth/pmu_top.v
+set netlist $::env(BUILD)/synth_pmu_top/pmu_top.v
 set func_sdc constraints/pmu_top.func.sdc
 set partition_dir $::env(BUILD)/pmu_part
 file mkdir $build_dir

@@ -1,0 +1,81 @@
+{
+  "top": "pmu_top",
+  "files": [
+    "rtl/pmu_part.sv",
+    "rtl/pmu_part_decode.sv",
+    "rtl/pmu_part_accum.sv",
+    "rtl/pmu_fold_bank.sv",
+    "rtl/pmu_part_regs.sv",
+    "rtl/pmu_secded_enc.sv",
+    "rtl/pmu_secded_dec.sv",
+    "rtl/pmu_sram.sv",
+    "rtl/pmu_clock_gate.sv",
+    "rtl/pmu_sync.sv",
+    "rtl/pmu_reset_sync.sv",
+    "rtl/pmu_input_stage.sv",
+    "rtl/pmu_classifier.sv",
+    "rtl/pmu_regport.sv",
+    "rtl/pmu_access.sv",
+    "rtl/pmu_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pmu_tb",
+    "files": [
+      "tb/pmu_model.sv",
+      "tb/pmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/pmu_model.sv",
+  "macros": [
+    "fakeram7_64x28",
+    "pmu_part"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pmu_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slots_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,136 @@
+source flow/pmu_part/setup.tcl
+
+read_db $build_dir/cts.odb
+read_timing_views {ss ff}
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_layers
+set block [ord::get_db_block]
+
+# GLOBAL ROUTE
+# The M6 bands of the floorplan stay blocked, so M6 carries a third less.
+set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer 0.25
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner ss -format slack_only
+report_checks -path_delay min -corner ff -format slack_only
+
+# REPAIR ON GLOBAL ROUTES
+# Extraction took about 2 ps of hold at FF from what the global routes
+# gave, so hold is kept 12 ps clear here.
+repair_design
+repair_timing -setup -hold -hold_margin 12
+detailed_placement
+check_placement -verbose
+
+# The repaired netlist is routed again in full, so that the congestion
+# report covers every net. The router keeps one marker for each gcell edge
+# over its capacity. Markers of an earlier route would stay and be reported
+# again, so they are removed first.
+proc route_globally {block report} {
+    set markers [$block findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+    file delete $report
+    global_route -congestion_iterations 100 -congestion_report_file $report -verbose
+    set markers [$block findMarkerCategory "Global route"]
+    if {$markers eq "NULL" || [$markers getMarkerCount] == 0} { return {} }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set boxes {}
+    foreach {match left bottom right top} [regexp -all -inline \
+        {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+        lappend boxes [list $left $bottom $right $top]
+    }
+    if {[llength $boxes] != [$markers getMarkerCount]} {
+        error "$report holds [llength $boxes] places for [$markers getMarkerCount] markers"
+    }
+    return $boxes
+}
+
+# An edge that overflows lies in a cluster of cells with many pins. The cells
+# around it get a site of room on each side and are legalized again, which
+# spreads the cluster without moving the rest of the placement.
+set congestion_report $build_dir/congestion.rpt
+set overflow [route_globally $block $congestion_report]
+if {[llength $overflow]} {
+    set reach 2.0
+    set crowded {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        set x [ord::dbu_to_microns $x]
+        set y [ord::dbu_to_microns $y]
+        foreach box $overflow {
+            lassign $box left bottom right top
+            if {$x > $left - $reach && $x < $right + $reach && $y > $bottom - $reach && $y < $top + $reach} {
+                lappend crowded [$inst getName]
+                break
+            }
+        }
+    }
+    puts "global route: [llength $overflow] gcell edges over capacity, [llength $crowded] cells around them spread"
+    set_placement_padding -instances [get_cells $crowded] -left 1 -right 1
+    detailed_placement
+    check_placement -verbose
+    set overflow [route_globally $block $congestion_report]
+}
+puts "global route: [llength $overflow] gcell edges over capacity"
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner ss -format slack_only
+report_checks -path_delay min -corner ff -format slack_only
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_timing_summary $build_dir global_route
+
+# Detailed routing starts only from routes without overflow that meet setup
+# within 1% and hold outright.
+if {[llength $overflow]} { error "global routes overflow on [llength $overflow] gcell edges" }
+if {[worst_slack -max] < -10 || [worst_slack -min] < 0} {
+    error "timing on global routes is not near closure"
+}
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules and its library has no
+# diode, so there is nothing to repair. The check still runs, so that a rule
+# added later is not passed over.
+set antenna_faults [check_antennas -report_file $build_dir/antenna.rpt]
+if {$antenna_faults} { error "$antenna_faults antenna violations on global routes" }
+
+# DETAILED ROUTE
+# The router alone runs on eight threads, pinned like the rest.
+set stage_threads [thread_count]
+set_thread_count 8
+detailed_route -output_drc $build_dir/route.drc.rpt -verbose 1
+set_thread_count $stage_threads
+
+set antenna_faults [check_antennas -report_file $build_dir/antenna.rpt]
+detailed_route -check_only -output_drc $build_dir/route.drc.rpt
+set channel [open $build_dir/route.drc.rpt]
+set route_faults [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "routing: $route_faults violations, $antenna_faults antenna violations"
+
+# OUTPUT
+# The database is written ahead of extraction, which drops the router's
+# patches.
+write_stage $build_dir route
+if {$antenna_faults || $route_faults} {
+    error "$route_faults routing and $antenna_faults antenna violations left"
+}
+
+# TIMING ON EXTRACTED WIRES
+# One set of rules serves both corners, and each corner reads the result on
+# its own, so that the fast corner is not left with the slow one's values.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+foreach corner {ss ff} { read_spef -corner $corner $build_dir/route.spef }
+report_checks -path_delay max -corner ss -format slack_only
+report_checks -path_delay min -corner ff -format slack_only
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_checks -path_delay min -group_path_count 10 -format end > $build_dir/route.hold.rpt
+report_timing_summary $build_dir route
