@@ -2,6 +2,11 @@ include = "signoff/pmu_top.limits.toml"
 design = "designs/pmu_top.json"
 patience = 4
 
+# The partition's views: routed for sign-off; CI's early run, which places
+# the partition but does not route it, points this at the placed views.
+[vars]
+part_views = "build/pmu_part/routed"
+
 [files]
 synth = "build/synth_pmu_top/pmu_top.v"
 def = "build/pmu_top/final.def"
@@ -21,9 +26,9 @@ model = ["models/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "pmu_part"
-lef = "build/pmu_part/pmu_part.lef"
+lef = "$part_views/pmu_part.lef"
 gds = "build/pmu_part/final.gds"
-lib = { slow = "build/pmu_part/pmu_part_SS.lib", typical = "build/pmu_part/pmu_part_TT.lib", fast = "build/pmu_part/pmu_part_FF.lib" }
+lib = { slow = "$part_views/pmu_part_SS.lib", typical = "$part_views/pmu_part_TT.lib", fast = "$part_views/pmu_part_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

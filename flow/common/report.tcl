@@ -164,7 +164,7 @@ proc report_cell_counts {block} {
             incr taps
             continue
         }
-        set cell [get_lib_cells -quiet [$master getName]]
+        set cell [lindex [get_lib_cells -quiet [$master getName]] 0]
         if {$cell eq ""} continue
         if {[get_property $cell is_buffer]} { incr buffers }
     }

@@ -27,6 +27,8 @@ set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $in
 foreach sram $srams { [$sram findITerm clk] disconnect }
 
 # TREE
+# Leaves aim at 55 ps of slew at SS, which keeps the typical corner clear of
+# its 60 ps limit at the clock pins.
 clock_tree_synthesis -max_skew 30 -max_slew 55 -sink_clustering_size 24 \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -root_buf BUFx12_ASAP7_75t_L
@@ -34,8 +36,8 @@ clock_tree_synthesis -max_skew 30 -max_slew 55 -sink_clustering_size 24 \
 # SRAM BRANCHES
 # The two SRAMs of a bank face each other across their channel, and one buffer
 # there clocks both. It hangs from the net behind the clock gate's first
-# buffer, so that the SRAMs are clocked ahead of the registers: that gains hold
-# at their inputs, whose setup has over 300 ps to spare, and keeps their 25 fF
+# buffer, so the SRAMs are clocked ahead of the registers. That gains hold at
+# their inputs, whose setup has over 300 ps to spare, and keeps their 25 fF
 # pins off the leaves.
 proc nearest_gated_leaf {block x y} {
     set best ""
@@ -110,9 +112,12 @@ read_constraints $func_sdc
 estimate_parasitics -placement
 repair_design
 
-# Hold at FF fell by about 5 ps from these estimates to the global routes,
-# so it is repaired to 15 ps here.
-repair_timing -setup -hold -hold_margin 15
+# Setup repair runs only where the tree leaves a miss, because it rebuilds
+# logic that equivalence then has to prove again. Hold at FF fell by about
+# 5 ps from these estimates to the global routes, so it is repaired to 15 ps
+# here.
+if {[worst_slack -max] < 0} { repair_timing -setup }
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 

@@ -10,8 +10,9 @@ write_verilog $build_dir/final.v
 
 # FILL
 # Only plain fillers go in, because decap cells put in after routing can
-# break spacing to the wires.
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# break spacing to the wires. Both flavours are offered, so that a gap
+# between RVT cells is filled in their own implant.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

@@ -18,10 +18,12 @@ report_checks -path_delay max -corner ss -format slack_only
 report_checks -path_delay min -corner ff -format slack_only
 
 # REPAIR ON GLOBAL ROUTES
-# Extraction took about 2 ps of hold at FF from what the global routes
-# gave, so hold is kept 12 ps clear here.
+# As after the tree, setup is repaired only where it misses. Extraction took
+# about 2 ps of hold at FF from what the global routes gave, so hold is kept
+# 12 ps clear here.
 repair_design
-repair_timing -setup -hold -hold_margin 12
+if {[worst_slack -max] < 0} { repair_timing -setup }
+repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement -verbose
 
@@ -52,12 +54,13 @@ proc route_globally {block report} {
 
 # An edge that overflows lies in a cluster of cells with many pins. The cells
 # around it get a site of room on each side and are legalized again, which
-# spreads the cluster without moving the rest of the placement.
+# spreads the cluster without moving the rest of the placement. A spread can
+# push the crowding to a neighbouring edge, so it is repeated a few times.
 set congestion_report $build_dir/congestion.rpt
 set overflow [route_globally $block $congestion_report]
-if {[llength $overflow]} {
-    set reach 2.0
-    set crowded {}
+set spread {}
+for {set round 0} {$round < 4 && [llength $overflow]} {incr round} {
+    set reach 3.0
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         lassign [$inst getLocation] x y
@@ -66,13 +69,14 @@ if {[llength $overflow]} {
         foreach box $overflow {
             lassign $box left bottom right top
             if {$x > $left - $reach && $x < $right + $reach && $y > $bottom - $reach && $y < $top + $reach} {
-                lappend crowded [$inst getName]
+                lappend spread [$inst getName]
                 break
             }
         }
     }
-    puts "global route: [llength $overflow] gcell edges over capacity, [llength $crowded] cells around them spread"
-    set_placement_padding -instances [get_cells $crowded] -left 1 -right 1
+    set spread [lsort -unique $spread]
+    puts "global route: [llength $overflow] gcell edges over capacity, [llength $spread] cells spread"
+    set_placement_padding -instances [get_cells $spread] -left 1 -right 1
     detailed_placement
     check_placement -verbose
     set overflow [route_globally $block $congestion_report]
