@@ -167,6 +167,8 @@ clean-part:
 # all and clean.
 -include flow/pmu_top/rules.mk
 -include flow/pmu_part/backend.mk
+-include flow/sim.mk
+-include flow/checks.mk
 
 # CONTINUOUS INTEGRATION
 # Synthesis, floorplan, global and detailed placement of the partition. The

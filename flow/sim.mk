@@ -1,0 +1,97 @@
+include tools/sim.mk
+
+# SIMULATION FILES
+SIM_DIR := $(BUILD)/sim
+SIM_CELLS := $(SIM_DIR)/cells/cells.f
+SIM_SRAM := models/fakeram7_64x28.sv
+SIM_RTL := $(sort $(wildcard rtl/pmu_*.sv))
+SIM_PART_NETLIST := $(BUILD)/pmu_part/final.v
+SIM_TOP_NETLIST := $(BUILD)/pmu_top/final.v
+SIM_PART_CHAINS := $(BUILD)/pmu_part/scan_chains.txt
+SIM_TOP_CHAINS := $(BUILD)/pmu_top/scan_chains.txt
+
+.PHONY: scan-shift-part scan-shift-top xprop-top xprop-top-rtl xprop-top-netlist test-xprop \
+    clean-sim
+
+# CELL MODELS
+# The netlists use the kit's LVT cells, whose models are wrappers of the RVT
+# models, written here and never kept in the repository.
+$(SIM_CELLS): scripts/cell_models.py
+	python3 scripts/cell_models.py --out $(SIM_DIR)/cells/cells_lvt.v --list $@
+
+# $(call sim_files,LIST,FILES)
+sim_files = mkdir -p $(dir $(1)) && printf '%s\n' -f $(SIM_CELLS) $(2) > $(1)
+
+# $(call run_checked,RUN,LOG)
+# The log is kept whatever the outcome, and a run passes only on exit 0 with
+# the testbench's own closing line.
+run_checked = status=0; $(1) > $(2) 2>&1 || status=$$?; cat $(2); \
+    grep -Eq '^[0-9]+ passed, 0 failed$$' $(2) && test $$status -eq 0
+
+# SCAN SHIFT
+# Every chain of the final netlist shifts a pattern with scan_en and
+# test_mode held high, and must give it back after exactly its listed length.
+SCAN_PART_DIR := $(SIM_DIR)/scan_part
+SCAN_TOP_DIR := $(SIM_DIR)/scan_top
+
+scan-shift-part: $(SIM_CELLS) $(SIM_PART_NETLIST) $(SIM_PART_CHAINS)
+	python3 scripts/scan_shift.py prepare --part-chains $(SIM_PART_CHAINS) \
+	    --out $(SCAN_PART_DIR)/lengths.f
+	$(call sim_files,$(SCAN_PART_DIR)/files.f,$(SIM_SRAM) $(SIM_PART_NETLIST) \
+	    tests/scan_shift_tb.sv -f $(SCAN_PART_DIR)/lengths.f)
+	status=0; $(call simulate_netlist,$(SCAN_PART_DIR)/files.f,scan_shift_part_tb) \
+	    > $(SCAN_PART_DIR)/sim.log 2>&1 || status=$$?; \
+	python3 scripts/scan_shift.py check --part-chains $(SIM_PART_CHAINS) \
+	    --log $(SCAN_PART_DIR)/sim.log --out $(SCAN_PART_DIR)/results.md && test $$status -eq 0
+
+scan-shift-top: $(SIM_CELLS) $(SIM_PART_NETLIST) $(SIM_TOP_NETLIST) $(SIM_PART_CHAINS) $(SIM_TOP_CHAINS)
+	python3 scripts/scan_shift.py prepare --part-chains $(SIM_PART_CHAINS) \
+	    --top-chains $(SIM_TOP_CHAINS) --out $(SCAN_TOP_DIR)/lengths.f
+	$(call sim_files,$(SCAN_TOP_DIR)/files.f,$(SIM_SRAM) $(SIM_PART_NETLIST) $(SIM_TOP_NETLIST) \
+	    tests/scan_shift_tb.sv -f $(SCAN_TOP_DIR)/lengths.f)
+	status=0; $(call simulate_netlist,$(SCAN_TOP_DIR)/files.f,scan_shift_top_tb) \
+	    > $(SCAN_TOP_DIR)/sim.log 2>&1 || status=$$?; \
+	python3 scripts/scan_shift.py check --part-chains $(SIM_PART_CHAINS) \
+	    --top-chains $(SIM_TOP_CHAINS) --log $(SCAN_TOP_DIR)/sim.log \
+	    --out $(SCAN_TOP_DIR)/results.md && test $$status -eq 0
+
+# FOUR-STATE RESET
+# pmu_top from X, both resets held for their minimum length with the clocks
+# running, then no X or Z on reg_ack, reg_rdata or irq.
+XPROP_RTL_DIR := $(SIM_DIR)/xprop_rtl
+XPROP_NETLIST_DIR := $(SIM_DIR)/xprop_netlist
+
+xprop-top: xprop-top-rtl xprop-top-netlist
+
+xprop-top-rtl: $(SIM_CELLS) $(SIM_RTL)
+	$(call sim_files,$(XPROP_RTL_DIR)/files.f,$(SIM_RTL) $(SIM_SRAM) tests/xprop_tb.sv)
+	$(call run_checked,$(call simulate,$(XPROP_RTL_DIR)/files.f,xprop_tb),$(XPROP_RTL_DIR)/sim.log)
+
+xprop-top-netlist: $(SIM_CELLS) $(SIM_PART_NETLIST) $(SIM_TOP_NETLIST)
+	$(call sim_files,$(XPROP_NETLIST_DIR)/files.f,$(SIM_SRAM) $(SIM_PART_NETLIST) \
+	    $(SIM_TOP_NETLIST) tests/xprop_tb.sv)
+	$(call run_checked,$(call simulate_netlist,$(XPROP_NETLIST_DIR)/files.f,xprop_tb),\
+	    $(XPROP_NETLIST_DIR)/sim.log)
+
+# The check must fail on a copy of the RTL with one reset removed, by
+# reporting X on the outputs that the missing reset reaches.
+XPROP_CASES := overflow_reset
+
+test-xprop: xprop-top-rtl
+	failed=0; \
+	for case in $(XPROP_CASES); do \
+	    dir=$(SIM_DIR)/xprop_$$case; \
+	    python3 tests/cases/xprop_cases.py make --case $$case --out $$dir; \
+	    printf '%s\n' -f $(SIM_CELLS) -f $$dir/rtl.f $(SIM_SRAM) tests/xprop_tb.sv > $$dir/files.f; \
+	    status=0; $(call simulate,$$dir/files.f,xprop_tb) > $$dir/sim.log 2>&1 || status=$$?; \
+	    cat $$dir/sim.log; \
+	    python3 tests/cases/xprop_cases.py judge --case $$case --log $$dir/sim.log \
+	        --status $$status || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# CLEAN
+clean: clean-sim
+
+clean-sim:
+	rm -rf $(SIM_DIR)
