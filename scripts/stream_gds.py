@@ -18,6 +18,31 @@ def macro_names(lef_files):
     return names
 
 
+def copy_block(layout, cell, library, source, masters):
+    # The block's own wires and pins are copied as they are. Its placed cells
+    # become instances of the cells of the same name in the layout, which get
+    # their layouts like every other. Vias and other cells of the block's
+    # own stream are copied under the block's name, so that they cannot meet
+    # a different cell of the same name.
+    cell.clear()
+    cell.copy_shapes(source)
+    targets = {}
+    for inst in source.each_inst():
+        child = library.cell(inst.cell_index)
+        target = targets.get(child.name)
+        if target is None:
+            if child.name in masters:
+                target = layout.cell(child.name) or layout.create_cell(child.name)
+            else:
+                target = layout.create_cell(f"{source.name}_{child.name}")
+                target.copy_tree(child)
+            targets[child.name] = target
+        array = inst.cell_inst.dup()
+        array.cell_index = target.cell_index()
+        cell.insert(array)
+    return len(targets)
+
+
 def read_def(def_file, technology, lef_files):
     # The layer map and the pin, label and via settings are the platform's.
     # Its LEF paths count from the DEF's folder, so the LEFs are named here
@@ -42,6 +67,8 @@ def main():
     parser.add_argument("--technology", required=True, type=Path, help="KLayout technology file (.lyt)")
     parser.add_argument("--lef", action="append", required=True, type=Path, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--gds", action="append", default=[], type=Path, help="cell layouts")
+    parser.add_argument("--block", action="append", default=[], type=Path,
+                        help="layouts of hardened blocks, each with its top cell named as the block's LEF macro")
     parser.add_argument("--allow-empty", action="append", default=[], metavar="PATTERN",
                         help="macros that may stay without a layout, kept as empty cells")
     parser.add_argument("--out", required=True, type=Path)
@@ -63,10 +90,30 @@ def main():
         library.read(str(path))
         sources.append((path, library))
 
+    # HARDENED BLOCKS
+    # A block goes first, so that the cells placed in it are among those
+    # that get their layouts next.
+    blocks = set()
+    for path in args.block:
+        library = db.Layout()
+        library.read(str(path))
+        if abs(library.dbu - layout.dbu) > 1e-12:
+            sys.exit(f"{path}: database unit {library.dbu:g} um, the layout's is {layout.dbu:g} um")
+        block_tops = library.top_cells()
+        if len(block_tops) != 1:
+            sys.exit(f"{path}: expected one top cell, found {len(block_tops)}")
+        source = block_tops[0]
+        cell = layout.cell(source.name)
+        if cell is None or source.name not in masters:
+            sys.exit(f"{path}: the design places no block {source.name}")
+        cells = copy_block(layout, cell, library, source, masters)
+        blocks.add(source.name)
+        print(f"stream: block {source.name} from {path.name}, {cells} cells placed in it")
+
     empty, missing, counts = [], [], {}
     for cell in list(layout.each_cell()):
         name = cell.name
-        if cell.cell_index() == top.cell_index() or name not in masters:
+        if cell.cell_index() == top.cell_index() or name not in masters or name in blocks:
             continue
         for path, library in sources:
             if library.has_cell(name):

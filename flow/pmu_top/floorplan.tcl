@@ -13,6 +13,7 @@ set b0_channel 5.0
 set b0_utilization 0.48
 
 # NETLIST
+read_top_timing_views ss
 read_verilog $netlist
 link_design $design
 read_constraints $func_sdc
@@ -127,12 +128,29 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width [expr {$west_column / 2}]
 
 # PINS
-proc spread_pins {ports layers edge from to} {
+# Pins go evenly over the free length between from and to, passing over
+# the blocked spans.
+proc spread_pins {ports layers edge from to {blocked {}}} {
+    set spans {}
+    set free [expr {$to - $from}]
+    foreach span [lsort -real -index 0 $blocked] {
+        lassign $span low high
+        set low [expr {max($low, $from)}]
+        set high [expr {min($high, $to)}]
+        if {$high <= $low} continue
+        lappend spans [list $low $high]
+        set free [expr {$free - ($high - $low)}]
+    }
     set count [llength $ports]
-    set step [expr {($to - $from) / $count}]
+    set step [expr {$free / $count}]
     set index 0
     foreach port $ports {
         set along [expr {$from + ($index + 0.5) * $step}]
+        foreach span $spans {
+            lassign $span low high
+            if {$low > $along} break
+            set along [expr {$along + $high - $low}]
+        }
         set layer [lindex $layers [expr {$index % [llength $layers]}]]
         switch $edge {
             west  { set location [list 0 $along] }
@@ -144,6 +162,17 @@ proc spread_pins {ports layers edge from to} {
         incr index
     }
 }
+
+# Spans along x that the M7 straps take, with two tracks of room on each
+# side for the pins.
+set strap_clearance 0.128
+set strap_pair [expr {2 * $strap_width + $strap_spacing}]
+set strap_spans {}
+for {set center [expr {$edge_margin + $strap_offset}]} {$center < $die_width} {set center [expr {$center + $strap_pitch}]} {
+    lappend strap_spans [list [expr {$center - $strap_width / 2 - $strap_clearance}] \
+        [expr {$center - $strap_width / 2 + $strap_pair + $strap_clearance}]]
+}
+set strap_share [expr {($strap_pair + 2 * $strap_clearance) / $strap_pitch}]
 
 proc port_names {patterns} {
     set names {}
@@ -200,12 +229,14 @@ for {set structure 0} {$structure < 6} {incr structure} {
 if {[lsort $occupancy_ports] ne [lsort [port_names {occ_level*}]]} {
     error "the structure order does not match the occupancy ports"
 }
-spread_pins $occupancy_ports {M7} south $first_column [expr {$first_column + $column_pitch + $partition_width}]
+spread_pins $occupancy_ports {M7} south $first_column [expr {$first_column + $column_pitch + $partition_width}] \
+    $strap_spans
 
 # Register port and interrupt pins sit above the middle of the spine.
 set register_ports [port_names {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* irq*}]
-set register_span [expr {[llength $register_ports] * $register_pin_pitch}]
-spread_pins $register_ports {M7} north [expr {($die_width - $register_span) / 2}] [expr {($die_width + $register_span) / 2}]
+set register_span [expr {[llength $register_ports] * $register_pin_pitch / (1 - $strap_share)}]
+spread_pins $register_ports {M7} north [expr {($die_width - $register_span) / 2}] [expr {($die_width + $register_span) / 2}] \
+    $strap_spans
 
 # Scan and test pins face the spine on the east edge.
 set scan_ports [port_names {scan_en test_mode scan_in* scan_out*}]

@@ -1,6 +1,7 @@
 source flow/pmu_top/setup.tcl
 
 read_db $build_dir/pdn.odb
+read_top_timing_views ss
 read_constraints $func_sdc
 source $kit_dir/setRC.tcl
 set_layers

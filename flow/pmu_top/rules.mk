@@ -10,7 +10,14 @@ CHECK_DIR := $(BUILD)/checks
 TOP_RTL := $(filter-out $(PART_RTL),$(sort $(wildcard rtl/pmu_*.sv)))
 TOP_FUNC_SDC := constraints/pmu_top.func.sdc
 TOP_SDC := $(TOP_FUNC_SDC) constraints/pmu_top.shift.sdc /opt/signoff/sdc.tcl
-TOP_SETUP := $(COMMON_TCL) flow/pmu_top/setup.tcl $(TOP_SDC) $(PART_LEF) $(PART_LIB_SS)
+
+# From the floorplan on, the top reads the routed partition's views. The
+# stages time the slow and fast corners only, but sign-off reads the typical
+# view with the same layout, so all three are kept current.
+TOP_PART_VIEWS := $(PART_DIR)/routed
+TOP_PART_LEF := $(TOP_PART_VIEWS)/pmu_part.lef
+TOP_PART_LIBS := $(foreach corner,SS TT FF,$(TOP_PART_VIEWS)/pmu_part_$(corner).lib)
+TOP_SETUP := $(COMMON_TCL) flow/pmu_top/setup.tcl $(TOP_SDC) $(TOP_PART_LEF) $(TOP_PART_LIBS)
 
 .PHONY: synth-top floorplan-top place-top check-floorplan test-check-floorplan \
     b0-outline slvt-share clean-top
@@ -76,12 +83,12 @@ check-floorplan: $(PART_PLACE) $(TOP_PLACE)
 	    --limits signoff/pmu_part.limits.toml --sram-orientations "R0 MY" \
 	    --report $(CHECK_DIR)/floorplan_pmu_part.txt
 	python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/place.def \
-	    $(call lef_words,$(KIT_LEFS) $(PART_LEF)) --settings flow/pmu_top/setup.tcl \
+	    $(call lef_words,$(KIT_LEFS) $(TOP_PART_LEF)) --settings flow/pmu_top/setup.tcl \
 	    --limits signoff/pmu_top.limits.toml --report $(CHECK_DIR)/floorplan_pmu_top.txt
 
 b0-outline: $(PART_PLACE) $(TOP_FLOORPLAN)
 	python3 scripts/b0_outline.py --top-def $(TOP_DIR)/floorplan.def --partition-def $(PART_DIR)/place.def \
-	    $(call lef_words,$(KIT_LEFS) $(PART_LEF)) --report $(CHECK_DIR)/b0_outline.txt
+	    $(call lef_words,$(KIT_LEFS) $(TOP_PART_LEF)) --report $(CHECK_DIR)/b0_outline.txt
 
 slvt-share: $(PART_PLACE) $(TOP_PLACE)
 	python3 scripts/slvt_share.py $(PART_DIR)/place.def --report $(CHECK_DIR)/slvt_pmu_part.txt
@@ -93,6 +100,9 @@ FLOORPLAN_CASES := $(CHECK_DIR)/floorplan_cases
 
 test-check-floorplan:
 	python3 tests/cases/floorplan_cases.py --out $(FLOORPLAN_CASES) $(call lef_words,$(KIT_LEFS))
+
+# CLOCK TREE, ROUTING, FILL AND GDS
+-include flow/pmu_top/backend.mk
 
 # CLEAN
 clean: clean-top

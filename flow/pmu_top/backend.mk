@@ -1,0 +1,84 @@
+# TOP BACK END FILES
+TOP_CTS := $(TOP_DIR)/cts.odb
+TOP_ROUTE := $(TOP_DIR)/route.odb
+TOP_FINAL := $(TOP_DIR)/final.odb
+TOP_GDS := $(TOP_DIR)/final.gds
+TOP_PICTURE := $(TOP_DIR)/final.png
+PART_PICTURE := $(PART_DIR)/final.png
+PART_FINAL_GDS := $(PART_DIR)/final.gds
+
+PYTHON_EXE ?= python3
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: cts-top route-top finish-top gds-top picture-top picture-part
+
+# CLOCK TREE
+cts-top: $(TOP_CTS)
+
+TOP_CTS_INPUTS := $(TOP_PLACE) $(TOP_SETUP) flow/pmu_top/cts.tcl
+TOP_CTS_RUN := $(call layout,flow/pmu_top/cts.tcl)
+
+$(TOP_CTS).sum: $(TOP_CTS_INPUTS) FORCE
+	$(call signature,$(TOP_CTS_INPUTS),$(TOP_CTS_RUN))
+
+$(TOP_CTS): $(TOP_CTS).sum
+	$(TOP_CTS_RUN) 2>&1 | tee $(TOP_DIR)/cts.log
+
+# ROUTING
+route-top: $(TOP_ROUTE)
+
+TOP_ROUTE_INPUTS := $(TOP_CTS) $(TOP_SETUP) flow/pmu_top/route.tcl
+TOP_ROUTE_RUN := $(call layout,flow/pmu_top/route.tcl)
+
+$(TOP_ROUTE).sum: $(TOP_ROUTE_INPUTS) FORCE
+	$(call signature,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_RUN))
+
+$(TOP_ROUTE): $(TOP_ROUTE).sum
+	$(TOP_ROUTE_RUN) 2>&1 | tee $(TOP_DIR)/route.log
+
+# FILL, FINAL DATABASE AND NETLIST
+finish-top: $(TOP_FINAL)
+
+TOP_FINAL_INPUTS := $(TOP_ROUTE) $(TOP_SETUP) flow/pmu_top/finish.tcl
+TOP_FINAL_RUN := $(call layout,flow/pmu_top/finish.tcl)
+
+$(TOP_FINAL).sum: $(TOP_FINAL_INPUTS) FORCE
+	$(call signature,$(TOP_FINAL_INPUTS),$(TOP_FINAL_RUN))
+
+$(TOP_FINAL): $(TOP_FINAL).sum
+	$(TOP_FINAL_RUN) 2>&1 | tee $(TOP_DIR)/finish.log
+
+# GDS
+# The partitions come in as the partition's own stream, placed cells and
+# all, and the SRAMs inside them stay empty cells as in that stream.
+gds-top: $(TOP_GDS)
+
+TOP_STREAM_LEFS := $(KIT_LEFS) $(TOP_PART_LEF)
+TOP_STREAM_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+    $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+TOP_GDS_INPUTS := $(TOP_FINAL) $(PART_FINAL_GDS) scripts/stream_gds.py $(KIT_DIR)/KLayout/asap7.lyt \
+    $(TOP_STREAM_LEFS) $(TOP_STREAM_GDS)
+TOP_GDS_RUN := $(PYTHON_EXE) scripts/stream_gds.py --def $(TOP_DIR)/final.def \
+    --technology $(KIT_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TOP_STREAM_LEFS)) \
+    $(addprefix --gds ,$(TOP_STREAM_GDS)) --block $(PART_FINAL_GDS) --allow-empty 'fakeram7_*' \
+    --out $(TOP_GDS)
+
+$(TOP_GDS).sum: $(TOP_GDS_INPUTS) FORCE
+	$(call signature,$(TOP_GDS_INPUTS),$(TOP_GDS_RUN))
+
+$(TOP_GDS): $(TOP_GDS).sum
+	$(TOP_GDS_RUN) 2>&1 | tee $(TOP_DIR)/stream.log
+
+# PICTURES
+# OpenROAD draws the final DEF without a display.
+picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_PNG=$(3) \
+    openroad -no_init -no_splash -exit scripts/save_picture.tcl
+
+picture-top: $(TOP_PICTURE)
+picture-part: $(PART_PICTURE)
+
+$(TOP_PICTURE): $(TOP_FINAL) scripts/save_picture.tcl
+	$(call picture,$(TOP_STREAM_LEFS),$(TOP_DIR)/final.def,$@) 2>&1 | tee $(TOP_DIR)/picture.log
+
+$(PART_PICTURE): $(PART_DIR)/final.odb scripts/save_picture.tcl
+	$(call picture,$(KIT_LEFS),$(PART_DIR)/final.def,$@) 2>&1 | tee $(PART_DIR)/picture.log

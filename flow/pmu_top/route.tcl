@@ -1,0 +1,94 @@
+source flow/pmu_top/setup.tcl
+
+read_db $build_dir/cts.odb
+read_top_timing_views {ss ff}
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_layers
+set block [ord::get_db_block]
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner ss -format slack_only
+report_checks -path_delay min -corner ff -format slack_only
+
+# REPAIR ON GLOBAL ROUTES
+# Setup is repaired only where it misses. Sign-off read hold at the
+# occupancy inputs about 5 ps below this flow's extracted value, so hold is
+# aimed 15 ps clear at the fast corner. Those inputs stop near 8 ps, where
+# more delay would break setup on their long M7 wires.
+repair_design
+if {[worst_slack -max] < 0} { repair_timing -setup }
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+
+# The repaired netlist is routed again in full, so that the congestion
+# report covers every net. Markers of the first route would stay and be
+# counted again, so they are removed first.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+file delete $build_dir/congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion.rpt -verbose
+set markers [$block findMarkerCategory "Global route"]
+set overflow [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+puts "global route: $overflow gcell edges over capacity"
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner ss -format slack_only
+report_checks -path_delay min -corner ff -format slack_only
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_timing_summary $build_dir global_route
+
+# Detailed routing starts only from routes without overflow that meet setup
+# within 1% and hold outright.
+if {$overflow} { error "global routes overflow on $overflow gcell edges" }
+if {[worst_slack -max] < -10 || [worst_slack -min] < 0} {
+    error "timing on global routes is not near closure"
+}
+
+# ANTENNAS
+# The kit states no antenna rules, so this finds nothing today. It still
+# runs, so that a rule added later is not passed over.
+set antenna_faults [check_antennas -report_file $build_dir/antenna.rpt]
+if {$antenna_faults} { error "$antenna_faults antenna violations on global routes" }
+
+# DETAILED ROUTE
+# The router alone runs on eight threads, pinned like the rest.
+set stage_threads [thread_count]
+set_thread_count 8
+detailed_route -output_drc $build_dir/route.drc.rpt -verbose 1
+set_thread_count $stage_threads
+
+set antenna_faults [check_antennas -report_file $build_dir/antenna.rpt]
+detailed_route -check_only -output_drc $build_dir/route.drc.rpt
+set channel [open $build_dir/route.drc.rpt]
+set route_faults [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "routing: $route_faults violations, $antenna_faults antenna violations"
+
+# OUTPUT
+# The database is written ahead of extraction, which drops the router's
+# patches.
+write_stage $build_dir route
+if {$antenna_faults || $route_faults} {
+    error "$route_faults routing and $antenna_faults antenna violations left"
+}
+
+# TIMING ON EXTRACTED WIRES
+# Each corner reads the extraction on its own, so that the fast corner is
+# not left with the slow one's values.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+foreach corner {ss ff} { read_spef -corner $corner $build_dir/route.spef }
+check_port_arrivals {ss ff} 30
+report_checks -path_delay max -corner ss -format slack_only
+report_checks -path_delay min -corner ff -format slack_only
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_checks -path_delay min -group_path_count 10 -format end > $build_dir/route.hold.rpt
+report_timing_summary $build_dir route
