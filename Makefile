@@ -191,8 +191,8 @@ signoff-top:
 early-part: $(PART_PLACE)
 	$(SIGNOFF) signoff/pmu_part.toml --early $(PART_DIR)/place.def --out $(CI_DIR)/early_part
 
-early-top: abstract-part $(TOP_PLACE)
-	$(SIGNOFF) signoff/pmu_top.toml -D part_views=$(PART_DIR) --early $(TOP_DIR)/place.def --out $(CI_DIR)/early_top
+early-top: views-part $(TOP_PLACE)
+	$(SIGNOFF) signoff/pmu_top.toml --early $(TOP_DIR)/place.def --out $(CI_DIR)/early_top
 
 # Every leg runs, whatever the legs before it gave. Each leg's output goes to
 # the console and to its own log, and the summary to legs.txt.

@@ -2,8 +2,7 @@ include = "signoff/pmu_top.limits.toml"
 design = "designs/pmu_top.json"
 patience = 4
 
-# The partition's views: routed for sign-off; CI's early run, which places
-# the partition but does not route it, points this at the placed views.
+# The top is laid out against the routed partition's views.
 [vars]
 part_views = "build/pmu_part/routed"
 

@@ -10,7 +10,7 @@ PART_FINAL_GDS := $(PART_DIR)/final.gds
 PYTHON_EXE ?= python3
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts-top route-top finish-top gds-top picture-top picture-part
+.PHONY: cts-top route-top finish-top gds-top picture-top picture-part doc-pictures
 
 # CLOCK TREE
 cts-top: $(TOP_CTS)
@@ -82,3 +82,10 @@ $(TOP_PICTURE): $(TOP_FINAL) scripts/save_picture.tcl
 
 $(PART_PICTURE): $(PART_DIR)/final.odb scripts/save_picture.tcl
 	$(call picture,$(KIT_LEFS),$(PART_DIR)/final.def,$@) 2>&1 | tee $(PART_DIR)/picture.log
+
+# PICTURES FOR THE DOCUMENTS
+# Small copies of both layouts, committed under doc/images.
+doc-pictures: $(TOP_FINAL) $(PART_DIR)/final.odb scripts/save_picture.tcl
+	mkdir -p doc/images
+	PICTURE_WIDTH=1000 $(call picture,$(TOP_STREAM_LEFS),$(TOP_DIR)/final.def,doc/images/pmu_top.png)
+	PICTURE_WIDTH=600 $(call picture,$(KIT_LEFS),$(PART_DIR)/final.def,doc/images/pmu_part.png)
