@@ -42,7 +42,18 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=race +seed=2",
+      "+test=holder +seed=3",
+      "+test=enable +seed=4",
+      "+test=overflow +seed=5",
+      "+test=ecc +seed=6",
+      "+test=regs +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=reg_reset +seed=9",
+      "+test=both_reset +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
