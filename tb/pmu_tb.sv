@@ -1402,15 +1402,27 @@ module pmu_tb;
     read_thread_registers(7);
     set_enable(8'h5a);
 
-    // write and read back, with bits that name no counter
-    for (int t = 0; t < 8; t += 3) begin
-      for (int w = 0; w < 3; w++) wr(control_addr(t, 4 + w), rng.next());
+    // write and read back, with bits that name no counter, in every thread;
+    // the interrupt enables are then written inverted and read again, so that
+    // every bit is seen to take both values, and the last write before that
+    // read carries the enables' first value on the bus
+    for (int t = 0; t < 8; t++) begin
+      bit [63:0] enables [3];
+      for (int w = 0; w < 3; w++) begin
+        enables[w] = rng.next();
+        wr(control_addr(t, 4 + w), enables[w]);
+      end
       for (int w = 0; w < 24; w++)
         if (t == 3 || w == 0 || (w >= 5 && w <= 7) || w >= 15) wr(control_addr(t, 'h10 + w), rng.next());
       wr(control_addr(t, 9), rng.next() & 64'h017f_ffff_ffff_ffff);
       wr(control_addr(t, 0), rng.next());
       wr(control_addr(t, 8), 64'h3);
       read_thread_registers(t);
+      for (int w = 0; w < 3; w++) wr(control_addr(t, 4 + w), ~enables[w]);
+      wr(control_addr(t, 8), enables[0]);
+      for (int w = 0; w < 3; w++) check_read(control_addr(t, 4 + w));
+      // a second read shows that a read leaves the enables alone
+      for (int w = 0; w < 3; w++) check_read(control_addr(t, 4 + w));
     end
     set_route(24'(rng.next()));
     read_top_registers();
@@ -1435,8 +1447,8 @@ module pmu_tb;
       check_read(counter_addr(t, i));
       if (rng.chance(30)) set_enable(8'(rng.next()));
     end
-    for (int t = 0; t < 8; t += 3) wr(control_addr(t, 4), 64'h0);
-    for (int t = 0; t < 8; t += 3) wr(control_addr(t, 5), 64'h0);
+    for (int t = 0; t < 8; t++) wr(control_addr(t, 4), 64'h0);
+    for (int t = 0; t < 8; t++) wr(control_addr(t, 5), 64'h0);
     set_route(ROUTE_RESET);
     read_top_registers();
   endtask
