@@ -180,13 +180,17 @@ ci-part: place-part check-shift-part
 .PHONY: ci signoff-part signoff-top early-part early-top clean-ci
 
 CI_DIR := $(BUILD)/ci
-SIGNOFF := signoff run -j $(THREADS)
+# The sign-off legs run alone in CI, so they may take most of the machine.
+SIGNOFF_JOBS := 12
+SIGNOFF := signoff run -j $(SIGNOFF_JOBS)
 
 signoff-part:
 	$(SIGNOFF) signoff/pmu_part.toml --only lock,design,bench --out $(CI_DIR)/signoff_part
 
+# The top's design holds every module of both levels, so its coverage and
+# mutants stand for the partition's too.
 signoff-top:
-	$(SIGNOFF) signoff/pmu_top.toml --only lock,design,bench --out $(CI_DIR)/signoff_top
+	$(SIGNOFF) signoff/pmu_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_top
 
 early-part: $(PART_PLACE)
 	$(SIGNOFF) signoff/pmu_part.toml --early $(PART_DIR)/place.def --out $(CI_DIR)/early_part
@@ -221,3 +225,22 @@ clean: clean-ci
 
 clean-ci:
 	rm -rf $(CI_DIR)
+
+# SIGN-OFF
+# Every level from the sources to GDS, the sign-off command on each, then the
+# project's own checks on the routed layouts. Outside CI: a whole run takes
+# about an hour and most of the machine's memory.
+SIGNOFF_DIR := $(BUILD)/signoff
+OWN_CHECKS := flat-timing clock-report test-flat-timing scan-shift-part scan-shift-top \
+    xprop-top test-xprop check-floorplan test-check-floorplan slvt-share b0-outline
+
+.PHONY: signoff signoff-part-full signoff-top-full
+
+signoff-part-full: gds-part views-part
+	$(SIGNOFF) signoff/pmu_part.toml --out $(SIGNOFF_DIR)/pmu_part
+
+signoff-top-full: gds-top signoff-part-full
+	$(SIGNOFF) signoff/pmu_top.toml --out $(SIGNOFF_DIR)/pmu_top
+
+signoff: signoff-part-full signoff-top-full
+	$(MAKE) --no-print-directory $(OWN_CHECKS)

@@ -1,0 +1,232 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written,
+by working concrete cases through it. A second set of cases came from a
+later reading of the plan and the requirements, with nothing run. Each row
+below gives the failing case, its severity, what the plan does about it, and
+the test or run that covers it. Bench runs are named by their plusargs
+(``test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Software writes counter c while the background update is at c or c+1.
+       The next update of c reads the SRAM before the write lands (read at R,
+       write at R + 5, slots two cycles apart) and writes old value plus
+       accumulator over the written value. A read that takes the accumulator
+       loses counts the same way.
+     - serious
+     - Every operation compares its index with the two operations in flight
+       in its bank and takes the newer matching result. A write takes and
+       drops the accumulator at its own take edge.
+     - ``test=race``: reads and writes swept against the background update
+       in both phases under full-rate traffic
+   * - DR-2
+     - Only thread 0 enabled; disabled thread 5 holds 40 entries of structure
+       2, thread 0 holds 10. With unmasked maxima the stall goes to thread 5
+       and is dropped.
+     - revised
+     - The first fix (maxima over masked occupancy) was withdrawn after SR-4:
+       the requirements charge the thread that holds most of the structure,
+       whatever its enable. The holder is found from unmasked occupancy, and a
+       slot whose holder is disabled is not counted anywhere.
+     - ``test=holder``
+   * - DR-3
+     - A disabled, clock-gated partition during a core reset gets no edge, so
+       its synchronous-reset flops keep old state: ``irq`` stays high, a
+       frozen update writes over initialized words, stale counts fold later.
+     - serious
+     - The gate is forced open while the partition's registered reset is
+       asserted; the initialization keeps it open; the minimum reset length
+       covers the reset register, the gate latch and two gated edges.
+     - ``test=core_reset``; the four-state run after reset (``make
+       xprop-top``)
+   * - DR-4
+     - Partition sized from synthesized area lands at 49 to 55% after
+       placement growth. In B0 the partition loses 7% of its height and would
+       reach 48.4% at the same width.
+     - serious
+     - Size from placed area; B0 partitions about 4% wider, taken from the
+       channels and the west column; die width fixed from the B0 need.
+     - ``make check-floorplan`` on the placed partition (44.8%) and
+       ``make b0-outline`` (48.0%), both in CI
+   * - DR-5
+     - The busiest spine cut carried about 1,146 wires against about 840
+       tracks.
+     - moderate
+     - Charged thread sent on shared nets with a tied ``thread_id``;
+       responses ORed column by column; about 540 wires at the busiest cut.
+     - top global and detailed route with no overflow and no router
+       violation (run top-route)
+   * - DR-6
+     - A read of disabled thread 3 leaves its response frozen behind the
+       stopped gate; the next read of thread 0 returns both ORed.
+     - moderate
+     - The top masks each response with its own select register and loads
+       its read register once. The partition's access count also keeps the
+       gate open until its response has gone (SR-1).
+     - ``test=enable``
+   * - DR-7
+     - A take before the SRAM read made one bank phase 9 cycles, and the
+       covered pin cycle moved with the phase.
+     - moderate
+     - One take edge, E0 + 5, in both phases; no register stage on the
+       request and response hops.
+     - ``test=race``; the latency assertion in the top; ``FIGURE
+       read_latency_max``
+   * - DR-8
+     - The enable was read at four places: disabling the holder between
+       stages dropped a slot, and on enable the first counted cycle was lost
+       before the first gated edge.
+     - moderate
+     - The enable vector is sampled once at the input stage and carried with
+       the slots; the gate opens from that sample, one edge before the first
+       count.
+     - ``test=enable``
+   * - DR-9
+     - An access accepted during the post-reset initialization was held in
+       the partition; a register reset then let a second access reach
+       another partition, and both answered in one cycle.
+     - moderate
+     - The top holds every access until no partition is initializing; a
+       register reset drops an access that was not yet sent.
+     - ``test=reg_reset``
+   * - DR-10
+     - Balancing the port registers to the partitions' insertion delay
+       seemed to break the 500 ps ``irq`` budget.
+     - not a fault
+     - Budgets count from the mean clock arrival at the port registers,
+       which stay within 30 ps of that mean.
+     - sign-off ``clocks`` check on the routed top (port skew 5.5 ps) and
+       ``make clock-report``
+   * - DR-11
+     - "Enabled threads see every slot exactly once" is false with a thread
+       disabled.
+     - minor
+     - Stated per stage and cycle over the enabled threads; 24 a cycle only
+       with all enabled.
+     - ``test=holder``, ``test=workload``
+   * - DR-12
+     - The fold interval is 148 cycles, and 212 after reset with the
+       initialization.
+     - minor
+     - Numbers corrected; 16 x 212 = 3,392 fits the 12-bit accumulator.
+     - ``test=race`` (longest interval)
+   * - DR-13
+     - A flag set and a write-one-to-clear on the same edge were unordered.
+     - minor
+     - The set wins; any operation's carry sets the flag.
+     - ``test=overflow``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - Thread 3 disabled; a read of counter A is in the partition's pipeline
+       when a register reset clears the access. The gate closes with A's
+       response still inside; the next read of counter B of thread 3
+       restarts the clock and takes A's response as B's.
+     - serious
+     - The partition keeps its clock running for ten cycles after every
+       request arrives, which covers its response and write-back, whatever
+       the top does. After a register reset the top lets an access already
+       sent finish, drops its result, and accepts nothing new before that.
+     - ``test=reg_reset``
+   * - SR-2
+     - A counter wraps in the last counts before its thread is disabled. The
+       gate closes a few cycles later, the next update never comes, and the
+       flag and ``irq`` stay low.
+     - serious
+     - After the enable falls the gate stays open for 140 cycles, one full
+       update round of every bank plus the pipeline, so every accumulator is
+       folded once and any carry sets its flag.
+     - ``test=overflow``
+   * - SR-3
+     - An event sampled one or two cycles before the request was missing
+       from the read, because the accumulator was taken before the event
+       reached it; any register stage on the fan-out makes it worse.
+     - serious
+     - The holder search and the classifier share one stage, so a slot
+       reaches its accumulator at s + 4 and the take at E0 + 5 covers pin
+       cycle E0 exactly. No register stage is allowed on the fan-out.
+     - every counter read of every run is checked against the model's
+       count at E0; ``test=race`` aims reads at the update
+   * - SR-4
+     - Thread 2 disabled holds 60 entries of structure 0, thread 5 holds 1.
+       With masked maxima thread 5 is charged with thread 0's stalls.
+     - serious
+     - Holders from unmasked occupancy; a slot charged to a disabled holder
+       is not counted (DR-2 revised).
+     - ``test=holder``
+
+Found during implementation
+---------------------------
+
+These came up while the RTL and the layout were written, and changed the
+plan in the same way as the findings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - IM-1
+     - A counter write armed by ``ECC_INJECT`` is followed within four
+       cycles by the update of the same word. The update takes the write's
+       clean result by forwarding and overwrites the injected word, so
+       neither the status bit nor the corrupted count is ever seen.
+     - moderate
+     - A forwarded result carries the injection mask, and the operation that
+       takes it sets the ECC status by the mask's weight and, for two or
+       more bits, inverts the count bits.
+     - ``test=ecc``
+   * - IM-2
+     - A drain count of 140 ignored the slots that accesses take: with more
+       than four accesses to one bank during the drain, the last update's
+       flag came after the gate closed.
+     - minor
+     - The drain count is the longest update interval plus the pipeline and
+       the flag register, computed from the bank size (118 at 48 words).
+     - ``test=overflow`` (disable right after a wrap)
+   * - IM-3
+     - With occupancy pins along the whole south edge, the shared holder and
+       classifier stage missed by 63 ps after placement: each structure's
+       maximum gathers inputs from the whole die, and the classifier sits at
+       the west end by the slot inputs.
+     - moderate
+     - Occupancy pins under the two west columns, ordered by structure, and
+       their registers at the south side of the spine; the spine is 28 um,
+       since about 870 nets cross its middle against the planned 540.
+     - run top-c96 (+56.5 ps after placement); routed top with no overflow
+   * - IM-4
+     - Mapped as a mux, the reset synchronizers' scan bypass kept a
+       consensus term, so the raw reset reached 1,310 functional reset
+       inputs with ``test_mode`` held low.
+     - moderate
+     - The bypass is an inverter and an AO22 instantiated from the kit and
+       kept as drawn.
+     - sign-off ``crossings`` check of the top
