@@ -1276,6 +1276,14 @@ module pmu_tb;
     profile_dense(8'hff);
     map_all_threads(1, 0, 8);
     set_enable(8'hff);
+
+    // every counter of thread 0 one count from its wrap, so that each flag
+    // that its traffic reaches is set and read back
+    for (int i = 0; i < COUNTERS; i++) write_counter(0, i, {16'h0, COUNT_MASK});
+    cycles(FLAG_INTERVAL + 40);
+    for (int w = 0; w < 2; w++) check_read(control_addr(0, w));
+    for (int w = 0; w < 2; w++) wr(control_addr(0, w), '1);
+    for (int w = 0; w < 2; w++) check_read(control_addr(0, w));
     wrap_by_read(1, 0);
     wrap_by_read(6, CYCLE_COUNTER);
     wrap_by_read(3, 55);
@@ -1359,9 +1367,23 @@ module pmu_tb;
       wr(control_addr(t, 8), 64'h3);
       check_read(control_addr(t, 8));
     end
+
+    // every bit position of the stored word, once in each bank of thread 0
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int b = 0; b < 55; b++) begin
+        int i = BANK_WORDS * bank + (b % BANK_WORDS);
+        wr(control_addr(0, 9), {1'b1, 6'h0, 1'(bank), 1'b0, one_bit(b)});
+        write_counter(0, i, {16'h0, random_count()});
+        check_read(counter_addr(0, i));
+        check_read(control_addr(0, 8));
+        wr(control_addr(0, 8), 64'h3);
+      end
+    end
   endtask
 
   // REGISTER MAP
+  localparam int ALIASED [8] = '{0, 1, 2, 4, 5, 6, 8, 9};
+
   task automatic read_thread_registers(int t);
     for (int w = 0; w < 3; w++) check_read(control_addr(t, w));
     for (int w = 0; w < 3; w++) check_read(control_addr(t, 4 + w));
@@ -1438,6 +1460,15 @@ module pmu_tb;
     end
     read_thread_registers(3);
     read_top_registers();
+
+    // offsets that differ from a register's in bit 6 or bit 7 are unmapped
+    for (int t = 0; t < 8; t++) begin
+      foreach (ALIASED[k]) begin
+        wr(control_addr(t, 'h40 | ALIASED[k]), rng.next());
+        wr(control_addr(t, 'h80 | ALIASED[k]), rng.next());
+      end
+      read_thread_registers(t);
+    end
 
     // counter preset and read back, enabled and disabled threads
     for (int k = 0; k < 30; k++) begin
