@@ -1,0 +1,93 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS (0.63 V, 100 C) with
+5% OCV and 30 ps setup uncertainty; hold at FF with 8 ps. "Placed" figures
+use placement estimates and an ideal clock; "routed" figures use extracted
+parasitics and the built clock tree. Cells are placed standard cells without
+taps and fill. Each record beside this table gives the paths and the reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - `part-c128 <part-c128.rst>`_
+     - pmu_part, COUNTERS 128
+     - placement
+     - +105.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 31,918 cells, die 116.1 x 96.1 um
+   * - `part-c96 <part-c96.rst>`_
+     - pmu_part, COUNTERS 96
+     - placement
+     - +117.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 22,673 cells, core 99.8 x 82.6 um (44.8%)
+   * - `top-wide <top-placement.rst>`_
+     - pmu_top on 116 x 96 um partitions
+     - placement
+     - -249.5 (global), +26.9 (after repair)
+     - -17,421 (global), 0
+     - not run
+     - not run
+     - not run
+     - die 509.8 x 218.4 um
+   * - `top-c96 <top-placement.rst>`_
+     - pmu_top on 100.9 x 83.7 um partitions
+     - placement
+     - +56.5
+     - 0
+     - not run
+     - 2.5% of the die above capacity at a trial global route
+     - not run
+     - die 445.3 x 197.6 um, 15,817 instances
+   * - `part-route <part-route.rst>`_
+     - pmu_part
+     - routed, filled, GDS
+     - +82.3 (sign-off timing)
+     - 0
+     - +11.4
+     - 0
+     - 0 (router)
+     - 47.5% utilization after the tree and repairs
+   * - `top-route <top-route.rst>`_
+     - pmu_top with routed partition views
+     - routed, filled, GDS
+     - +37.6 (sign-off timing)
+     - 0
+     - +4.2
+     - 0
+     - 0 (router)
+     - 15,817 instances before the tree
+   * - `flat <top-route.rst>`_
+     - pmu_top with eight routed partitions, flat
+     - timing only
+     - +26.7 (func, SS)
+     - 0
+     - +1.0 (func, FF)
+     - 
+     - 
+     - 
+   * - `bench <bench.rst>`_
+     - testbench, coverage, mutants
+     - function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 runs, 21 s; mutants 27/30 and 17/20 at the top
