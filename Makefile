@@ -244,3 +244,20 @@ signoff-top-full: gds-top signoff-part-full
 
 signoff: signoff-part-full signoff-top-full
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
+
+# HAND-OFF VIEWS
+# What chip integration takes: GDS, netlist, parasitics per corner and SDC of
+# each level, the partition's LEF and timing views, and the pin order.
+HANDOFF_DIR := $(BUILD)/handoff
+CORNERS := ss tt ff
+
+.PHONY: handoff
+handoff: gds-part views-part gds-top $(foreach corner,$(CORNERS),$(CHECK_DIR)/parasitics/pmu_top.$(corner).spef)
+	mkdir -p $(HANDOFF_DIR)/pmu_part $(HANDOFF_DIR)/pmu_top
+	cp $(PART_DIR)/final.gds $(PART_DIR)/final.v $(PART_ROUTED_DIR)/pmu_part.lef \
+	    $(PART_ROUTED_DIR)/pmu_part_*.lib $(PART_ROUTED_DIR)/pmu_part.*.spef \
+	    constraints/pmu_part.*.sdc $(HANDOFF_DIR)/pmu_part/
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(CHECK_DIR)/parasitics/pmu_top.*.spef \
+	    constraints/pmu_top.*.sdc $(HANDOFF_DIR)/pmu_top/
+	python3 scripts/pin_order.py $(PART_DIR)/final.def --out $(HANDOFF_DIR)/pmu_part/pin_order.tsv
+	python3 scripts/pin_order.py $(TOP_DIR)/final.def --out $(HANDOFF_DIR)/pmu_top/pin_order.tsv

@@ -330,10 +330,54 @@ Scan
 ----
 
 Full scan. After the floorplan every flop with a synchronous reset is
-swapped for ``SDFHx1_ASAP7_75t_R``, and chains are stitched by location
+swapped for ``SDFHx1_ASAP7_75t_L``, and chains are stitched by location
 after global placement: 4 per partition, 3 on ``clk`` and 1 on ``reg_clk`` at
 the top. The reset synchronizers keep their asynchronous flops and are
 bypassed by ``test_mode``.
+
+Sizing
+------
+
+``COUNTERS`` is set from the first synthesis and placement of the full
+partition, so that placed cells come nearest the planned 20,000 within the
+96 to 192 that the plan accepts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COUNTERS``
+     - synthesized cells
+     - placed cells (no taps)
+     - flops
+   * - 128
+     - 29,164
+     - 31,918
+     - 4,301
+   * - 96
+     - 20,828
+     - 22,673
+     - 3,424
+
+Each programmable counter compares its code with all sixteen channels and
+counts the matches, about 180 cells a counter, which the first estimate
+missed. 96 is the lowest value allowed and the nearest to 20,000; the
+partition is still 13% over, and with the top's 13,502 placed cells the
+design holds about 194,900 against the planned 170,000. Nothing was added or
+removed to move these numbers.
+
+Partition port budgets
+----------------------
+
+Every partition input is registered at the partition's input registers, and
+every output comes from a register. The top's classifier and request
+registers sit in the spine, at most about 230 um of wire and buffers from the
+farthest partition pin. The partition's inputs get 550 ps of the 1,000 ps
+cycle from the mean clock arrival, which leaves about 420 ps after the
+uncertainty and derates for the pin-to-register path inside the partition.
+Its outputs (``rsp_valid``, ``rsp_data``, ``irq``, ``init_busy``) get 500 ps,
+which leaves the top the rest of the cycle for the masked column OR and the
+hop to its read register. These budgets are held in the partition's own
+sign-off configuration and its SDC.
 
 Floorplan
 ---------
