@@ -91,3 +91,21 @@ taps and fill. Each record beside this table gives the paths and the reasons.
      - 
      - 
      - 12 runs, 21 s; mutants 27/30 and 17/20 at the top
+   * - `signoff-pmu_part <signoff-pmu_part.txt>`_
+     - pmu_part, sign-off
+     - SIGNOFF PASS
+     - +82.3
+     - 0
+     - +11.4
+     - 0
+     - 0 beyond stock markers
+     - 25,315 placed cells, 47.5%
+   * - `signoff-pmu_top <signoff-pmu_top.txt>`_
+     - pmu_top, sign-off
+     - SIGNOFF PASS
+     - +37.6
+     - 0
+     - +4.2
+     - 0
+     - 0 beyond stock markers
+     - 20,245 placed cells, die 445.3 x 197.6 um

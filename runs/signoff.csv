@@ -14,3 +14,19 @@ pmu_part,setup_slack_ns,0.082265
 pmu_part,synth_cells,21270
 pmu_part,timed_endpoints,14124
 pmu_part,wire_length_um,144831
+pmu_top,bench_events_per_cycle,16
+pmu_top,bench_read_latency_max,8
+pmu_top,bench_slots_per_cycle,24
+pmu_top,cell_area_um2,2226.86
+pmu_top,core_area_um2,86621.9
+pmu_top,die_area_um2,88005.9
+pmu_top,excepted_endpoints,3630
+pmu_top,exceptions,20
+pmu_top,hold_slack_ns,0.004154
+pmu_top,max_delays_ns,3
+pmu_top,period_ns,1
+pmu_top,power_mw,178.51
+pmu_top,setup_slack_ns,0.037595
+pmu_top,synth_cells,6163
+pmu_top,timed_endpoints,13290
+pmu_top,wire_length_um,422506
