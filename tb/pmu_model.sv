@@ -716,7 +716,7 @@ package pmu_model_pkg;
       return text == "" ? " none" : text;
     endfunction
 
-    // HELPERS FOR THE BENCH
+    // REGISTER WORDS FOR THE BENCH
     function bit [63:0] evsel_word(int t, int w);
       bit [63:0] word = 0;
       for (int j = 0; j < 8; j++) begin

@@ -17,50 +17,6 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# Every site of every row must hold a cell, or a partition or its halo.
-proc check_rows_full {block} {
-    set blocked {}
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        if {[[$inst getMaster] isBlock]} {
-            set halo [$inst getHalo]
-            lappend blocked [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-                [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
-        }
-    }
-    set cells [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        dict lappend cells [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-    set gaps 0
-    set first ""
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set spans [expr {[dict exists $cells [$box yMin]] ? [dict get $cells [$box yMin]] : {}}]
-        foreach area $blocked {
-            lassign $area left bottom right top
-            if {$bottom < [$box yMax] && [$box yMin] < $top} { lappend spans [list $left $right] }
-        }
-        set reach [$box xMin]
-        foreach span [lsort -integer -index 0 $spans] {
-            lassign $span left right
-            if {$left >= [$box xMax] || $right <= [$box xMin]} continue
-            if {$left > $reach} {
-                incr gaps
-                if {$first eq ""} { set first "[$row getName] at [ord::dbu_to_microns $reach] um" }
-            }
-            set reach [expr {max($reach, $right)}]
-        }
-        if {$reach < [$box xMax]} {
-            incr gaps
-            if {$first eq ""} { set first "[$row getName] at [ord::dbu_to_microns $reach] um" }
-        }
-    }
-    if {$gaps} { error "$gaps gaps left in the rows, the first in $first" }
-    puts "fill: every row full"
-}
 check_rows_full $block
 
 # CHECKS
