@@ -22,8 +22,8 @@ in [tools/README.rst](tools/README.rst).
 
 Base outline (A0) only: routed, filled and streamed to GDS at both levels.
 The reduced outline (B0) is derived (`make b0-outline`) but not built.
-Both levels are signed off in A0: `SIGNOFF PASS pmu_part` and `SIGNOFF PASS pmu_top`
-(commit b448988). What the sign-off command does not measure and is not
+Both levels are signed off in A0: `SIGNOFF PASS pmu_part` (commit 449f214)
+and `SIGNOFF PASS pmu_top` (commit b448988, which changed only `runs/`). What the sign-off command does not measure and is not
 met stands in [signoff/pending](signoff/pending): the size, and B0.
 
 RTL freeze: commit 6aa7cf7, the last change under `rtl/`. The A0 outlines
@@ -32,9 +32,10 @@ at freeze are a partition of 100.872 x 83.700 um and a die of 445.284 x
 partitions of 101.466 x 77.760 um at 48.0%. Later RTL changes need a reason
 from a report, a review or a failing test.
 
-Figures are from commit b448988, sign-off run of each level
-(`build/signoff/NAME/report.json`, excerpts in [runs/](runs/index.rst)),
-unless the row names another run.
+Figures are from those two sign-off runs (`build/signoff/NAME/report.json`,
+result lines in [runs/](runs/index.rst)) unless the row names another run.
+The flat timing and the own scripts ran on the same layouts, which rebuild
+byte for byte from the current commit.
 
 | target | specification | measured | from |
 |---|---|---|---|
