@@ -109,3 +109,12 @@ taps and fill. Each record beside this table gives the paths and the reasons.
      - 0
      - 0 beyond stock markers
      - 20,245 placed cells, die 445.3 x 197.6 um
+   * - `own-checks <own-checks.rst>`_
+     - both levels, routed
+     - scan shift, four-state, clocks, CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 36 chains pass; CI 10 of 10 legs in 15.5 min
