@@ -32,6 +32,11 @@ at freeze are a partition of 100.872 x 83.700 um and a die of 445.284 x
 partitions of 101.466 x 77.760 um at 48.0%. Later RTL changes need a reason
 from a report, a review or a failing test.
 
+`make signoff` from a clean clone of commit 404a9ab rebuilt both levels to
+GDS in 38 minutes, gave `SIGNOFF PASS` for both, with every figure within 2%
+of [runs/signoff.csv](runs/signoff.csv), and passed every own check (flat
+timing, clock report, scan shift, four-state run, floorplan, SLVT and B0).
+
 Figures are from those two sign-off runs (`build/signoff/NAME/report.json`,
 result lines in [runs/](runs/index.rst)) unless the row names another run.
 The flat timing and the own scripts ran on the same layouts, which rebuild
