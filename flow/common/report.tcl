@@ -232,3 +232,35 @@ proc check_rows_full {block} {
     if {$gaps} { error "$gaps gaps left in the rows, the first in $first" }
     puts "fill: every row full"
 }
+
+# Antenna check, detailed route on eight threads, the router's own check,
+# the database written ahead of extraction (which drops the router's
+# patches), then one extraction that each corner reads on its own, so that
+# the fast corner is not left with the slow one's values. The kit's
+# technology LEF states no antenna rules, so the antenna check finds nothing
+# today; it runs so that a rule added later is not passed over.
+proc route_and_extract {build_dir} {
+    set antenna_faults [check_antennas -report_file $build_dir/antenna.rpt]
+    if {$antenna_faults} { error "$antenna_faults antenna violations on global routes" }
+
+    set stage_threads [thread_count]
+    set_thread_count 8
+    detailed_route -output_drc $build_dir/route.drc.rpt -verbose 1
+    set_thread_count $stage_threads
+
+    set antenna_faults [check_antennas -report_file $build_dir/antenna.rpt]
+    detailed_route -check_only -output_drc $build_dir/route.drc.rpt
+    set channel [open $build_dir/route.drc.rpt]
+    set route_faults [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    puts "routing: $route_faults violations, $antenna_faults antenna violations"
+
+    write_stage $build_dir route
+    if {$antenna_faults || $route_faults} {
+        error "$route_faults routing and $antenna_faults antenna violations left"
+    }
+
+    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+    write_spef $build_dir/route.spef
+    foreach corner {ss ff} { read_spef -corner $corner $build_dir/route.spef }
+}

@@ -97,41 +97,8 @@ if {[worst_slack -max] < -10 || [worst_slack -min] < 0} {
     error "timing on global routes is not near closure"
 }
 
-# ANTENNAS
-# The kit's technology LEF states no antenna rules and its library has no
-# diode, so there is nothing to repair. The check still runs, so that a rule
-# added later is not passed over.
-set antenna_faults [check_antennas -report_file $build_dir/antenna.rpt]
-if {$antenna_faults} { error "$antenna_faults antenna violations on global routes" }
-
-# DETAILED ROUTE
-# The router alone runs on eight threads, pinned like the rest.
-set stage_threads [thread_count]
-set_thread_count 8
-detailed_route -output_drc $build_dir/route.drc.rpt -verbose 1
-set_thread_count $stage_threads
-
-set antenna_faults [check_antennas -report_file $build_dir/antenna.rpt]
-detailed_route -check_only -output_drc $build_dir/route.drc.rpt
-set channel [open $build_dir/route.drc.rpt]
-set route_faults [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
-puts "routing: $route_faults violations, $antenna_faults antenna violations"
-
-# OUTPUT
-# The database is written ahead of extraction, which drops the router's
-# patches.
-write_stage $build_dir route
-if {$antenna_faults || $route_faults} {
-    error "$route_faults routing and $antenna_faults antenna violations left"
-}
-
-# TIMING ON EXTRACTED WIRES
-# One set of rules serves both corners, and each corner reads the result on
-# its own, so that the fast corner is not left with the slow one's values.
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/route.spef
-foreach corner {ss ff} { read_spef -corner $corner $build_dir/route.spef }
+# DETAILED ROUTE AND EXTRACTION
+route_and_extract $build_dir
 report_checks -path_delay max -corner ss -format slack_only
 report_checks -path_delay min -corner ff -format slack_only
 report_tns -max -digits 1
