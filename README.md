@@ -50,7 +50,7 @@ byte for byte from the current commit.
 | scan shift | 100 MHz, full scan | 36 chains, each returns its pattern; shift slack flat +645 ps setup, +1.0 ps hold | `make scan-shift-part scan-shift-top flat-timing` |
 | port budgets | slot 450, event 500, occupancy 550 ps in; register port 1.6 ns; irq 500 ps | held by the SDC from the mean clock arrival; port registers within 5.5 ps of their mean (limit 30) | sign-off sdc, clocks |
 | throughput | 24 slots and 16 events a cycle, none lost | 24.000 and 16.000 | `FIGURE` lines of `test=workload` |
-| power | for the record | partition 20.9 mW, top 178.5 mW with its eight partitions, at TT on the workload; SRAM power is the 0.5 mW each that the specification counts | sign-off power (estimate: typical-only SRAM view) |
+| power | for the record | partition 20.9 mW, top 178.5 mW with its eight partitions, at TT on the workload; SRAM power from its Liberty view plus the 0.5 mW each that the specification counts | sign-off power (estimate: typical-only SRAM view) |
 | counter read | at most 8 core cycles from sampled request to the top's register | 7 or 8 by the bank phase, bounded by an RTL assertion | bench, all runs |
 | partition utilization | 45% | 44.8% placed (47.5% after the clock tree and repairs) | run part-c96; sign-off placement |
 | channels | at most 10 um | 5.83 um | `make check-floorplan` |
@@ -75,7 +75,8 @@ under `$FLOW_HOME`, Verilator, KLayout and OpenROAD.
 | `make ci` | the same legs without the environment set-up |
 | `make place-part`, `make gds-part`, `make views-part` | the partition to placement, to GDS, and its routed views |
 | `make place-top`, `make gds-top` | the top to placement and to GDS |
-| `make signoff` | both levels from the sources to GDS, the sign-off command on each, then the project's own checks (about an hour) |
+| `make signoff` | both levels from the sources to GDS, the sign-off command on each, then the project's own checks (38 minutes on this machine) |
+| `make handoff` | each level's GDS, netlist, parasitics per corner and SDC, the partition's LEF and timing views, and the pin order, under `build/handoff` |
 | `make doc-pictures` | the pictures in `doc/images` from the final DEFs |
 
 CI runs the sign-off bench at both levels with coverage and mutants at the
