@@ -229,7 +229,7 @@ clean-ci:
 # SIGN-OFF
 # Every level from the sources to GDS, the sign-off command on each, then the
 # project's own checks on the routed layouts. Outside CI: a whole run takes
-# about an hour and most of the machine's memory.
+# about 40 minutes with most of the machine.
 SIGNOFF_DIR := $(BUILD)/signoff
 OWN_CHECKS := flat-timing clock-report test-flat-timing scan-shift-part scan-shift-top \
     xprop-top test-xprop check-floorplan test-check-floorplan slvt-share b0-outline
