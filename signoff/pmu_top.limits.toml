@@ -69,3 +69,7 @@ min = 24
 [[goal]]
 figure = "bench_events_per_cycle"
 min = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 88006
