@@ -6,11 +6,29 @@ SHELL := /bin/bash
 BUILD ?= build
 export BUILD
 
+# REVISION
+# A0 is the first outline and B0 the 6% shorter one. Both lay out the netlists
+# that synthesis makes from the frozen RTL, so synthesis is shared and each
+# revision has its own layout folders. A B0 target is the A0 target's name
+# with -b0 appended, which runs it again with REVISION=b0.
+REVISION ?= a0
+export REVISION
+ifeq ($(REVISION),a0)
+LEVEL_SUFFIX :=
+else ifeq ($(REVISION),b0)
+LEVEL_SUFFIX := _b0
+else
+$(error REVISION is a0 or b0, not $(REVISION))
+endif
+
 include tools/tools.mk
 
 # PARTITION FILES
 PART_SYNTH_DIR := $(BUILD)/synth_pmu_part
-PART_DIR := $(BUILD)/pmu_part
+PART_DIR := $(BUILD)/pmu_part$(LEVEL_SUFFIX)
+# The top's synthesis reads the A0 partition's placed slow view in both
+# revisions, so that both lay out one top netlist.
+A0_PART_LIB_SS := $(BUILD)/pmu_part/pmu_part_SS.lib
 PART_NETLIST := $(PART_SYNTH_DIR)/pmu_part.v
 PART_FLOORPLAN := $(PART_DIR)/floorplan.odb
 PART_GLOBAL := $(PART_DIR)/global_place.odb
@@ -27,7 +45,9 @@ PART_RTL := $(sort $(wildcard rtl/pmu_part*.sv rtl/pmu_fold_bank*.sv \
     rtl/pmu_secded_*.sv rtl/pmu_sram.sv rtl/pmu_clock_gate.sv))
 PART_FUNC_SDC := constraints/pmu_part.func.sdc
 PART_SDC := $(PART_FUNC_SDC) constraints/pmu_part.shift.sdc /opt/signoff/sdc.tcl
-COMMON_TCL := $(filter-out flow/common/check_mode.tcl,$(sort $(wildcard flow/common/*.tcl)))
+# Files that only one stage reads are listed with that stage.
+STAGE_TCL := flow/common/check_mode.tcl flow/common/pins.tcl flow/common/eco.tcl
+COMMON_TCL := $(filter-out $(STAGE_TCL),$(sort $(wildcard flow/common/*.tcl)))
 PART_SETUP := $(COMMON_TCL) flow/pmu_part/setup.tcl $(PART_SDC)
 
 # SIGNATURES
@@ -64,7 +84,7 @@ $(PART_NETLIST): $(PART_NETLIST).sum
 floorplan-part: $(PART_FLOORPLAN)
 
 PART_FLOORPLAN_INPUTS := $(PART_NETLIST) $(PART_SETUP) flow/pmu_part/floorplan.tcl \
-    flow/pmu_part/pdn.tcl
+    flow/pmu_part/pdn.tcl flow/common/pins.tcl $(if $(LEVEL_SUFFIX),$(BUILD)/pmu_part/floorplan.def)
 PART_FLOORPLAN_RUN := $(call layout,flow/pmu_part/floorplan.tcl)
 
 $(PART_FLOORPLAN).sum: $(PART_FLOORPLAN_INPUTS) FORCE
@@ -77,7 +97,8 @@ $(PART_FLOORPLAN): $(PART_FLOORPLAN).sum
 global-place-part: $(PART_GLOBAL)
 place-part: $(PART_PLACE)
 
-PART_GLOBAL_INPUTS := $(PART_FLOORPLAN) $(PART_SETUP) flow/pmu_part/global_place.tcl
+PART_GLOBAL_INPUTS := $(PART_FLOORPLAN) $(PART_SETUP) flow/pmu_part/global_place.tcl \
+    $(if $(LEVEL_SUFFIX),$(BUILD)/pmu_part/scan_chains.txt)
 PART_GLOBAL_RUN := $(call layout,flow/pmu_part/global_place.tcl)
 
 $(PART_GLOBAL).sum: $(PART_GLOBAL_INPUTS) FORCE
@@ -155,6 +176,20 @@ $(PART_LIB_TT): $(PART_LIB_TT).sum
 $(PART_LIB_FF): $(PART_LIB_FF).sum
 	$(call part_view,ff) 2>&1 | tee $(PART_DIR)/abstract_ff.log
 
+# B0 TARGETS
+# A B0 stage reads A0 files that only an A0 run can make: the partition's
+# pins come from the A0 floorplan, the top's pins from the A0 top floorplan,
+# the scan chains from the A0 placements, and the top's synthesis reads the
+# A0 partition's slow view.
+ifeq ($(REVISION),a0)
+B0_PART_FROM_A0 := $(BUILD)/pmu_part/floorplan.odb $(BUILD)/pmu_part/global_place.odb
+B0_TOP_FROM_A0 := $(B0_PART_FROM_A0) $(BUILD)/pmu_top/floorplan.odb $(BUILD)/pmu_top/place.odb \
+    $(BUILD)/synth_pmu_top/pmu_top.v
+%-b0: FORCE
+	$(MAKE) --no-print-directory REVISION=a0 $(if $(findstring top,$*)$(findstring signoff,$*),$(B0_TOP_FROM_A0),$(B0_PART_FROM_A0))
+	$(MAKE) --no-print-directory REVISION=b0 $*
+endif
+
 # CLEAN
 clean: clean-part
 
@@ -169,6 +204,7 @@ clean-part:
 -include flow/pmu_part/backend.mk
 -include flow/sim.mk
 -include flow/checks.mk
+-include flow/pins.mk
 
 # CONTINUOUS INTEGRATION
 # Synthesis, floorplan, global and detailed placement of the partition. The
@@ -201,7 +237,7 @@ early-top: views-part $(TOP_PLACE)
 # Every leg runs, whatever the legs before it gave. Each leg's output goes to
 # the console and to its own log, and the summary to legs.txt.
 CI_LEGS := signoff-part signoff-top ci-part equiv-part early-part early-top \
-    check-floorplan test-check-floorplan slvt-share b0-outline
+    check-floorplan test-check-floorplan slvt-share b0-outline test-compare-pins
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -227,23 +263,50 @@ clean-ci:
 	rm -rf $(CI_DIR)
 
 # SIGN-OFF
-# Every level from the sources to GDS, the sign-off command on each, then the
-# project's own checks on the routed layouts. Outside CI: a whole run takes
-# about 40 minutes with most of the machine.
+# Every level of both revisions from the sources to GDS, the sign-off command
+# on each, the project's own checks on the routed layouts, and the hand-off
+# views. The work goes in phases, and inside a phase the layouts and sign-off
+# runs that do not depend on each other run side by side. Outside CI: a whole
+# run takes about two hours with the whole machine.
 SIGNOFF_DIR := $(BUILD)/signoff
-OWN_CHECKS := flat-timing clock-report test-flat-timing scan-shift-part scan-shift-top \
-    xprop-top test-xprop check-floorplan test-check-floorplan slvt-share b0-outline
+PART_LEVEL := pmu_part$(LEVEL_SUFFIX)
+TOP_LEVEL := pmu_top$(LEVEL_SUFFIX)
+OWN_CHECKS := flat-timing clock-report scan-shift-part scan-shift-top xprop-top check-floorplan \
+    slvt-share
+A0_CHECKS := test-flat-timing test-xprop test-check-floorplan b0-outline test-compare-pins
+B0_CHECKS := compare-pins
 
-.PHONY: signoff signoff-part-full signoff-top-full
+.PHONY: signoff signoff-part-full signoff-top-full layout-part layout-top own-checks \
+    part-signoff-top-layout
 
-signoff-part-full: gds-part views-part
-	$(SIGNOFF) signoff/pmu_part.toml --out $(SIGNOFF_DIR)/pmu_part
+layout-part: gds-part views-part
+layout-top: gds-top
 
-signoff-top-full: gds-top signoff-part-full
-	$(SIGNOFF) signoff/pmu_top.toml --out $(SIGNOFF_DIR)/pmu_top
+signoff-part-full: layout-part
+	$(SIGNOFF) signoff/$(PART_LEVEL).toml --out $(SIGNOFF_DIR)/$(PART_LEVEL)
 
-signoff: signoff-part-full signoff-top-full
-	$(MAKE) --no-print-directory $(OWN_CHECKS)
+signoff-top-full: layout-top
+	$(SIGNOFF) signoff/$(TOP_LEVEL).toml --out $(SIGNOFF_DIR)/$(TOP_LEVEL)
+
+own-checks: $(OWN_CHECKS) $(if $(LEVEL_SUFFIX),$(B0_CHECKS),$(A0_CHECKS))
+
+# The partition's sign-off beside the top's layout, in one make, since both
+# read the partition's views.
+part-signoff-top-layout: signoff-part-full layout-top
+
+# A b0- target here runs its B0 target in a make of its own and skips the A0
+# step of the -b0 rule, because an earlier phase has built what it reads from
+# A0.
+b0_run = $(MAKE) --no-print-directory REVISION=b0 $(1)
+signoff:
+	$(MAKE) --no-print-directory layout-part
+	$(MAKE) --no-print-directory -k -j 3 signoff-part-full layout-top b0-layout-part
+	$(MAKE) --no-print-directory -k -j 3 signoff-top-full b0-part-signoff-top-layout
+	$(MAKE) --no-print-directory -k -j 2 b0-signoff-top-full own-checks
+	$(MAKE) --no-print-directory -k b0-own-checks handoff b0-handoff
+
+b0-%: FORCE
+	$(call b0_run,$*)
 
 # HAND-OFF VIEWS
 # What chip integration takes: GDS, netlist, parasitics per corner and SDC of

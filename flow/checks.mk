@@ -2,16 +2,16 @@
 # Sign-off times each level alone. These checks time the top with every
 # partition flat inside it, and measure the clock tree at each level. They
 # read the final netlists and wires of both levels.
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR := $(CHECK_DIR)
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
 CLOCK_DIR := $(CHECKS_DIR)/clocks
 PARASITICS_DIR := $(CHECKS_DIR)/parasitics
 FLAT_CASES := $(CHECKS_DIR)/flat_timing_cases
 
-FLAT_TOP_DB := $(BUILD)/pmu_top/final.odb
-FLAT_TOP_NETLIST := $(BUILD)/pmu_top/final.v
-FLAT_PART_NETLIST := $(BUILD)/pmu_part/final.v
-FLAT_PART_VIEWS := $(BUILD)/pmu_part/routed
+FLAT_TOP_DB := $(TOP_DIR)/final.odb
+FLAT_TOP_NETLIST := $(TOP_DIR)/final.v
+FLAT_PART_NETLIST := $(PART_DIR)/final.v
+FLAT_PART_VIEWS := $(PART_DIR)/routed
 FLAT_CORNERS := ss tt ff
 
 part_spef = $(FLAT_PART_VIEWS)/pmu_part.$(1).spef

@@ -1,14 +1,14 @@
 include tools/sim.mk
 
 # SIMULATION FILES
-SIM_DIR := $(BUILD)/sim
+SIM_DIR := $(BUILD)/sim$(LEVEL_SUFFIX)
 SIM_CELLS := $(SIM_DIR)/cells/cells.f
 SIM_SRAM := models/fakeram7_64x28.sv
 SIM_RTL := $(sort $(wildcard rtl/pmu_*.sv))
-SIM_PART_NETLIST := $(BUILD)/pmu_part/final.v
-SIM_TOP_NETLIST := $(BUILD)/pmu_top/final.v
-SIM_PART_CHAINS := $(BUILD)/pmu_part/scan_chains.txt
-SIM_TOP_CHAINS := $(BUILD)/pmu_top/scan_chains.txt
+SIM_PART_NETLIST := $(PART_DIR)/final.v
+SIM_TOP_NETLIST := $(TOP_DIR)/final.v
+SIM_PART_CHAINS := $(PART_DIR)/scan_chains.txt
+SIM_TOP_CHAINS := $(TOP_DIR)/scan_chains.txt
 
 .PHONY: scan-shift-part scan-shift-top xprop-top xprop-top-rtl xprop-top-netlist test-xprop \
     clean-sim

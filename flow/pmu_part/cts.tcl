@@ -6,6 +6,7 @@ read_constraints $func_sdc
 source $kit_dir/setRC.tcl
 set_layers
 set block [ord::get_db_block]
+keep_revision_logic
 
 # CLOCK WIRES
 # The platform prices clock wires at 51 ohm/um, far above what the tree gets
@@ -141,7 +142,7 @@ foreach corner {ss ff} {
     report_clock_latency -corner $corner
     puts [format "mean arrival at the registers, %s: %.1f" $corner [mean_clock_arrival clk $corner]]
 }
-report_utilization $block 0.45
+report_utilization $block $utilization_target
 report_checks -path_delay max -corner ss -format slack_only
 report_checks -path_delay min -corner ff -format slack_only
 report_tns -min -digits 1

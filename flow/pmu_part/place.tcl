@@ -6,6 +6,7 @@ read_constraints $func_sdc
 source $kit_dir/setRC.tcl
 set_layers
 set block [ord::get_db_block]
+keep_revision_logic
 
 # REPAIR AND LEGALIZATION
 # Setup repair runs only where placement leaves a miss, because it rebuilds
@@ -30,7 +31,7 @@ check_constraints $build_dir/place.constraints.rpt
 # REPORTS
 estimate_parasitics -placement
 report_cell_counts $block
-report_utilization $block 0.45
+report_utilization $block $utilization_target
 report_timing_summary $build_dir place
 
 # OUTPUT

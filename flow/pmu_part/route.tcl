@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 set_layers
 set block [ord::get_db_block]
+keep_revision_logic
 
 # GLOBAL ROUTE
 # The M6 bands of the floorplan stay blocked, so M6 carries a third less.

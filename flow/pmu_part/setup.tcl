@@ -3,7 +3,8 @@ source flow/common/scan.tcl
 source flow/common/report.tcl
 
 set design pmu_part
-set build_dir $::env(BUILD)/pmu_part
+set a0_build_dir $::env(BUILD)/pmu_part
+set build_dir $::env(BUILD)/pmu_part$level_suffix
 set netlist $::env(BUILD)/synth_pmu_part/pmu_part.v
 set func_sdc constraints/pmu_part.func.sdc
 set shift_sdc constraints/pmu_part.shift.sdc
@@ -21,6 +22,11 @@ proc set_layers {} {
 
 # SCAN
 set scan_chains 4
+
+# UTILIZATION
+# Placed cells and SRAMs over the core: A0 was sized for 45%, and B0 may
+# reach 48%. The stages report it against that figure.
+set utilization_target [dict get {a0 0.45 b0 0.48} $revision]
 
 # TIMING AT PLACEMENT
 set place_corner ss

@@ -6,6 +6,7 @@ read_constraints $func_sdc
 source $kit_dir/setRC.tcl
 set_layers
 set block [ord::get_db_block]
+keep_revision_logic
 
 # CLOCK WIRES
 # The platform prices clock wires at 51 ohm/um, far above what the tree gets

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 set_layers
 set block [ord::get_db_block]
+keep_revision_logic
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion.rpt -verbose

@@ -1,11 +1,11 @@
 # TOP FILES
 TOP_SYNTH_DIR := $(BUILD)/synth_pmu_top
-TOP_DIR := $(BUILD)/pmu_top
+TOP_DIR := $(BUILD)/pmu_top$(LEVEL_SUFFIX)
 TOP_NETLIST := $(TOP_SYNTH_DIR)/pmu_top.v
 TOP_FLOORPLAN := $(TOP_DIR)/floorplan.odb
 TOP_PDN := $(TOP_DIR)/pdn.odb
 TOP_PLACE := $(TOP_DIR)/place.odb
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR := $(BUILD)/checks$(LEVEL_SUFFIX)
 
 TOP_RTL := $(filter-out $(PART_RTL),$(sort $(wildcard rtl/pmu_*.sv)))
 TOP_FUNC_SDC := constraints/pmu_top.func.sdc
@@ -28,9 +28,9 @@ TOP_SETUP := $(COMMON_TCL) flow/pmu_top/setup.tcl $(TOP_SDC) $(TOP_PART_LEF) $(T
 # bars.
 synth-top: $(TOP_NETLIST)
 
-TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(PART_LIB_SS) flow/common/kit.tcl tools/synth.tcl
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(A0_PART_LIB_SS) flow/common/kit.tcl tools/synth.tcl
 TOP_SYNTH := $(call synthesize,pmu_top,$(TOP_SYNTH_DIR),$(TOP_FUNC_SDC),$(TOP_RTL),\
-    libs=$(PART_LIB_SS) allow=DFFASRHQNx1_ASAP7_75t_L)
+    libs=$(A0_PART_LIB_SS) allow=DFFASRHQNx1_ASAP7_75t_L)
 
 $(TOP_NETLIST).sum: $(TOP_SYNTH_INPUTS) FORCE
 	$(call signature,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH))
@@ -41,8 +41,12 @@ $(TOP_NETLIST): $(TOP_NETLIST).sum
 # FLOORPLAN AND POWER
 floorplan-top: $(TOP_PDN)
 
-TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SETUP) $(PART_PLACE) flow/pmu_top/floorplan.tcl
-TOP_FLOORPLAN_RUN := $(call layout,flow/pmu_top/floorplan.tcl)
+# B0 has a floorplan script of its own, which takes its pins from the A0
+# floorplan.
+TOP_FLOORPLAN_SCRIPT := flow/pmu_top/floorplan$(LEVEL_SUFFIX).tcl
+TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SETUP) $(PART_PLACE) $(TOP_FLOORPLAN_SCRIPT) \
+    flow/pmu_top/floorplan_procs.tcl flow/common/pins.tcl $(if $(LEVEL_SUFFIX),$(BUILD)/pmu_top/floorplan.def)
+TOP_FLOORPLAN_RUN := $(call layout,$(TOP_FLOORPLAN_SCRIPT))
 
 $(TOP_FLOORPLAN).sum: $(TOP_FLOORPLAN_INPUTS) FORCE
 	$(call signature,$(TOP_FLOORPLAN_INPUTS),$(TOP_FLOORPLAN_RUN))
@@ -62,7 +66,8 @@ $(TOP_PDN): $(TOP_PDN).sum
 # PLACEMENT
 place-top: $(TOP_PLACE)
 
-TOP_PLACE_INPUTS := $(TOP_PDN) $(TOP_SETUP) flow/pmu_top/place.tcl flow/pmu_top/scan.tcl
+TOP_PLACE_INPUTS := $(TOP_PDN) $(TOP_SETUP) flow/pmu_top/place.tcl flow/pmu_top/scan.tcl \
+    $(if $(LEVEL_SUFFIX),$(BUILD)/pmu_top/scan_chains.txt)
 TOP_PLACE_RUN := $(call layout,flow/pmu_top/place.tcl)
 
 $(TOP_PLACE).sum: $(TOP_PLACE_INPUTS) FORCE
@@ -80,11 +85,12 @@ lef_words = $(foreach lef,$(1),--lef $(lef))
 check-floorplan: $(PART_PLACE) $(TOP_PLACE)
 	python3 scripts/check_floorplan.py --level partition --def $(PART_DIR)/place.def \
 	    $(call lef_words,$(KIT_LEFS)) --settings flow/pmu_part/setup.tcl \
-	    --limits signoff/pmu_part.limits.toml --sram-orientations "R0 MY" \
-	    --report $(CHECK_DIR)/floorplan_pmu_part.txt
+	    --limits signoff/pmu_part$(LEVEL_SUFFIX).limits.toml --sram-orientations "R0 MY" \
+	    $(if $(LEVEL_SUFFIX),--max-utilization 0.48) --report $(CHECK_DIR)/floorplan_pmu_part.txt
 	python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/place.def \
 	    $(call lef_words,$(KIT_LEFS) $(TOP_PART_LEF)) --settings flow/pmu_top/setup.tcl \
-	    --limits signoff/pmu_top.limits.toml --report $(CHECK_DIR)/floorplan_pmu_top.txt
+	    --limits signoff/pmu_top$(LEVEL_SUFFIX).limits.toml $(if $(LEVEL_SUFFIX),--west-pin-ratio 1) \
+	    --report $(CHECK_DIR)/floorplan_pmu_top.txt
 
 b0-outline: $(PART_PLACE) $(TOP_FLOORPLAN)
 	python3 scripts/b0_outline.py --top-def $(TOP_DIR)/floorplan.def --partition-def $(PART_DIR)/place.def \
