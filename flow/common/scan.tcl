@@ -100,30 +100,71 @@ proc stitch_scan_chains {block master_name chains in_port out_port report} {
             [serpentine [lrange $gated $half end] $band up]]
         set order [concat $order [nearest_path $free [lindex $order end]]]
 
-        set net [port_net $block "$in_port\[$chain\]"]
-        foreach flop $order {
-            set inst [lindex $flop 0]
-            [$inst findITerm SI] connect $net
-            set output [$inst findITerm QN]
-            set net [$output getNet]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
-                $output connect $net
-            }
-        }
-        set out [$block findBTerm "$out_port\[$chain\]"]
-        set tied [$out getNet]
-        if {$tied ne "NULL"} {
-            $out disconnect
-            remove_unread $tied
-        }
-        $out connect $net
+        connect_chain $block "$in_port\[$chain\]" "$out_port\[$chain\]" [lmap flop $order { lindex $flop 0 }]
 
         puts $channel "chain $chain $in_port\[$chain\] $out_port\[$chain\] [llength $order] flops, [llength $free] free-running"
         foreach flop $order { puts $channel "  [[lindex $flop 0] getName]" }
         puts "scan chain $chain: [llength $order] flops ([llength $free] on the free-running clock)"
     }
     close $channel
+}
+
+# The flops go between the chain's ports in the given order, each QN to the
+# next SI. A tie that held the output port low goes.
+proc connect_chain {block in_port out_port insts} {
+    set net [port_net $block $in_port]
+    foreach inst $insts {
+        [$inst findITerm SI] connect $net
+        set output [$inst findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+            $output connect $net
+        }
+    }
+    set out [$block findBTerm $out_port]
+    set tied [$out getNet]
+    if {$tied ne "NULL"} {
+        $out disconnect
+        remove_unread $tied
+    }
+    $out connect $net
+}
+
+# STITCH FROM A LIST
+# B0 keeps the A0 chains flop for flop, so that the A0 test patterns serve it
+# and its netlist is the A0 netlist. The list is the chain report of A0, and
+# every scan flop of the block must stand in it once.
+proc stitch_from_list {block master_name list_file report} {
+    set channel [open $list_file]
+    set lines [split [string trimright [read $channel]] \n]
+    close $channel
+    set chains {}
+    foreach line $lines {
+        if {[regexp {^chain (\d+) } $line -> chain]} {
+            lappend chains $chain {}
+        } elseif {[regexp {^  (\S+)$} $line -> name] && [llength $chains]} {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
+                error "$list_file: $name is no scan flop of this block"
+            }
+            lset chains end [concat [lindex $chains end] [list $inst]]
+        } else {
+            error "$list_file: unread line '$line'"
+        }
+    }
+    set listed [lsort [lmap inst [concat {*}[dict values $chains]] { $inst getName }]]
+    set flops [lsort [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq $master_name ? [$inst getName] : [continue]}
+    }]]
+    if {$listed ne $flops} {
+        error "$list_file lists [llength $listed] flops for the block's [llength $flops] scan flops"
+    }
+    dict for {chain insts} $chains {
+        connect_chain $block "scan_in\[$chain\]" "scan_out\[$chain\]" $insts
+        puts "scan chain $chain: [llength $insts] flops as listed"
+    }
+    file copy -force $list_file $report
 }
 
 # Flops of one half strip in bands of the given height, from north to south

@@ -1,4 +1,5 @@
 source flow/pmu_part/setup.tcl
+source flow/common/pins.tcl
 
 read_layout_views
 read_timing_views $place_corner
@@ -9,11 +10,18 @@ check_constraints $build_dir/floorplan.constraints.rpt
 set block [ord::get_db_block]
 
 # DIE
-# The core holds the placed cells, taps and SRAMs at 45% utilization. It is
-# set in whole sites and rows, with a margin of two rows all round, so that
-# rows, tracks and pins all fall on the kit's grid.
-set core_sites 1848
-set core_rows 306
+# The core is set in whole sites and rows, with a margin of two rows all
+# round, so that rows, tracks and pins all fall on the kit's grid.
+# A0: the core holds the placed cells, taps and SRAMs at 45% utilization.
+# B0: 284 rows are what the top's height of 0.94 of A0 leaves a partition
+# (scripts/b0_outline.py derives it). At the A0 placed area, 1,859 sites
+# would give exactly the 48% allowed, which leaves nothing for the B0
+# placement's own repairs, so the core is 11 sites wider (47.7% at the A0
+# placed area) and the top's channels take up the difference.
+switch $revision {
+    a0 { set core_sites 1848; set core_rows 306 }
+    b0 { set core_sites 1870; set core_rows 284 }
+}
 foreach library [[ord::get_db] getLibs] {
     set site [$library findSite $kit_site]
     if {$site ne "NULL"} break
@@ -149,60 +157,88 @@ if {[llength $unplanned] || [llength $missing]} {
     error "pin plan and ports differ: not planned {$unplanned}, not ports {$missing}"
 }
 
-set edge_left [expr {$margin + 1.0}]
-set edge_right [expr {$core_right - 1.0}]
-set middle [expr {$die_width / 2}]
-set middle_pitch 0.144
-set middle_left [expr {$middle - $middle_pitch * ([llength $middle_west] + 4)}]
-set middle_right [expr {$middle + $middle_pitch * ([llength $middle_east] + 4)}]
-
-# Evenly over a stretch of the edge, both ends included.
-proc spread {names left right} {
-    set step [expr {($right - $left) / max([llength $names] - 1, 1)}]
-    set places {}
-    foreach name $names {
-        lappend places $name $left
-        set left [expr {$left + $step}]
+proc place_pins_from_a0 {def_file die_width die_height} {
+    lassign [def_signal_pins $def_file] a0_width a0_height pins
+    set pins [lsort -real -index 4 $pins]
+    set ports [lmap bterm [[ord::get_db_block] getBTerms] {
+        expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
+    }]
+    if {[lsort [lmap pin $pins { lindex $pin 0 }]] ne [lsort $ports]} {
+        error "the A0 pins of $def_file are not this partition's signal pins"
     }
-    return $places
+    set pair 0.144
+    set shift [expr {round(($die_width - $a0_width) / 2 / $pair) * $pair}]
+    foreach pin $pins {
+        lassign $pin name layer width height x
+        place_pin -pin_name $name -layer $layer -pin_size [list $width $height] \
+            -location [list [expr {$x + $shift}] $die_height] -force_to_die_boundary
+    }
+    puts [format "pins: %d from the A0 floorplan, moved %.3f um east" [llength $pins] $shift]
 }
 
-set targets [dict create clk $middle]
-dict for {name x} [spread $west $edge_left $middle_left] { dict set targets $name $x }
-dict for {name x} [spread $east $middle_right $edge_right] { dict set targets $name $x }
-set index 0
-foreach name [lreverse $middle_west] {
-    dict set targets $name [expr {$middle - $middle_pitch * [incr index]}]
-}
-set index 0
-foreach name $middle_east {
-    dict set targets $name [expr {$middle + $middle_pitch * [incr index]}]
-}
+# A0 spreads the pins as planned below. B0 takes every pin from the A0
+# floorplan in the same order, layer and shape, moved east by the whole
+# number of M3 and M5 track pairs nearest to half the extra width, so that
+# the pins stay centred over the same logic and the top's spine wiring keeps
+# its order.
+set middle [expr {$die_width / 2}]
+if {$revision eq "a0"} {
+    set edge_left [expr {$margin + 1.0}]
+    set edge_right [expr {$core_right - 1.0}]
+    set middle_pitch 0.144
+    set middle_left [expr {$middle - $middle_pitch * ([llength $middle_west] + 4)}]
+    set middle_right [expr {$middle + $middle_pitch * ([llength $middle_east] + 4)}]
 
-# A scan pin takes the place of the nearest planned pin, which moves on by
-# half a step. Chain k enters at the first eighth of its quarter and leaves
-# at the third.
-set quarter [expr {($edge_right - $edge_left) / $scan_chains}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set start [expr {$edge_left + $quarter * $chain}]
-    dict set targets "scan_in\[$chain\]" [expr {$start + $quarter / 4 + 0.05}]
-    dict set targets "scan_out\[$chain\]" [expr {$start + 3 * $quarter / 4 + 0.05}]
-}
+    # Evenly over a stretch of the edge, both ends included.
+    proc spread {names left right} {
+        set step [expr {($right - $left) / max([llength $names] - 1, 1)}]
+        set places {}
+        foreach name $names {
+            lappend places $name $left
+            set left [expr {$left + $step}]
+        }
+        return $places
+    }
 
-set layer_tracks {M5 {0.012 0.048} M3 {0.009 0.036}}
-set pin_sizes {M5 {0.024 0.288} M3 {0.018 0.288}}
-set order [lsort -real -stride 2 -index 1 $targets]
-set layer_index 0
-set taken {}
-foreach {name x} $order {
-    set layer [expr {$name eq "clk" || $layer_index % 2 == 0 ? "M5" : "M3"}]
-    incr layer_index
-    lassign [dict get $layer_tracks $layer] offset pitch
-    set track [expr {round(($x - $offset) / $pitch)}]
-    while {"$layer $track" in $taken} { incr track }
-    lappend taken "$layer $track"
-    place_pin -pin_name $name -layer $layer -pin_size [dict get $pin_sizes $layer] \
-        -location [list [expr {$offset + $track * $pitch}] $die_height] -force_to_die_boundary
+    set targets [dict create clk $middle]
+    dict for {name x} [spread $west $edge_left $middle_left] { dict set targets $name $x }
+    dict for {name x} [spread $east $middle_right $edge_right] { dict set targets $name $x }
+    set index 0
+    foreach name [lreverse $middle_west] {
+        dict set targets $name [expr {$middle - $middle_pitch * [incr index]}]
+    }
+    set index 0
+    foreach name $middle_east {
+        dict set targets $name [expr {$middle + $middle_pitch * [incr index]}]
+    }
+
+    # A scan pin takes the place of the nearest planned pin, which moves on by
+    # half a step. Chain k enters at the first eighth of its quarter and leaves
+    # at the third.
+    set quarter [expr {($edge_right - $edge_left) / $scan_chains}]
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set start [expr {$edge_left + $quarter * $chain}]
+        dict set targets "scan_in\[$chain\]" [expr {$start + $quarter / 4 + 0.05}]
+        dict set targets "scan_out\[$chain\]" [expr {$start + 3 * $quarter / 4 + 0.05}]
+    }
+
+    set layer_tracks {M5 {0.012 0.048} M3 {0.009 0.036}}
+    set pin_sizes {M5 {0.024 0.288} M3 {0.018 0.288}}
+    set order [lsort -real -stride 2 -index 1 $targets]
+    set layer_index 0
+    set taken {}
+    foreach {name x} $order {
+        set layer [expr {$name eq "clk" || $layer_index % 2 == 0 ? "M5" : "M3"}]
+        incr layer_index
+        lassign [dict get $layer_tracks $layer] offset pitch
+        set track [expr {round(($x - $offset) / $pitch)}]
+        while {"$layer $track" in $taken} { incr track }
+        lappend taken "$layer $track"
+        place_pin -pin_name $name -layer $layer -pin_size [dict get $pin_sizes $layer] \
+            -location [list [expr {$offset + $track * $pitch}] $die_height] -force_to_die_boundary
+    }
+} else {
+    place_pins_from_a0 $a0_build_dir/floorplan.def $die_width $die_height
 }
 puts "pins: [llength $ports] on the north edge, clk at [format %.3f $middle] um"
 

@@ -6,6 +6,7 @@ read_constraints $func_sdc
 source $kit_dir/setRC.tcl
 set_layers
 set block [ord::get_db_block]
+keep_revision_logic
 
 # SCAN SWAP
 # The reset synchronizers keep their asynchronous flops and stay off the chains.
@@ -55,7 +56,11 @@ global_placement -density $density
 
 # SCAN STITCH
 source flow/pmu_top/scan.tcl
-stitch_top_chains $block $scan_cell {32 clk 33 clk 34 clk 35 reg_clk} $build_dir/scan_chains.txt
+if {$revision eq "a0"} {
+    stitch_top_chains $block $scan_cell {32 clk 33 clk 34 clk 35 reg_clk} $build_dir/scan_chains.txt
+} else {
+    stitch_from_list $block $scan_cell $a0_build_dir/scan_chains.txt $build_dir/scan_chains.txt
+}
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $density

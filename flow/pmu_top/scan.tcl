@@ -42,30 +42,14 @@ proc stitch_top_chains {block master_name plan report} {
             set order [nearest_path $members \
                 [list {} [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]]
 
-            set net [port_net $block "scan_in\[$chain\]"]
-            set stitched {}
+            set run {}
             foreach flop $order {
                 set inst [lindex $flop 0]
-                set run [list $inst]
+                lappend run $inst
                 if {[dict exists $follower [$inst getName]]} { lappend run [dict get $follower [$inst getName]] }
-                foreach inst $run {
-                    [$inst findITerm SI] connect $net
-                    set output [$inst findITerm QN]
-                    set net [$output getNet]
-                    if {$net eq "NULL"} {
-                        set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
-                        $output connect $net
-                    }
-                    lappend stitched [$inst getName]
-                }
             }
-            set out [$block findBTerm "scan_out\[$chain\]"]
-            set tied [$out getNet]
-            if {$tied ne "NULL"} {
-                $out disconnect
-                remove_unread $tied
-            }
-            $out connect $net
+            connect_chain $block "scan_in\[$chain\]" "scan_out\[$chain\]" $run
+            set stitched [lmap inst $run { $inst getName }]
             puts $channel "chain $chain on $clock: [llength $stitched] flops"
             foreach name $stitched { puts $channel "  $name" }
             puts "scan chain $chain on $clock: [llength $stitched] flops"
