@@ -1,4 +1,5 @@
 source flow/pmu_top/setup.tcl
+source flow/pmu_top/floorplan_procs.tcl
 
 # SIZES
 set west_column 20.0                 ;# slot and event pins, input stage
@@ -52,18 +53,7 @@ proc placed_partition {def_file} {
 }
 lassign [placed_partition $partition_dir/place.def] placed_area partition_core_width partition_core_height
 
-proc grid_up {value step} { expr {ceil($value / $step - 1e-6) * $step} }
-proc grid_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
-proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
-
-# Partitions sit on a grid that puts their M3 and M5 pins on the top's tracks
-# and their edges on sites.
-set grid [$site getWidth]
-foreach layer {M3 M5} {
-    set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
-    set grid [expr {$grid * $pitch / [gcd $grid $pitch]}]
-}
-set partition_grid [ord::dbu_to_microns $grid]
+set partition_grid [partition_grid $site]
 
 # OUTLINE
 set core_height [grid_up [expr {2 * $partition_height + $spine}] $row_height]
@@ -108,24 +98,8 @@ for {set column 0} {$column < 4} {incr column} {
 }
 check_macros $block {R0 MX}
 
-# KEEP-OUTS
-set halo [ord::microns_to_dbu $partition_halo]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    odb::dbBox_create $inst $halo $halo $halo $halo
-    set box [$inst getBBox]
-    create_blockage -inst [$inst getName] -region [list \
-        [ord::dbu_to_microns [expr {[$box xMin] - $halo}]] [ord::dbu_to_microns [expr {[$box yMin] - $halo}]] \
-        [ord::dbu_to_microns [expr {[$box xMax] + $halo}]] [ord::dbu_to_microns [expr {[$box yMax] + $halo}]]]
-}
-
-# TAPS
-# Row pieces narrower than half the west column are dropped, so the channels
-# and the east margin hold no cells. The placer would otherwise pull the
-# occupancy registers and the holder search toward the south pins and string
-# them along the narrow channels, far from the spine.
-tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width [expr {$west_column / 2}]
+# KEEP-OUTS AND TAPS
+keep_outs_and_taps $block $partition_halo $west_column
 
 # PINS
 # Pins go evenly over the free length between from and to, passing over
