@@ -393,7 +393,7 @@ class Report:
 
 # CHECKS
 
-def check_utilization(design, macros, report, target):
+def check_utilization(design, macros, report, target, ceiling=None):
     units = design.units
     core = core_box(design, macros)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
@@ -415,6 +415,8 @@ def check_utilization(design, macros, report, target):
         report.add("utilization", True, detail + f"; cells and taps {cells:.0f} um2 in the "
                    f"{core_area - kept:.0f} um2 outside the macros and halos ({100 * cells / (core_area - kept):.1f}%), "
                    "reported only")
+    elif ceiling is not None:
+        report.add("utilization", utilization <= ceiling, detail + f", allowed up to {100 * ceiling:.0f}%")
     else:
         low, high = target - UTILIZATION_TOLERANCE, target + UTILIZATION_TOLERANCE
         report.add("utilization", low <= utilization <= high,
@@ -466,10 +468,10 @@ def check_partition_pins(design, report, edge):
                + (f", unplaced: {', '.join(unplaced[:5])}" if unplaced else ""))
 
 
-def check_top_pins(design, report):
+def check_top_pins(design, report, west_ratio=WEST_PIN_HEIGHT_RATIO):
     die = design.die
     tolerance = PIN_EDGE_TOLERANCE_UM * design.units
-    limit = die[1] + WEST_PIN_HEIGHT_RATIO * (die[3] - die[1])
+    limit = die[1] + west_ratio * (die[3] - die[1])
     problems, counts = [], {}
     for name, pin in sorted(signal_pins(design).items()):
         side = next((side for side, patterns in TOP_PIN_SIDES
@@ -485,7 +487,7 @@ def check_top_pins(design, report):
             problems.append(f"{name} not on the {side} edge")
             continue
         if side == "west" and box[3] > limit:
-            problems.append(f"{name} above {WEST_PIN_HEIGHT_RATIO} of the die height")
+            problems.append(f"{name} above {west_ratio} of the die height")
             continue
         counts[side] = counts.get(side, 0) + 1
     summary = ", ".join(f"{side} {counts.get(side, 0)}" for side, _ in TOP_PIN_SIDES)
@@ -774,6 +776,10 @@ def main():
     parser.add_argument("--pin-edge", default="north", help="partition: the edge that faces the spine")
     parser.add_argument("--sram-orientations", default="R0 MY", help="partition: orientations that its flow gives the SRAMs")
     parser.add_argument("--partition-layer", default="M6", help="top: highest layer of the partition's LEF")
+    parser.add_argument("--west-pin-ratio", type=float, default=WEST_PIN_HEIGHT_RATIO,
+                        help="top: west pins stay below this share of the die height (1 for the B0 outline)")
+    parser.add_argument("--max-utilization", type=float,
+                        help="partition: a ceiling on utilization in place of the A0 target and its tolerance")
     parser.add_argument("--report", help="also write the report to this file")
     args = parser.parse_args()
 
@@ -789,7 +795,7 @@ def main():
         if unknown:
             raise ValueError(f"no LEF for {', '.join(unknown[:5])}")
         if args.level == "partition":
-            check_utilization(design, macros, report, PARTITION_UTILIZATION)
+            check_utilization(design, macros, report, PARTITION_UTILIZATION, args.max_utilization)
             check_keepouts(design, macros, report)
             check_partition_pins(design, report, args.pin_edge)
             check_partition_macros(design, macros, report, args.sram_orientations.split(), opposite(args.pin_edge))
@@ -798,7 +804,7 @@ def main():
         else:
             check_utilization(design, macros, report, None)
             check_keepouts(design, macros, report)
-            check_top_pins(design, report)
+            check_top_pins(design, report, args.west_pin_ratio)
             check_top_macros(design, macros, report)
             through = {4 * part + chain: (f"u_part{part}", f"scan_in[{chain}]", f"scan_out[{chain}]")
                        for part in range(PARTITIONS) for chain in range(PARTITION_CHAINS)}
