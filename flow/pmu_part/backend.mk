@@ -1,6 +1,7 @@
 # PARTITION BACK END FILES
 PART_CTS := $(PART_DIR)/cts.odb
 PART_ROUTE := $(PART_DIR)/route.odb
+PART_ECO := $(PART_DIR)/eco.odb
 PART_FINAL := $(PART_DIR)/final.odb
 PART_GDS := $(PART_DIR)/final.gds
 PART_ROUTED_DIR := $(PART_DIR)/routed
@@ -10,7 +11,7 @@ PART_ROUTED_LIBS := $(foreach corner,SS TT FF,$(PART_ROUTED_DIR)/pmu_part_$(corn
 PYTHON_EXE ?= python3
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts-part route-part finish-part gds-part views-part
+.PHONY: cts-part route-part eco-part finish-part gds-part views-part
 
 # CLOCK TREE
 cts-part: $(PART_CTS)
@@ -36,10 +37,29 @@ $(PART_ROUTE).sum: $(PART_ROUTE_INPUTS) FORCE
 $(PART_ROUTE): $(PART_ROUTE).sum
 	$(PART_ROUTE_RUN) 2>&1 | tee $(PART_DIR)/route.log
 
+# ECO
+# The last violations of the routed partition are repaired in place, and a
+# layout without any passes through unchanged. PART_ECO_HOLD_MARGIN, in ps,
+# takes the place of the hold margin that eco.tcl sets.
+eco-part: $(PART_ECO)
+
+PART_ECO_HOLD_MARGIN ?=
+PART_ECO_INPUTS := $(PART_ROUTE) $(PART_DIR)/route.spef $(PART_SETUP) flow/common/eco.tcl \
+    flow/pmu_part/eco.tcl
+PART_ECO_RUN := ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN) $(call layout,flow/pmu_part/eco.tcl)
+
+$(PART_DIR)/route.spef: $(PART_ROUTE) ;
+
+$(PART_ECO).sum: $(PART_ECO_INPUTS) FORCE
+	$(call signature,$(PART_ECO_INPUTS),$(PART_ECO_RUN))
+
+$(PART_ECO): $(PART_ECO).sum
+	$(PART_ECO_RUN) 2>&1 | tee $(PART_DIR)/eco.log
+
 # FILL, FINAL DATABASE AND NETLIST
 finish-part: $(PART_FINAL)
 
-PART_FINAL_INPUTS := $(PART_ROUTE) $(PART_SETUP) flow/pmu_part/finish.tcl
+PART_FINAL_INPUTS := $(PART_ECO) $(PART_SETUP) flow/pmu_part/finish.tcl
 PART_FINAL_RUN := $(call layout,flow/pmu_part/finish.tcl)
 
 $(PART_FINAL).sum: $(PART_FINAL_INPUTS) FORCE

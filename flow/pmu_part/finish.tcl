@@ -1,6 +1,6 @@
 source flow/pmu_part/setup.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 read_timing_views {ss ff}
 set block [ord::get_db_block]
 

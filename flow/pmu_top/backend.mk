@@ -1,6 +1,7 @@
 # TOP BACK END FILES
 TOP_CTS := $(TOP_DIR)/cts.odb
 TOP_ROUTE := $(TOP_DIR)/route.odb
+TOP_ECO := $(TOP_DIR)/eco.odb
 TOP_FINAL := $(TOP_DIR)/final.odb
 TOP_GDS := $(TOP_DIR)/final.gds
 TOP_PICTURE := $(TOP_DIR)/final.png
@@ -10,7 +11,7 @@ PART_FINAL_GDS := $(PART_DIR)/final.gds
 PYTHON_EXE ?= python3
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts-top route-top finish-top gds-top picture-top picture-part doc-pictures
+.PHONY: cts-top route-top eco-top finish-top gds-top picture-top picture-part doc-pictures
 
 # CLOCK TREE
 cts-top: $(TOP_CTS)
@@ -36,10 +37,29 @@ $(TOP_ROUTE).sum: $(TOP_ROUTE_INPUTS) FORCE
 $(TOP_ROUTE): $(TOP_ROUTE).sum
 	$(TOP_ROUTE_RUN) 2>&1 | tee $(TOP_DIR)/route.log
 
+# ECO
+# The last violations of the routed top are repaired in place, and a layout
+# without any passes through unchanged. TOP_ECO_HOLD_MARGIN, in ps, takes the
+# place of the hold margin that eco.tcl sets.
+eco-top: $(TOP_ECO)
+
+TOP_ECO_HOLD_MARGIN ?=
+TOP_ECO_INPUTS := $(TOP_ROUTE) $(TOP_DIR)/route.spef $(TOP_SETUP) flow/common/eco.tcl \
+    flow/pmu_top/eco.tcl
+TOP_ECO_RUN := ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(call layout,flow/pmu_top/eco.tcl)
+
+$(TOP_DIR)/route.spef: $(TOP_ROUTE) ;
+
+$(TOP_ECO).sum: $(TOP_ECO_INPUTS) FORCE
+	$(call signature,$(TOP_ECO_INPUTS),$(TOP_ECO_RUN))
+
+$(TOP_ECO): $(TOP_ECO).sum
+	$(TOP_ECO_RUN) 2>&1 | tee $(TOP_DIR)/eco.log
+
 # FILL, FINAL DATABASE AND NETLIST
 finish-top: $(TOP_FINAL)
 
-TOP_FINAL_INPUTS := $(TOP_ROUTE) $(TOP_SETUP) flow/pmu_top/finish.tcl
+TOP_FINAL_INPUTS := $(TOP_ECO) $(TOP_SETUP) flow/pmu_top/finish.tcl
 TOP_FINAL_RUN := $(call layout,flow/pmu_top/finish.tcl)
 
 $(TOP_FINAL).sum: $(TOP_FINAL_INPUTS) FORCE

@@ -1,6 +1,6 @@
 source flow/pmu_top/setup.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 read_top_timing_views ss
 set block [ord::get_db_block]
 
