@@ -44,8 +44,19 @@ keep_in_region $block input_stage [list [$core xMin] [$core yMin] $input_east [$
 set south_partition [$block findInst u_part0]
 set spine_bottom [expr {[[$south_partition getBBox] yMax] + [[$south_partition getHalo] yMax]}]
 set occupancy_band [ord::microns_to_dbu 2.16]   ;# eight rows, about a tenth filled
+
+# In B0 the repairs keep the A0 logic, so they cannot rebuild the holder
+# search's cones as the A0 repairs did, and the holder results of the east
+# structures reached the classifier 14 ps late on global routes. The B0 band
+# ends over the first column, so the registers and the holder search sit by
+# the classifier, and the occupancy inputs, which have some 400 ps to spare,
+# carry the run from the east pins instead.
+set occupancy_east [$core xMax]
+if {$revision eq "b0"} {
+    set occupancy_east [expr {[[$south_partition getBBox] xMax] + [[$south_partition getHalo] xMax]}]
+}
 keep_in_region $block occupancy \
-    [list [$core xMin] $spine_bottom [$core xMax] [expr {$spine_bottom + $occupancy_band}]] \
+    [list [$core xMin] $spine_bottom $occupancy_east [expr {$spine_bottom + $occupancy_band}]] \
     {u_input_stage.sampled_occupancy*}
 
 # FIRST PLACEMENT
