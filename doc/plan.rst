@@ -338,9 +338,14 @@ bypassed by ``test_mode``.
 Sizing
 ------
 
-``COUNTERS`` is set from the first synthesis and placement of the full
-partition, so that placed cells come nearest the planned 20,000 within the
-96 to 192 that the plan accepts.
+The planned size is the measured one. The first estimate, about 20,000
+cells a partition and 170,000 placed cells in all, counted the event
+matching short. Each programmable counter compares its code with all sixteen
+channels and adds up the matches, and with its accumulator and its share of
+the fold bank that comes to about 260 cells, about 180 of them in the match.
+The 32 programmable counters between ``COUNTERS`` = 128 and 96 took 8,336
+synthesized cells. ``COUNTERS`` is 96, the lowest value that the plan
+accepts, which leaves 44 programmable counters beside the 52 fixed ones.
 
 .. list-table::
    :header-rows: 1
@@ -358,12 +363,26 @@ partition, so that placed cells come nearest the planned 20,000 within the
      - 22,673
      - 3,424
 
-Each programmable counter compares its code with all sixteen channels and
-counts the matches, about 180 cells a counter, which the first estimate
-missed. 96 is the lowest value allowed and the nearest to 20,000; the
-partition is still 13% over, and with the top's 13,502 placed cells the
-design holds about 194,900 against the planned 170,000. Nothing was added or
-removed to move these numbers.
+The planned size at 96 is therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placed before the clock tree
+     - in the final layout
+   * - partition
+     - 22,673
+     - 25,315
+   * - top alone
+     - 13,502
+     - 20,245
+   * - whole design
+     - 194,886 and 32 SRAMs
+     - 222,765 and 32 SRAMs
+
+The final figures hold the clock trees and the port and hold buffers (A0
+sign-off runs). Nothing was added or removed to move these numbers.
 
 Partition port budgets
 ----------------------
@@ -402,10 +421,13 @@ Floorplan numbers
 The sizes follow from the placed partition at ``COUNTERS`` = 96 and from the
 B0 outline, which keeps the A0 width and cuts the height to 0.94. B0 keeps
 the spine and the margins, so its partitions are shorter, and they get wider
-at the same placed area up to 48% utilization. The die width is set so that
-four B0 partitions and three channels of at least 5 um fit between the west
-column and the east margin. The A0 columns then stand on a 0.432 um grid,
-which puts the partitions' M3 and M5 pins on the top's tracks.
+at the same placed area. At exactly 48% the B0 core would be 1,859 sites
+wide (``make b0-outline`` derives it); the B0 partition takes 1,870 sites, so
+that its own repairs do not lift it over 48%, and the channels take up the
+difference. The A0 die width was set so that four 48% partitions and three
+channels of at least 5 um fit between the west column and the east margin.
+Columns stand on a 0.432 um grid, which puts the partitions' M3 and M5 pins
+on the top's tracks.
 
 .. list-table::
    :header-rows: 1
@@ -416,26 +438,35 @@ which puts the partitions' M3 and M5 pins on the top's tracks.
      - from
    * - partition placed area
      - 3,690 um2
-     - 3,690 um2
+     - 3,693 um2
      - cells and macros of the placed partition
    * - partition
      - 100.872 x 83.700 um
-     - 101.358 x 77.760 um
-     - placed area at 45% (44.8%), B0 at 48%, 0.54 um around the core
+     - 102.060 x 77.760 um
+     - A0 at 45% (44.8% placed); B0 284 rows and 1,870 sites (47.7% placed);
+       0.54 um around the core
    * - spine
      - 28.08 um
      - 28.08 um
      - wires across its middle
    * - channels
      - 5.83 um
-     - 5.18 um
-     - at most 10 um in A0, at least 5 um in B0
+     - 4.21 um
+     - at most 10 um
    * - die
      - 445.284 x 197.640 um
      - 445.284 x 185.760 um
-     - B0 partitions and channels, 94.0% of the A0 height in B0
+     - B0 at 94.0% of the A0 height
 
-The partitions are placed at x = 21.168, 127.872, 234.576 and 341.280 um,
+In B0 the columns stand at x = 21.168, 127.440, 233.712 and 339.984 um, the
+south row at y = 1.08 um and the north row at y = 106.92 um. B0 takes every
+pin from the A0 floorplan (the partition's moved 0.576 um east to stay
+centred), its chains from the A0 chain lists, and its occupancy registers
+keep to the spine over the first column, because its repairs may not
+rebuild the holder search's logic as the A0 repairs did (run record
+``runs/top-b0.rst``).
+
+In A0 the partitions are placed at x = 21.168, 127.872, 234.576 and 341.280 um,
 the south row at y = 1.08 um (R0) and the north row at y = 112.86 um (MX).
 Outside the partitions and their halos the top's cells and taps take
 1,832 um2 of 17,474 um2 (10.5%).
