@@ -720,16 +720,32 @@ module pmu_tb;
     return p;
   endfunction
 
-  // A read whose counter gets a burst in pin cycles E0 - 1, E0 and E0 + 1:
-  // the first two must be in the result and the third must not.
+  // A read whose counter gets a burst in pin cycles E0 - 2 to E0 + 1: all
+  // but the last must be in the result.
   task automatic edge_read(int t, int i);
     fork
       begin
         @(e0_known);
-        for (longint n = last_e0 - 1; n <= last_e0 + 1; n++) overrides[n] = burst_pins(t, i);
+        for (longint n = last_e0 - 2; n <= last_e0 + 1; n++) overrides[n] = burst_pins(t, i);
       end
       check_read(counter_addr(t, i));
     join
+  endtask
+
+  // Edge reads of one bank, one at every offset from its background pointer.
+  // At a spacing of 16 reg_clk cycles the pointer moves on 31 words between
+  // reads, so a stride of 38 moves the offset by 7 words each time and meets
+  // all 48 offsets.
+  task automatic edge_sweep(int t, int bank);
+    longint base = reg_edges + 2;
+    int late = 0;
+    for (int k = 0; k < BANK_WORDS; k++) begin
+      int i = BANK_WORDS*bank + (k * 38) % BANK_WORDS;
+      while (reg_edges < base + k * 16) @(negedge reg_clk);
+      if (reg_edges > base + k * 16) late++;
+      edge_read(t, i);
+    end
+    if (late > 0) $display("NOTE edge sweep thread %0d bank %0d: %0d reads started late", t, bank, late);
   endtask
 
   // Counter accesses at a fixed spacing of spacing reg_clk cycles, word k *
@@ -761,17 +777,20 @@ module pmu_tb;
     for (int k = 0; k < 16; k++) counter_latency[k] = 0;
   endtask
 
-  // Core reset released on a chosen parity of core cycles, with reg_clk
-  // moved by one core period for parity 1, so that both bank phases meet
-  // the register port.
-  task automatic aligned_core_reset(int parity);
+  // The bank phase runs on the partition's gated clock, which restarts in
+  // step with reg_clk at an access or an ENABLE write, so the edge that
+  // releases the core reset does not choose it. With every thread enabled,
+  // moving reg_clk by one core period gives the other phase in every
+  // partition.
+  task automatic bank_phase(int parity);
+    if (parity == 1) slip_reg_clk(1);
+  endtask
+
+  task automatic restart_core();
     off_edge();
     assert_reset(1, 0);
     #(14.0 * period);
-    while (cyc % 2 != longint'(parity)) @(posedge clk);
-    #(0.15 * period);
     release_reset(1, 0);
-    if (parity == 1) slip_reg_clk(1);
   endtask
 
   // WORKLOAD
@@ -844,12 +863,13 @@ module pmu_tb;
 
   task automatic test_race();
     for (int phase = 0; phase < 2; phase++) begin
-      aligned_core_reset(phase);
+      restart_core();
       profile_dense(8'h48);
       map_events(3, 1, 0, 8);
       map_events(6, 1, 0, 8);
       map_events(5, 1, 0, 8);
       set_enable(8'hff);
+      bank_phase(phase);
       sweep(3, 0, 128, 16, 32);
       sweep(3, 1, 128, 16, 32);
       sweep(6, 0, 32, 16, 33);
@@ -866,6 +886,11 @@ module pmu_tb;
       profile_dense(8'hff);
       longest_interval(5, 1);
       longest_interval(5, 0);
+
+      // every partition and bank, with events selected in every thread
+      map_all_threads(1, 0, 8);
+      for (int t = 0; t < 8; t++)
+        for (int bank = 0; bank < 2; bank++) edge_sweep(t, bank);
       report_latencies($sformatf("phase %0d", phase));
     end
   endtask
@@ -938,7 +963,7 @@ module pmu_tb;
   task automatic slot_balance(bit [7:0] enables);
     longint total [3];
     bit [63:0] value;
-    aligned_core_reset(0);
+    restart_core();
     profile_busy();
     occ_style = 1;
     structure_percent = 100;
@@ -1295,12 +1320,100 @@ module pmu_tb;
     wrap_then_disable();
     wrap_then_disable();
     for (int phase = 0; phase < 2; phase++) begin
-      aligned_core_reset(phase);
+      restart_core();
       profile_dense(8'hff);
       map_events(1, 1, 0, 8);
       set_enable(8'hff);
+      bank_phase(phase);
       clear_meets_wrap(1, 70, 14);
       report_latencies($sformatf("phase %0d", phase));
+    end
+  endtask
+
+  // INTERRUPT ENABLES
+  task automatic wr_loose(bit [11:0] addr, bit [63:0] data);
+    bit [63:0] unused;
+    bit acked;
+    transfer(1'b1, addr, data, LOOSE, unused, acked);
+  endtask
+
+  function automatic bit [63:0] ovf_word_full(int w);
+    bit [63:0] word = '0;
+    for (int b = 0; b < 64; b++) if (64*w + b < COUNTERS) word[b] = 1'b1;
+    return word;
+  endfunction
+
+  function automatic bit [7:0] line_mask(int t);
+    return 8'(1 << line_of(t));
+  endfunction
+
+  task automatic check_irq(bit [7:0] expected, string what);
+    if (irq !== expected) mismatch($sformatf("irq 0x%02h %s, expected 0x%02h", irq, what, expected));
+  endtask
+
+  // Every counter of every thread wraps with its interrupt enable clear, so
+  // irq must stay low with every flag set. Each enable is then set alone and
+  // must raise its thread's line.
+  task automatic test_irq_enable();
+    bit [63:0] value;
+    bit [7:0] all_lines = 0;
+    int waited = 0;
+    int missing;
+    profile_dense(8'hff);
+    occ_style = 1;
+    map_all_threads(1, 0, 8);
+
+    // The presets go in while every thread is disabled, so a loose start
+    // changes no count.
+    for (int t = 0; t < 8; t++)
+      for (int i = 0; i < COUNTERS; i++) wr_loose(counter_addr(t, i), {16'h0, COUNT_MASK});
+    set_enable(8'hff);
+    do begin
+      @(negedge clk);
+      check_irq(8'h00, "while counters wrap with every enable clear");
+      missing = 0;
+      for (int t = 0; t < 8; t++)
+        for (int i = 0; i < COUNTERS; i++)
+          if (model.ovf_state(t, i) != FLAG_SET) missing++;
+      waited++;
+    end while (missing > 0 && waited < 4000);
+    if (missing > 0) mismatch($sformatf("test error: %0d flags not set after %0d cycles", missing, waited));
+    $display("NOTE every flag set %0d cycles after the enable", waited);
+
+    // flags read back, irq still low
+    for (int t = 0; t < 8; t++)
+      for (int w = 0; w < 3; w++) begin
+        rd(control_addr(t, w), value);
+        if (value != ovf_word_full(w))
+          mismatch($sformatf("OVF[%0d] of thread %0d read 0x%016h with every counter wrapped", w, t, value));
+      end
+    check_irq(8'h00, "with every flag set and every enable clear");
+
+    // a walking enable in each thread
+    for (int t = 0; t < 8; t++) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        wr_loose(control_addr(t, 4 + i / 64), 64'(1) << (i % 64));
+        if (i > 0 && i % 64 == 0) wr_loose(control_addr(t, 3 + i / 64), '0);
+        check_irq(line_mask(t), $sformatf("with only enable %0d of thread %0d set", i, t));
+      end
+      wr_loose(control_addr(t, 4 + (COUNTERS - 1) / 64), '0);
+      cycles(IRQ_LAG + 1);
+      check_irq(8'h00, $sformatf("after the last enable of thread %0d was cleared", t));
+    end
+
+    // every enable set, then every flag cleared
+    for (int t = 0; t < 8; t++) begin
+      for (int w = 0; w < 3; w++) wr_loose(control_addr(t, 4 + w), '1);
+      all_lines |= line_mask(t);
+      check_irq(all_lines, $sformatf("with every enable of threads 0 to %0d set", t));
+    end
+    for (int t = 0; t < 8; t++)
+      for (int w = 0; w < 3; w++) wr_loose(control_addr(t, w), '1);
+    cycles(IRQ_LAG + 1);
+    check_irq(8'h00, "after every flag was cleared");
+    for (int t = 0; t < 8; t++) begin
+      for (int w = 0; w < 3; w++) check_read(control_addr(t, w));
+      for (int w = 0; w < 3; w++) wr(control_addr(t, 4 + w), '0);
     end
   endtask
 
@@ -1754,8 +1867,32 @@ module pmu_tb;
       "reg_reset": test_reg_reset();
       "both_reset": test_both_reset();
       "random": test_random();
+      "irq_enable": test_irq_enable();
       default: mismatch($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // A run may list tests, as in +test=overflow,irq_enable. Each test after
+  // the first starts from both resets.
+  task automatic restart_run();
+    cycles(200);
+    overrides.delete();
+    traffic = TRAFFIC_HOLD;
+    hold_pins = '0;
+    occ_style = 0;
+    off_edge();
+    pulse_reset(1, 1, 20.0 * period);
+    check_read(STATUS_ADDR);
+  endtask
+
+  task automatic run_tests(string names);
+    int from = 0;
+    for (int k = 0; k <= names.len(); k++)
+      if (k == names.len() || names[k] == ",") begin
+        if (from > 0) restart_run();
+        run_test(names.substr(from, k - 1));
+        from = k + 1;
+      end
   endtask
 
   // MAIN
@@ -1770,7 +1907,7 @@ module pmu_tb;
       for (int k = 0; k < 6; k++) occ_now[t][k] = 6'(rng.below(20));
     #0;
     start_run();
-    run_test(test_name);
+    run_tests(test_name);
     cycles(200);
     $display("NOTE %s ended at pin cycle %0d", test_name, cyc);
     if (errors == 0) $display("BENCH PASS");
