@@ -90,7 +90,7 @@ taps and fill. Each record beside this table gives the paths and the reasons.
      - 
      - 
      - 
-     - 12 runs, 21 s; mutants 27/30 and 17/20 at the top
+     - 12 runs, 24.2 s; mutants 28/30 and 19/20 at the top (third run)
    * - `signoff-pmu_part <signoff-pmu_part.txt>`_
      - pmu_part, sign-off
      - SIGNOFF PASS
@@ -118,3 +118,57 @@ taps and fill. Each record beside this table gives the paths and the reasons.
      - 
      - 
      - 36 chains pass; CI 10 of 10 legs in 15.5 min
+   * - `b0-part-1 <part-b0.rst>`_
+     - pmu_part_b0, chains by location
+     - routed
+     - +85.1
+     - 0
+     - not judged
+     - 0
+     - 0
+     - ``frozen`` logic: 3,055 registers differ from A0
+   * - `b0-part-2 <part-b0.rst>`_
+     - pmu_part_b0, A0 chains
+     - global route
+     - not reached
+     - 
+     - 
+     - 1 gcell edge
+     - not run
+     - 206,124 um of global routes
+   * - `b0-part-3 <part-b0.rst>`_
+     - pmu_part_b0, A0 chains, routability-driven
+     - sign-off
+     - +91.3
+     - 0
+     - +8.4
+     - 0
+     - 0 beyond stock markers
+     - die 102.1 x 77.8 um, 47.7% placed
+   * - `b0-top-1 <top-b0.rst>`_
+     - pmu_top_b0, first floorplan
+     - global route
+     - -14.2 (global)
+     - 
+     - 
+     - 0
+     - not run
+     - stopped at the 1% gate
+   * - `b0-top-2 <top-b0.rst>`_
+     - pmu_top_b0, occupancy over the first column
+     - global route
+     - -29.6 (global)
+     - 
+     - 
+     - 0
+     - not run
+     - stopped at the 1% gate
+   * - `b0-top-3 <top-b0.rst>`_
+     - pmu_top_b0, 3% gate
+     - sign-off
+     - +2.2
+     - 0
+     - +8.6
+     - 0
+     - 0 beyond stock markers
+     - die 445.3 x 185.8 um, flat hold +8.35

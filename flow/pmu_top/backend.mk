@@ -107,5 +107,5 @@ $(PART_PICTURE): $(PART_DIR)/final.odb scripts/save_picture.tcl
 # Small copies of both layouts, committed under doc/images.
 doc-pictures: $(TOP_FINAL) $(PART_DIR)/final.odb scripts/save_picture.tcl
 	mkdir -p doc/images
-	PICTURE_WIDTH=1000 $(call picture,$(TOP_STREAM_LEFS),$(TOP_DIR)/final.def,doc/images/pmu_top.png)
-	PICTURE_WIDTH=600 $(call picture,$(KIT_LEFS),$(PART_DIR)/final.def,doc/images/pmu_part.png)
+	PICTURE_WIDTH=1000 $(call picture,$(TOP_STREAM_LEFS),$(TOP_DIR)/final.def,doc/images/pmu_top$(LEVEL_SUFFIX).png)
+	PICTURE_WIDTH=600 $(call picture,$(KIT_LEFS),$(PART_DIR)/final.def,doc/images/pmu_part$(LEVEL_SUFFIX).png)
