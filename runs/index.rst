@@ -6,6 +6,9 @@ One row per run that decided something. Slack is at SS (0.63 V, 100 C) with
 use placement estimates and an ideal clock; "routed" figures use extracted
 parasitics and the built clock tree. Cells are placed standard cells without
 taps and fill. Each record beside this table gives the paths and the reasons.
+The partition's and flat slack include the SRAM paths, and the SRAM has a
+timing view only at the typical corner, so those slack figures and every
+power figure are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +175,12 @@ taps and fill. Each record beside this table gives the paths and the reasons.
      - 0
      - 0 beyond stock markers
      - die 445.3 x 185.8 um, flat hold +8.35
+   * - `eco <eco.rst>`_
+     - both levels, both revisions
+     - ECO on the routed databases
+     - unchanged
+     - 0
+     - unchanged
+     - 0
+     - 0
+     - nothing left to repair; trials on A0 copies reach a 20 ps hold margin

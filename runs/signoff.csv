@@ -14,6 +14,21 @@ pmu_part,setup_slack_ns,0.082265
 pmu_part,synth_cells,21270
 pmu_part,timed_endpoints,14124
 pmu_part,wire_length_um,144831
+pmu_part_b0,bench_events_per_cycle,16
+pmu_part_b0,bench_read_latency_max,8
+pmu_part_b0,bench_slots_per_cycle,24
+pmu_part_b0,cell_area_um2,3533.1
+pmu_part_b0,core_area_um2,7743.15
+pmu_part_b0,die_area_um2,7936.19
+pmu_part_b0,excepted_endpoints,0
+pmu_part_b0,exceptions,2
+pmu_part_b0,hold_slack_ns,0.00841
+pmu_part_b0,period_ns,1
+pmu_part_b0,power_mw,20.9264
+pmu_part_b0,setup_slack_ns,0.091252
+pmu_part_b0,synth_cells,21270
+pmu_part_b0,timed_endpoints,14124
+pmu_part_b0,wire_length_um,152420
 pmu_top,bench_events_per_cycle,16
 pmu_top,bench_read_latency_max,8
 pmu_top,bench_slots_per_cycle,24
@@ -30,3 +45,19 @@ pmu_top,setup_slack_ns,0.037595
 pmu_top,synth_cells,6163
 pmu_top,timed_endpoints,13290
 pmu_top,wire_length_um,422506
+pmu_top_b0,bench_events_per_cycle,16
+pmu_top_b0,bench_read_latency_max,8
+pmu_top_b0,bench_slots_per_cycle,24
+pmu_top_b0,cell_area_um2,2247.8
+pmu_top_b0,core_area_um2,81357.6
+pmu_top_b0,die_area_um2,82716
+pmu_top_b0,excepted_endpoints,3630
+pmu_top_b0,exceptions,20
+pmu_top_b0,hold_slack_ns,0.008556
+pmu_top_b0,max_delays_ns,3
+pmu_top_b0,period_ns,1
+pmu_top_b0,power_mw,178.921
+pmu_top_b0,setup_slack_ns,0.002176
+pmu_top_b0,synth_cells,6163
+pmu_top_b0,timed_endpoints,13290
+pmu_top_b0,wire_length_um,431018
