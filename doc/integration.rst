@@ -1,0 +1,712 @@
+Seamark-PMU integration notes
+=============================
+
+``pmu_top`` goes into the SMT8 core as one hard block. It holds the eight
+hardened partitions ``u_part0`` to ``u_part7`` (one ``pmu_part`` per thread,
+each with four ``fakeram7_64x28`` SRAMs) in two rows of four, the top's input
+stage in a west column, and the occupancy registers, classifier, fan-out and
+register port in a 28.08 um spine between the rows. We deliver it in two
+outlines. A0 is the base outline. B0 is 0.94 of the A0 height at the A0
+width, lays out the same synthesized netlists with the A0 scan chains flop
+for flop, and its repairs only size and buffer. Ports, registers and access
+timing are specified in the interface note. Measured slack, IR drop and power
+are not repeated here. See the README table for them.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - A0
+     - B0
+   * - die
+     - 445.284 x 197.640 um
+     - 445.284 x 185.760 um
+   * - core inset from the die edge
+     - 1.080 um
+     - 1.080 um
+   * - partition
+     - 100.872 x 83.700 um
+     - 102.060 x 77.760 um
+   * - partition core
+     - 1,848 sites x 306 rows
+     - 1,870 sites x 284 rows
+   * - partition utilization
+     - sized for 45%
+     - 47.7% at the A0 placed area
+   * - spine
+     - 28.080 um, y = 84.780 to 112.860 um
+     - 28.080 um, y = 78.840 to 106.920 um
+   * - channels between partitions
+     - 5.832 um
+     - 4.212 um
+   * - partition columns (x)
+     - 21.168, 127.872, 234.576, 341.280 um
+     - 21.168, 127.440, 233.712, 339.984 um
+   * - partition rows (y)
+     - 1.080 um (R0), 112.860 um (MX)
+     - 1.080 um (R0), 106.920 um (MX)
+   * - east margin
+     - 2.052 um
+     - 2.160 um
+
+The north row is mirrored so that every partition's pin edge faces the spine.
+We place the block by its south-west corner. With the same origin, the B0 west
+and south pins land exactly on their A0 places, the north edge comes 11.880 um
+lower, and the east pins move 5.952 um down with the spine.
+
+Pins
+----
+
+There are 965 signal pins: 450 west, 288 south, 153 north and 74 east. The
+coordinates below are pin shape centres in die coordinates, as the pin order
+file gives them. West and east pins alternate between M4 and M6, pin by pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - count
+     - layer
+     - A0 position
+     - B0 position
+   * - ``slot_dis_*``
+     - west
+     - 96
+     - M4, M6
+     - y = 1.308 to 41.872 um
+     - as A0
+   * - ``slot_iss_*``
+     - west
+     - 96
+     - M4, M6
+     - y = 42.348 to 82.960 um
+     - as A0
+   * - ``slot_ret_*``
+     - west
+     - 96
+     - M4, M6
+     - y = 83.340 to 124.624 um
+     - as A0
+   * - ``rst_n``
+     - west
+     - 1
+     - M6
+     - y = 97.808 um
+     - as A0
+   * - ``clk``
+     - west
+     - 1
+     - M6
+     - y = 99.792 um
+     - as A0
+   * - ``event_*``
+     - west
+     - 160
+     - M4, M6
+     - y = 125.004 to 184.592 um
+     - as A0
+   * - ``occ_level``
+     - south
+     - 288
+     - M7
+     - x = 22.160 to 227.216 um
+     - as A0
+   * - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``
+     - north
+     - 4
+     - M7
+     - x = 186.192, 186.576, 186.960, 187.344 um
+     - same x
+   * - ``reg_addr``
+     - north
+     - 12
+     - M7
+     - x = 187.728 to 192.016 um
+     - same x
+   * - ``reg_wdata``
+     - north
+     - 64
+     - M7
+     - x = 192.400 to 223.824 um
+     - same x
+   * - ``reg_ack``
+     - north
+     - 1
+     - M7
+     - x = 224.272 um
+     - same x
+   * - ``reg_rdata``
+     - north
+     - 64
+     - M7
+     - x = 224.656 to 256.080 um
+     - same x
+   * - ``irq``
+     - north
+     - 8
+     - M7
+     - x = 256.464 to 259.152 um
+     - same x
+   * - ``scan_en``, ``test_mode``
+     - east
+     - 2
+     - M4, M6
+     - y = 85.452, 85.840 um
+     - y = 79.500, 79.888 um
+   * - ``scan_in``
+     - east
+     - 36
+     - M4, M6
+     - y = 86.172 to 99.024 um
+     - y = 80.220 to 93.072 um
+   * - ``scan_out``
+     - east
+     - 36
+     - M4, M6
+     - y = 99.372 to 112.208 um
+     - y = 93.420 to 106.256 um
+
+The pins sit on the die boundary. Their shapes, along x by along y, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - edge
+     - shape
+   * - M4
+     - west, east
+     - 0.084 x 0.024 um
+   * - M6
+     - west, east
+     - 0.070 x 0.032 um
+   * - M7
+     - south, north
+     - 0.032 x 0.070 um
+
+Notes on the placement of the pins:
+
+- The slot and event pins run lane by lane, and every west pin stays below
+  the B0 die top, which is why the west edge is the same in both outlines.
+  ``clk`` and ``rst_n`` sit 1 um either side of the middle of the spine.
+- The occupancy pins run structure by structure under the two west
+  partition columns. Their wires go north over the south row on M7 to
+  registers at the south side of the spine, and the holder search shares a
+  stage with the classifier at the west end, so these pins must not be moved
+  east.
+- The north pins are centred on the die width, above the middle of the
+  spine, on a 0.384 um pitch (six M7 tracks). North and south pins skip the
+  M7 straps with 0.128 um of room on each side.
+- The east pins face the spine and keep 0.5 um clear of its edges.
+- Status bits 6:4 of every slot lane (72 west pins) are read by nothing
+  inside the block. Every other port except ``clk`` and ``reg_clk`` meets
+  exactly one buffer next to its pin.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - supply pins of the top
+     - ``VDD`` and ``VSS`` on M7, formed by the M7 straps
+   * - M7 straps
+     - 0.544 um wide, 0.384 um apart within a VSS and VDD pair, pitch
+       8.64 um, offset 2.16 um from the west edge of the block's core area
+       (x = 1.08 um)
+   * - first pair (centres)
+     - VSS at x = 3.240 um, VDD at x = 4.168 um
+   * - full-height straps
+     - 52 VSS and 51 VDD, at the same x in A0 and B0. A few shorter M7
+       pieces over the partition rows stop at the spine and differ between
+       the outlines. The LEF gives every shape.
+   * - top grid below M7
+     - M1 and M2 rails with M5 straps 0.12 um wide and M6 straps 0.288 um
+       wide, both at a 4.32 um pitch, in the top's own rows only
+   * - partition grid
+     - M1 and M2 rails, M5 straps over the whole core, M6 straps
+       (0.288 um wide, 5.4 um pitch) outside the M6 bands. The M6 straps are
+       the partition's supply pins and join the M7 straps through V6.
+   * - static drop
+     - 3% per rail, 1.5% to the partition and 1.5% to the top
+   * - SRAM power in the drop analysis
+     - 0.5 mW each, 32 SRAMs
+
+Sign-off feeds each supply net at the block's own pins on their top layer,
+so the two 1.5% shares make up the whole 3% from the M7 pins down to the
+cells. None of the 3% is left for the SMT8 core's grid. The SMT8 core must
+deliver the supply at the M7 straps, and any drop above them is outside the
+block's budget. The measured drop is in the README table.
+
+Layers and keep-outs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+     - clock routing
+     - supply
+     - left to the level above
+   * - ``pmu_part``
+     - M2 to M6
+     - M4 to M6
+     - M1, M2, M5, M6
+     - a third of the M6 tracks, in three bands, for the top
+   * - ``pmu_top``
+     - M2 to M7
+     - M4 to M7
+     - M1, M2, M5 and M6 in its own rows, M7 over the whole die
+     - M8 and M9 for the SMT8 core
+
+The partition's M6 bands run across its whole width and lie symmetric about
+its middle, so they stay in place when the north row is mirrored. In
+partition coordinates they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - A0 (y)
+     - B0 (y)
+   * - 1
+     - 9.264 to 18.608 um
+     - 8.688 to 17.328 um
+   * - 2
+     - 37.168 to 46.512 um
+     - 34.608 to 43.248 um
+   * - 3
+     - 65.072 to 74.416 um
+     - 60.528 to 69.168 um
+
+Keep-outs:
+
+- The top's LEF blocks M1 to M7 and the LVT and RVT implant layers over the
+  whole outline. The SMT8 core routes over the block on M8 and M9 only.
+- Inside the top, each partition has a 0.54 um halo. The channels and the
+  east margin hold no cells, because row pieces narrower than 10 um are
+  removed.
+- Inside each partition, the SRAMs have a 1.08 um halo.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - functional
+     - shift
+     - drives
+   * - ``clk``
+     - west, M6
+     - 1.0 GHz (1000 ps)
+     - 100 MHz
+     - trace inputs, classifier, partitions, core side of the register port,
+       ``irq``
+   * - ``reg_clk``
+     - north, M7
+     - 250 MHz (4000 ps), asynchronous to ``clk``
+     - 100 MHz
+     - register side of the port, ``reg_ack``, ``reg_rdata``
+
+The two clocks have no phase or frequency relation. Every path between them
+belongs to the synchronized handshake of the register port or to the resets
+(see Clock domain crossings). The uncertainty is 30 ps for setup and 8 ps for hold on
+both clocks, with a 5% derate on cells and wires. Setup is timed at SS
+(0.63 V, 100 C) and hold at FF.
+
+Each clock has its own tree, built to a 30 ps skew target. The port budgets
+do not count from the clock pin. They count from the mean arrival of the
+clock at the block's registers, which the sign-off SDC helper finds as the
+clock pin of the register nearest that mean at every corner. The budgets
+therefore assume that the SMT8 core's register at the other end of each
+port is clocked at that mean arrival. The SMT8 core must balance its tree to
+the block's insertion delay, and any offset of its register from the mean comes out of
+the budget. The flow holds the block's port registers within 30 ps of the
+mean at SS and FF. The insertion delays are measured figures. The Liberty
+views give them as the ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs of ``clk`` and ``reg_clk``, and the header of the hand-off SDC gives the
+early, late and mean arrival at each corner's reference register.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously, and released through a
+two-flop synchronizer in each clock domain. They may overlap or come in
+either order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - pin
+     - applied alone
+   * - ``rst_n``
+     - west, M6
+     - Clears every count, flag, enable and selection, sets ``IRQ_ROUTE``
+       to its reset value, drives ``irq`` low and clears the core side of
+       the register port. A transfer in progress is abandoned without
+       ``reg_ack``. After release the counter memory is initialized for 64
+       core cycles and accesses wait for it.
+   * - ``reg_rst_n``
+     - north, M7
+     - Clears the register side of the port and ``reg_ack``. Counting goes
+       on and every count and register keeps its value, and ``irq`` keeps
+       following the flags. A transfer that the core domain has not sampled
+       is dropped. One that it has sampled completes inside and its result
+       is discarded.
+
+Each reset must be held low for at least 3 ``reg_clk`` periods and 8 ``clk``
+periods, 12 ns at the specified clocks. Either reset also clears the other
+domain's side of the handshake through a synchronizer, and no transfer is
+accepted while either reset is asserted or its release is being
+synchronized. After ``rst_n`` of the minimum length, ``irq``, ``reg_ack``
+and ``reg_rdata`` are 0 and known from any start state.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``reg_clk``:
+
+1. The master sets ``reg_addr``, ``reg_we`` and ``reg_wdata``, then raises
+   ``reg_req``, and holds all four until ``reg_ack`` rises.
+2. ``reg_ack`` rises in the same cycle as valid ``reg_rdata``. ``reg_rdata``
+   is 0 after a write and whenever ``reg_ack`` is low.
+3. The master lowers ``reg_req``, and ``reg_ack`` falls after it.
+4. The next transfer may start once ``reg_ack`` is low. One transfer is in
+   progress at a time.
+
+The request crosses into the core domain through a two-flop synchronizer.
+The address, write strobe and data cross as held values, so they must stay
+stable for as long as ``reg_req`` is high. The core domain samples the
+request at
+E0, the third ``clk`` edge after the ``reg_clk`` edge that passes it on (one
+edge later in silicon if the synchronizer resolves late), and registers the
+read data at E0 + 7 or E0 + 8 for a counter, E0 + 3 for a thread control
+register and E0 + 1 for a top control register. ``reg_ack`` rises three to
+four ``reg_clk`` edges later, after the result has crossed back.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival described under Clocks. An
+input budget is the time the SMT8 core's logic may take after that arrival,
+an output budget the time it needs before the next one. All ports are timed
+with a ``BUFx2_ASAP7_75t_L`` driving each input (from its Y pin) and a 5 fF
+load on each output.
+
+.. list-table:: Top ports
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - direction
+     - max
+     - min
+   * - ``slot_*``
+     - ``clk``
+     - in
+     - 450 ps
+     - 0 ps
+   * - ``event_*``
+     - ``clk``
+     - in
+     - 500 ps
+     - 0 ps
+   * - ``occ_*``
+     - ``clk``
+     - in
+     - 550 ps
+     - 0 ps
+   * - ``irq``
+     - ``clk``
+     - out
+     - 500 ps
+     - 0 ps
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - in
+     - 1600 ps
+     - 0 ps
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - out
+     - 1600 ps
+     - 0 ps
+
+Shift mode keeps these budgets on the functional ports. The remaining ports
+are bounded rather than budgeted:
+
+.. list-table:: Bounds on the other ports
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - constraint
+   * - ``rst_n``, ``reg_rst_n``
+     - func, shift
+     - at most 2000 ps to every synchronizer and register reached, clock
+       latency ignored, with no hold check
+   * - ``scan_in``, ``scan_out``
+     - func
+     - at most 2000 ps, clock latency ignored, with no hold check
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 2000 ps in and out of the 10 ns period, from ``clk`` for chains 0 to
+       34 and from ``reg_clk`` for chain 35, min 0 ps
+   * - ``scan_en``, ``test_mode``
+     - func, shift
+     - held constant by the mode (0 in func, 1 in shift), so not timed
+
+The partitions' own ports are internal to the block. Their budgets hold in
+the partition's sign-off and in its hand-off SDC, in both modes, with the
+same driver and load:
+
+.. list-table:: Partition ports
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - max
+     - min
+   * - ``rst_n``, ``thread_id``, ``thread_enable``, the classifier fan-out
+       (``slot_*``, ``event_*``, ``cycle_count``), the request bus, ``scan_in``
+     - in
+     - 550 ps
+     - 0 ps
+   * - ``rsp_valid``, ``rsp_data``, ``irq``, ``init_busy``, ``scan_out``
+     - out
+     - 500 ps
+     - 0 ps
+
+Clock domain crossings
+----------------------
+
+Each budgeted port is timed on one clock only. Inside the block the
+crossings are the register-port handshake and the resets. Every path from
+one clock to the other is bounded at 1000 ps with clock latency ignored and
+has no hold check. From ``reg_clk`` to ``clk`` that leaves the held request values a
+full core cycle inside their two-cycle window, and from ``clk`` to
+``reg_clk`` it is a quarter of one register-port period against a window of
+two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - scheme
+     - to
+     - why it is safe
+   * - ``u_regport.request``
+     - two-flop synchronizer
+     - ``clk``
+     - request level from the register side
+   * - ``u_regport.request_write``, ``request_address``, ``request_data``
+     - qualified
+     - ``clk``
+     - held while the request is up, loaded by the core only after the
+       synchronized request
+   * - ``u_access.done``
+     - two-flop synchronizer
+     - ``reg_clk``
+     - done level from the core side
+   * - ``u_access.read_data``
+     - qualified
+     - ``reg_clk``
+     - held while done is up, loaded by the register side only after the
+       synchronized done
+   * - ``rst_n``, ``reg_rst_n`` (func)
+     - reset
+     - both
+     - asserted asynchronously, released through a two-flop synchronizer in
+       each domain
+   * - ``rst_n``, ``reg_rst_n`` (shift)
+     - other
+     - both
+     - ``test_mode`` bypasses the synchronizers and both resets are held
+       high while the chains shift
+   * - ``scan_in`` to ``u_part*.scan_in`` (func)
+     - other
+     -
+     - ``scan_en`` holds every partition flop on its functional input
+
+Test
+----
+
+The block is full scan. Every flop with a synchronous reset is a
+``SDFHx1_ASAP7_75t_L`` scan flop. The reset synchronizers keep their
+asynchronous flops and stay off the chains. The chains are stitched after
+placement, so in the RTL every ``scan_out`` bit is 0 and ``scan_in`` is
+unread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+     - resets
+   * - func
+     - 0
+     - 0
+     - ``clk`` 1.0 GHz, ``reg_clk`` 250 MHz
+     - synchronized
+   * - shift
+     - 1
+     - 1
+     - both at 100 MHz
+     - held high, with the synchronizers bypassed
+
+In shift every flop takes its scan input, and each partition's clock gate
+passes every edge through its test enable on ``scan_en``. There are 36
+chains, ``scan_in[k]`` feeding chain k and ``scan_out[k]`` ending it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - where
+     - clock
+     - flops each
+   * - 4t to 4t + 3
+     - partition t
+     - ``clk``
+     - 856 (chain 4t + 1 ends on 34 flops of the ungated clock, chain
+       4t + 2 on 58)
+   * - 32, 33, 34
+     - top
+     - ``clk``
+     - 418, 418, 419
+   * - 35
+     - top
+     - ``reg_clk``
+     - 146
+
+The longest chains are the partitions' 856 flops, so a full load takes 856
+shift cycles. No chain crosses between the clocks. In the top chains a
+synchronizer's second stage always follows its first.
+
+B0 stitches its chains from the A0 chain report, flop for flop, and the B0
+chain reports are copies of the A0 ones. With the same pins in the same order
+on the east edge, patterns made for A0 apply to B0 unchanged. The hand-off
+carries no test patterns.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the A0 views under ``build/handoff/a0/`` and
+``make handoff-b0`` the B0 views under ``build/handoff/b0/``, one folder per
+level. Each file is made from the layout of its own revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``pmu_top``
+     - ``pmu_part``
+   * - layout
+     - ``pmu_top.gds`` (holds the partitions' streams), ``pmu_top.lef``
+     - ``pmu_part.gds``, ``pmu_part.lef``
+   * - netlist
+     - ``pmu_top.v``
+     - ``pmu_part.v``
+   * - timing views
+     - ``pmu_top_SS.lib``, ``pmu_top_TT.lib``, ``pmu_top_FF.lib``
+     - ``pmu_part_SS.lib``, ``pmu_part_TT.lib``, ``pmu_part_FF.lib``
+   * - parasitics
+     - ``pmu_top.ss.spef``, ``pmu_top.tt.spef``, ``pmu_top.ff.spef``
+     - ``pmu_part.ss.spef``, ``pmu_part.tt.spef``, ``pmu_part.ff.spef``
+   * - constraints
+     - ``pmu_top.func.sdc``, ``pmu_top.shift.sdc``
+     - ``pmu_part.func.sdc``, ``pmu_part.shift.sdc``
+   * - pins
+     - ``pmu_top.pin_order.tsv``
+     - ``pmu_part.pin_order.tsv``
+
+The pin order file lists every signal pin with its edge, its index along the
+edge (counted from the south or west end), direction, layer, centre x and y,
+and width and height. Supply pins are left out of it and are in the LEF.
+
+The Liberty views are written from the final layout's extraction at each
+corner, with propagated clocks and the functional constraints. Shift timing
+is taken from the netlist, the parasitics and the shift SDC.
+
+The hand-off SDC is the sign-off SDC with the budgets' reference written out
+literally. Where sign-off calls its SDC helper to find the register clock pin
+nearest the mean arrival, the hand-off SDC names that pin. If every corner
+picks the same register it names one pin, else one per corner, and then the
+variable ``corner`` must be set to ``ss``, ``tt`` or ``ff`` before the file is
+read. The file also sets every clock propagated. ``make handoff-sdc-check``
+reads each hand-off SDC in a fresh session with the hand-off netlist,
+parasitics and partition views, and requires its worst setup slack at SS
+and hold slack at FF, in each mode and at each level, to come within 2 ps of
+the sign-off run of the same layout.
+
+From A0 to B0
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - B0 against A0
+     - what integration redoes
+   * - outline
+     - 185.760 um high instead of 197.640 um, same width
+     - the block's slot in the SMT8 core's floorplan
+   * - west and south pins
+     - identical coordinates, layers and shapes
+     - nothing
+   * - north pins
+     - same x and layer, on the edge 11.880 um lower
+     - the register port and ``irq`` routes
+   * - east pins
+     - all 74 moved 5.952 um down with the spine, same order and layers
+     - the scan and test routes
+   * - M7 straps
+     - full-height straps at the same x, over the shorter height
+     - the supply connection over the block
+   * - partitions and channels
+     - partitions of 102.060 x 77.760 um with their pins 0.576 um further
+       east in the same order, channels of 4.212 um instead of 5.832 um, the
+       same 28.08 um spine
+     - nothing (inside the block)
+   * - netlist
+     - the same logic, with repairs that only size and buffer
+     - take the B0 netlist for simulation and timing
+   * - scan chains
+     - the A0 chains flop for flop
+     - nothing, A0 patterns apply
+   * - constraints
+     - the same SDC files, with a hand-off SDC that names the B0 layout's
+       own reference registers
+     - take the B0 hand-off SDC
+   * - GDS, LEF, timing views, parasitics
+     - made from the B0 layout
+     - read the B0 views, since the A0 timing views and SPEF do not describe B0
+
+Which revision is built and signed off stands in the README.
+
+What is not checked
+-------------------
+
+- The kit ships no layout for ``fakeram7_64x28``. The 32 SRAMs are empty
+  cells of that name in the GDS, and DRC and LVS take them as black boxes,
+  checked only at their LEF pins.
+- The SRAM has a typical-only timing view, which the constraints derate by
+  10% instead of 5%. Every timing and power figure that rests on it is an
+  estimate, and so is the drop analysis, which counts each SRAM at 0.5 mW.
+- Only the func and shift modes are timed. A scan capture cycle
+  (``test_mode`` = 1, ``scan_en`` = 0) is covered by neither SDC.
+- The block's drop budget ends at its M7 pins, and the SMT8 core's own grid
+  is not part of it.
