@@ -186,7 +186,7 @@ B0_PART_FROM_A0 := $(BUILD)/pmu_part/floorplan.odb $(BUILD)/pmu_part/global_plac
 B0_TOP_FROM_A0 := $(B0_PART_FROM_A0) $(BUILD)/pmu_top/floorplan.odb $(BUILD)/pmu_top/place.odb \
     $(BUILD)/synth_pmu_top/pmu_top.v
 %-b0: FORCE
-	$(MAKE) --no-print-directory REVISION=a0 $(if $(findstring top,$*)$(findstring signoff,$*),$(B0_TOP_FROM_A0),$(B0_PART_FROM_A0))
+	$(MAKE) --no-print-directory REVISION=a0 $(if $(and $(findstring part,$*),$(if $(findstring top,$*),,1)),$(B0_PART_FROM_A0),$(B0_TOP_FROM_A0))
 	$(MAKE) --no-print-directory REVISION=b0 $*
 endif
 
@@ -205,6 +205,7 @@ clean-part:
 -include flow/sim.mk
 -include flow/checks.mk
 -include flow/pins.mk
+-include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 # Synthesis, floorplan, global and detailed placement of the partition. The
@@ -217,8 +218,10 @@ ci-part: place-part check-shift-part
 
 CI_DIR := $(BUILD)/ci
 # The sign-off legs run alone in CI, so they may take most of the machine.
+# SIGNOFF_FLAGS passes more words to every sign-off run, such as --release.
 SIGNOFF_JOBS := 12
-SIGNOFF := signoff run -j $(SIGNOFF_JOBS)
+SIGNOFF_FLAGS ?=
+SIGNOFF := signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-part:
 	$(SIGNOFF) signoff/pmu_part.toml --only lock,design,bench --out $(CI_DIR)/signoff_part
@@ -273,7 +276,8 @@ PART_LEVEL := pmu_part$(LEVEL_SUFFIX)
 TOP_LEVEL := pmu_top$(LEVEL_SUFFIX)
 OWN_CHECKS := flat-timing clock-report scan-shift-part scan-shift-top xprop-top check-floorplan \
     slvt-share
-A0_CHECKS := test-flat-timing test-xprop test-check-floorplan b0-outline test-compare-pins
+A0_CHECKS := test-flat-timing test-xprop test-check-floorplan b0-outline test-compare-pins \
+    test-handoff-sdc-check
 B0_CHECKS := compare-pins
 
 .PHONY: signoff signoff-part-full signoff-top-full layout-part layout-top own-checks \
@@ -303,24 +307,7 @@ signoff:
 	$(MAKE) --no-print-directory -k -j 3 signoff-part-full layout-top b0-layout-part
 	$(MAKE) --no-print-directory -k -j 3 signoff-top-full b0-part-signoff-top-layout
 	$(MAKE) --no-print-directory -k -j 2 b0-signoff-top-full own-checks
-	$(MAKE) --no-print-directory -k b0-own-checks handoff b0-handoff
+	$(MAKE) --no-print-directory -k b0-own-checks handoff b0-handoff handoff-sdc-check b0-handoff-sdc-check
 
 b0-%: FORCE
 	$(call b0_run,$*)
-
-# HAND-OFF VIEWS
-# What chip integration takes: GDS, netlist, parasitics per corner and SDC of
-# each level, the partition's LEF and timing views, and the pin order.
-HANDOFF_DIR := $(BUILD)/handoff
-CORNERS := ss tt ff
-
-.PHONY: handoff
-handoff: gds-part views-part gds-top $(foreach corner,$(CORNERS),$(CHECK_DIR)/parasitics/pmu_top.$(corner).spef)
-	mkdir -p $(HANDOFF_DIR)/pmu_part $(HANDOFF_DIR)/pmu_top
-	cp $(PART_DIR)/final.gds $(PART_DIR)/final.v $(PART_ROUTED_DIR)/pmu_part.lef \
-	    $(PART_ROUTED_DIR)/pmu_part_*.lib $(PART_ROUTED_DIR)/pmu_part.*.spef \
-	    constraints/pmu_part.*.sdc $(HANDOFF_DIR)/pmu_part/
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(CHECK_DIR)/parasitics/pmu_top.*.spef \
-	    constraints/pmu_top.*.sdc $(HANDOFF_DIR)/pmu_top/
-	python3 scripts/pin_order.py $(PART_DIR)/final.def --out $(HANDOFF_DIR)/pmu_part/pin_order.tsv
-	python3 scripts/pin_order.py $(TOP_DIR)/final.def --out $(HANDOFF_DIR)/pmu_top/pin_order.tsv

@@ -650,7 +650,12 @@ read. The file also sets every clock propagated. ``make handoff-sdc-check``
 reads each hand-off SDC in a fresh session with the hand-off netlist,
 parasitics and partition views, and requires its worst setup slack at SS
 and hold slack at FF, in each mode and at each level, to come within 2 ps of
-the sign-off run of the same layout.
+the sign-off run of the same layout. The hand-off parasitics are extracted
+as sign-off extracts them. In shift mode a plain timing session passes no
+rising edge through the partition's clock gate, whose test enable is held
+at 1, and leaves the gated registers untimed. The check therefore judges the
+partition's shift mode with the gate's test enable set to 0, as sign-off
+times it, and prints the plain session's figure beside it as not judged.
 
 From A0 to B0
 -------------

@@ -1,0 +1,324 @@
+# HAND-OFF FILES
+# What chip integration takes of each level: GDS, netlist, LEF, timing views
+# at SS, TT and FF, parasitics per corner, SDC per mode and the pin order.
+# Every file is made from the layout of this revision and copied only when
+# the content of its source changes. Signatures and session logs stay in
+# work/, beside the two levels' folders.
+HANDOFF_DIR := $(BUILD)/handoff/$(REVISION)
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+PART_HANDOFF := $(HANDOFF_DIR)/pmu_part
+TOP_HANDOFF := $(HANDOFF_DIR)/pmu_top
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_FILES :=
+
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+.PHONY: handoff views-top handoff-sdc-check test-handoff-sdc-check clean-handoff
+
+# FILES BESIDE THE FINAL DATABASES
+# finish.tcl writes the netlist and DEF with the database, and views.tcl
+# writes each corner's extraction with the partition's timing view.
+$(PART_DIR)/final.v $(PART_DIR)/final.def: $(PART_FINAL) ;
+$(TOP_DIR)/final.v $(TOP_DIR)/final.def: $(TOP_FINAL) ;
+$(call part_spef,ss): $(PART_ROUTED_DIR)/pmu_part_SS.lib ;
+$(call part_spef,tt): $(PART_ROUTED_DIR)/pmu_part_TT.lib ;
+$(call part_spef,ff): $(PART_ROUTED_DIR)/pmu_part_FF.lib ;
+
+# TOP VIEWS
+# The top's layout view and timing views, each from a session of its own as
+# for the partition. Each timing view reads its own corner's extraction.
+TOP_VIEWS_DIR := $(TOP_DIR)/views
+TOP_VIEW_LEF := $(TOP_VIEWS_DIR)/pmu_top.lef
+TOP_VIEW_LIBS := $(foreach corner,SS TT FF,$(TOP_VIEWS_DIR)/pmu_top_$(corner).lib)
+TOP_VIEWS_INPUTS := $(TOP_FINAL) $(TOP_SETUP) flow/pmu_top/views.tcl
+# $(call top_view,VIEW,SPEF)
+top_view = VIEW=$(1)$(if $(2), SPEF=$(2)) $(call layout,flow/pmu_top/views.tcl)
+
+views-top: $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS)
+
+$(TOP_VIEW_LEF).sum: $(TOP_VIEWS_INPUTS) FORCE
+	$(call signature,$(TOP_VIEWS_INPUTS),$(call top_view,lef))
+
+$(TOP_VIEW_LEF): $(TOP_VIEW_LEF).sum
+	$(call top_view,lef) 2>&1 | tee $(TOP_VIEWS_DIR)/lef.log
+
+# $(call top_timing_view,CORNER)
+define top_timing_view
+$(TOP_VIEWS_DIR)/pmu_top_$(call upper,$(1)).lib.sum: $(TOP_VIEWS_INPUTS) $(call top_spef,$(1)) FORCE
+	$$(call signature,$(TOP_VIEWS_INPUTS) $(call top_spef,$(1)),$(call top_view,$(1),$(call top_spef,$(1))))
+
+$(TOP_VIEWS_DIR)/pmu_top_$(call upper,$(1)).lib: $(TOP_VIEWS_DIR)/pmu_top_$(call upper,$(1)).lib.sum
+	$(call top_view,$(1),$(call top_spef,$(1))) 2>&1 | tee $(TOP_VIEWS_DIR)/$(call upper,$(1)).log
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_timing_view,$(corner))))
+
+# OPENROAD
+# The hand-off parasitics, the reference registers and the SDC check run in
+# OpenROAD, the extractor and timer of sign-off, since the router's
+# extraction and timer were both seen to differ from sign-off's.
+OPENROAD := openroad
+OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null | head -n 1)
+# $(call openroad,SCRIPT)
+openroad = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1)
+
+# HAND-OFF PARASITICS
+# The router's extraction gives about 9% more capacitance than sign-off's and
+# sets no via resistance, so the hand-off takes an OpenROAD extraction of the
+# final DEF with the kit's rules and via resistances, as sign-off extracts.
+# The flow keeps its own. One file serves every corner, since the kit's rules
+# hold a single model.
+HANDOFF_SPEF_DIR := $(HANDOFF_WORK)/parasitics
+# $(call handoff_extraction,LEVEL)
+handoff_extraction = $(HANDOFF_SPEF_DIR)/$(1).spef
+extraction_layout.pmu_part := $(PART_DIR)/final.def
+extraction_layout.pmu_top := $(TOP_DIR)/final.def $(PART_ROUTED_LEF)
+extraction_env.pmu_part := DEF=$(PART_DIR)/final.def
+extraction_env.pmu_top := DEF=$(TOP_DIR)/final.def BLOCK_LEF=$(PART_ROUTED_LEF)
+extraction_inputs = $(extraction_layout.$(1)) scripts/extract_handoff_parasitics.tcl flow/common/setup.tcl \
+    flow/common/kit.tcl $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/setRC.tcl
+extraction_run = $(extraction_env.$(1)) SPEF=$(call handoff_extraction,$(1)) \
+    $(call openroad,scripts/extract_handoff_parasitics.tcl)
+
+define extraction_rules
+$(call handoff_extraction,$(1)).sum: $(call extraction_inputs,$(1)) FORCE
+	$$(call signature,$(call extraction_inputs,$(1)),$(call extraction_run,$(1)) $(OPENROAD_VERSION))
+
+$(call handoff_extraction,$(1)): $(call handoff_extraction,$(1)).sum
+	$(call extraction_run,$(1)) 2>&1 | tee $(HANDOFF_SPEF_DIR)/$(1).log
+endef
+$(foreach level,pmu_part pmu_top,$(eval $(call extraction_rules,$(level))))
+
+# COPIES
+# $(call handoff_copy,LEVEL,FILE,SOURCE)
+define handoff_copy
+$(HANDOFF_WORK)/$(1)/$(2).sum: $(3) FORCE
+	$$(call signature,$(3),cp)
+
+$(HANDOFF_DIR)/$(1)/$(2): $(HANDOFF_WORK)/$(1)/$(2).sum
+	@mkdir -p $$(@D)
+	cp $(3) $$@
+
+HANDOFF_FILES += $(HANDOFF_DIR)/$(1)/$(2)
+endef
+
+$(eval $(call handoff_copy,pmu_part,pmu_part.gds,$(PART_GDS)))
+$(eval $(call handoff_copy,pmu_part,pmu_part.v,$(PART_DIR)/final.v))
+$(eval $(call handoff_copy,pmu_part,pmu_part.lef,$(PART_ROUTED_LEF)))
+$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_copy,pmu_part,pmu_part_$(call upper,$(corner)).lib,$(PART_ROUTED_DIR)/pmu_part_$(call upper,$(corner)).lib))\
+    $(eval $(call handoff_copy,pmu_part,pmu_part.$(corner).spef,$(call handoff_extraction,pmu_part))))
+
+# The top's stream holds the partitions' own streams.
+$(eval $(call handoff_copy,pmu_top,pmu_top.gds,$(TOP_GDS)))
+$(eval $(call handoff_copy,pmu_top,pmu_top.v,$(TOP_DIR)/final.v))
+$(eval $(call handoff_copy,pmu_top,pmu_top.lef,$(TOP_VIEW_LEF)))
+$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_copy,pmu_top,pmu_top_$(call upper,$(corner)).lib,$(TOP_VIEWS_DIR)/pmu_top_$(call upper,$(corner)).lib))\
+    $(eval $(call handoff_copy,pmu_top,pmu_top.$(corner).spef,$(call handoff_extraction,pmu_top))))
+
+# PIN ORDER
+# $(call handoff_pins,LEVEL,DEF)
+define handoff_pins
+$(HANDOFF_WORK)/$(1)/$(1).pin_order.tsv.sum: $(2) scripts/pin_order.py FORCE
+	$$(call signature,$(2) scripts/pin_order.py,python3 scripts/pin_order.py $(2))
+
+$(HANDOFF_DIR)/$(1)/$(1).pin_order.tsv: $(HANDOFF_WORK)/$(1)/$(1).pin_order.tsv.sum
+	@mkdir -p $$(@D)
+	python3 scripts/pin_order.py $(2) --out $$@
+
+HANDOFF_FILES += $(HANDOFF_DIR)/$(1)/$(1).pin_order.tsv
+endef
+
+$(eval $(call handoff_pins,pmu_part,$(PART_DIR)/final.def))
+$(eval $(call handoff_pins,pmu_top,$(TOP_DIR)/final.def))
+
+# REFERENCE REGISTERS
+# The sign-off SDC places the port budgets at the register nearest the mean
+# clock arrival, which the budget helper measures in the timing session.
+# Each level, mode and corner gets a session of its own, as in sign-off, on
+# the hand-off netlist and parasitics. The sessions run in OpenROAD because
+# the helper picks its register by another rule in the router. A clock gate
+# that scan_en holds open is opened before the helper measures (see the SDC
+# check below), so that the helper sees the registers behind it as sign-off
+# does and picks sign-off's register. The partition's shift SDC thus names a
+# register behind its gate, and a timer that passes no rising edge through
+# the gate loses the budgets of that SDC.
+REFERENCES_DIR := $(HANDOFF_WORK)/references
+HANDOFF_LEVEL_INPUTS := $(LEVEL_INPUTS) scripts/handoff_levels.tcl
+# $(call handoff_env,CORNER,CORNER IN CAPITALS)
+handoff_env = TOP_NETLIST=$(TOP_HANDOFF)/pmu_top.v TOP_SPEF=$(TOP_HANDOFF)/pmu_top.$(1).spef \
+    PART_NETLIST=$(PART_HANDOFF)/pmu_part.v PART_SPEF=$(PART_HANDOFF)/pmu_part.$(1).spef \
+    PART_LEF=$(PART_HANDOFF)/pmu_part.lef PART_VIEW=$(PART_HANDOFF)/pmu_part_$(2).lib
+handoff_level_files.pmu_part = $(PART_HANDOFF)/pmu_part.v $(PART_HANDOFF)/pmu_part.$(1).spef
+handoff_level_files.pmu_top = $(TOP_HANDOFF)/pmu_top.v $(TOP_HANDOFF)/pmu_top.$(1).spef \
+    $(PART_HANDOFF)/pmu_part.lef $(PART_HANDOFF)/pmu_part_$(call upper,$(1)).lib
+# $(call references_file,LEVEL,MODE,CORNER)
+references_file = $(REFERENCES_DIR)/$(1).$(2).$(3).tsv
+# $(call references_inputs,LEVEL,CORNER)
+references_inputs = $(call handoff_level_files.$(1),$(2)) $(HANDOFF_LEVEL_INPUTS) scripts/sdc_references.tcl
+# $(call references_run,LEVEL,MODE,CORNER)
+references_run = $(call handoff_env,$(3),$(call upper,$(3))) LEVEL=$(patsubst pmu_%,%,$(1)) MODE=$(2) \
+    CORNER=$(3) OUTPUT=$(call references_file,$(1),$(2),$(3)) $(call openroad,scripts/sdc_references.tcl)
+
+define references_rules
+$(call references_file,$(1),$(2),$(3)).sum: $(call references_inputs,$(1),$(3)) FORCE
+	$$(call signature,$(call references_inputs,$(1),$(3)),$(call references_run,$(1),$(2),$(3)) $(OPENROAD_VERSION))
+
+$(call references_file,$(1),$(2),$(3)): $(call references_file,$(1),$(2),$(3)).sum
+	$(call references_run,$(1),$(2),$(3)) 2>&1 | tee $(REFERENCES_DIR)/$(1).$(2).$(3).log
+endef
+$(foreach level,pmu_part pmu_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call references_rules,$(level),$(mode),$(corner))))))
+
+# HAND-OFF SDC
+# The sign-off SDC with the helper's source line dropped and each reference
+# written out: one pin where every corner picks the same register, else a
+# pin for each corner, chosen by the variable corner.
+# $(call handoff_sdc,LEVEL,MODE)
+handoff_sdc = $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc
+handoff_sdc_inputs = constraints/$(1).$(2).sdc scripts/write_handoff_sdc.py \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call references_file,$(1),$(2),$(corner)))
+handoff_sdc_run = python3 scripts/write_handoff_sdc.py --sdc constraints/$(1).$(2).sdc --revision $(REVISION) \
+    $(foreach corner,$(HANDOFF_CORNERS),--$(corner) $(call references_file,$(1),$(2),$(corner))) \
+    --out $(call handoff_sdc,$(1),$(2))
+
+define handoff_sdc_rules
+$(HANDOFF_WORK)/$(1)/$(1).$(2).sdc.sum: $(call handoff_sdc_inputs,$(1),$(2)) FORCE
+	$$(call signature,$(call handoff_sdc_inputs,$(1),$(2)),$(call handoff_sdc_run,$(1),$(2)))
+
+$(call handoff_sdc,$(1),$(2)): $(HANDOFF_WORK)/$(1)/$(1).$(2).sdc.sum
+	@mkdir -p $$(@D)
+	$(call handoff_sdc_run,$(1),$(2))
+
+HANDOFF_FILES += $(call handoff_sdc,$(1),$(2))
+endef
+$(foreach level,pmu_part pmu_top,$(foreach mode,$(HANDOFF_MODES),\
+    $(eval $(call handoff_sdc_rules,$(level),$(mode)))))
+
+handoff: $(HANDOFF_FILES)
+	@echo "hand-off of $(REVISION) in $(HANDOFF_DIR): $(words $(HANDOFF_FILES)) files"
+
+# SDC CHECK
+# Each hand-off SDC is read in a fresh OpenROAD session with the hand-off
+# netlist, parasitics and partition views. Its worst setup slack at SS and
+# hold slack at FF in each mode must come within 2 ps of the last sign-off
+# run of the same layout, whose report and timing report give the figures.
+# The sign-off SDC is timed the same way beside it, to show how much of a
+# difference lies in the SDC.
+SDC_CHECK_DIR := $(HANDOFF_WORK)/sdc_check
+SDC_CHECK_LIMIT := 2
+SDC_CHECK_RUNS := $(foreach level,pmu_part pmu_top,$(foreach mode,$(HANDOFF_MODES),$(level):$(mode):ss $(level):$(mode):ff))
+SDC_CHECK_ROWS := func:setup:ss func:hold:ff shift:setup:ss shift:hold:ff
+# In shift mode scan_en holds SE of the partition's clock gate at 1, and
+# OpenSTA then passes no rising edge through the kit's gate, so that the
+# registers behind it go untimed while sign-off times them. Each SDC of that
+# mode is therefore timed a second time with the gate opened (GATES=open).
+# Where the first session leaves registers unclocked, the second figure is
+# judged and the first printed beside it as not judged. In any other mode,
+# or where the opened gate still leaves a register unclocked, an unclocked
+# register fails the check.
+SDC_CHECK_GATED_MODES := shift
+HANDOFF_SIGNOFF_DIR := $(BUILD)/signoff
+signed_layout.pmu_part := $(PART_DIR)/final.def $(PART_GDS)
+signed_layout.pmu_top := $(TOP_DIR)/final.def $(TOP_GDS)
+
+# $(call slack_run,LEVEL,MODE,CORNER,CORNER IN CAPITALS,SDC,REPORT,GATES), where LEVEL is part or top
+# and GATES held or open
+slack_run = $(call handoff_env,$(3),$(4)) LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=$(5) REPORT=$(6) GATES=$(7) \
+    $(call openroad,scripts/handoff_slack.tcl)
+# $(call if_gated,MODE,COMMANDS) runs the commands in the gated modes only
+if_gated = case " $(SDC_CHECK_GATED_MODES) " in *" $(1) "*) $(2);; esac
+# $(call compare_slack,LEVEL,RESULTS,ROWS,REPORT)
+compare_slack = python3 scripts/compare_handoff_slack.py --level $(1) \
+    --signoff $(HANDOFF_SIGNOFF_DIR)/$(1)$(LEVEL_SUFFIX) --layout $(signed_layout.$(1)) \
+    --parasitics $(HANDOFF_DIR)/$(1)/$(1).ss.spef --results $(2) --rows $(3) \
+    --gated-modes $(SDC_CHECK_GATED_MODES) --limit $(SDC_CHECK_LIMIT) --report $(4)
+SDC_CHECK_INPUTS := $(HANDOFF_FILES) $(HANDOFF_LEVEL_INPUTS) scripts/handoff_slack.tcl \
+    scripts/compare_handoff_slack.py $(signed_layout.pmu_part) $(signed_layout.pmu_top)
+
+# $(call check_sessions,GATES,SUFFIX), inside the loop below: both SDC side by side
+check_result = $(SDC_CHECK_DIR)/$$name$(1)
+check_session = $(call session,$(call slack_run,$${level#pmu_},$$mode,$$corner,$${corner^^},$(1),$(call check_result,$(2)).tsv,$(3)),$(call check_result,$(2)).log,$(SDC_CHECK_DIR)/sessions.txt)
+check_sessions = { $(call check_session,$(HANDOFF_DIR)/$$level/$$level.$$mode.sdc,$(2),$(1)); } & \
+    { $(call check_session,signoff,$(2).signoff,$(1)); } & wait
+
+handoff-sdc-check: $(SDC_CHECK_INPUTS)
+	@mkdir -p $(SDC_CHECK_DIR)
+	@rm -f $(SDC_CHECK_DIR)/*
+	@for run in $(SDC_CHECK_RUNS); do \
+	    IFS=: read -r level mode corner <<< "$$run"; name=$$level.$$mode.$$corner; \
+	    $(call check_sessions,held,); \
+	    $(call if_gated,$$mode,$(call check_sessions,open,.open)); \
+	done
+	@status=0; \
+	$(call compare_slack,pmu_part,$(SDC_CHECK_DIR),$(SDC_CHECK_ROWS),$(SDC_CHECK_DIR)/pmu_part.txt) || status=1; \
+	echo; \
+	$(call compare_slack,pmu_top,$(SDC_CHECK_DIR),$(SDC_CHECK_ROWS),$(SDC_CHECK_DIR)/pmu_top.txt) || status=1; \
+	echo; \
+	sort $(SDC_CHECK_DIR)/sessions.txt; \
+	if grep -q '^FAIL' $(SDC_CHECK_DIR)/sessions.txt; then status=1; fi; \
+	exit $$status
+
+# BAD INPUTS
+# The check must fail on a hand-off SDC of the top whose clk reference is
+# swapped for another register's, and on one without its port budgets. Both
+# are judged on hold at FF in func mode, where the worst path starts at a
+# budgeted input, and the good SDC must pass there. It must also fail on the
+# partition's shift SDC without its setup uncertainty, judged on setup at SS
+# with the clock gate opened, where the good shift SDC must pass.
+HANDOFF_CASES := $(BUILD)/handoff_cases/$(REVISION)
+# A clk register of the A0 top that is clocked 4 ps ahead of the mean at FF
+CASE_REFERENCE := u_classifier.event_code[37]$$_SDFF_PP0_/CLK
+
+# $(call handoff_case,NAME,EXPECTED,LEVEL,MODE,CHECK,CORNER), where LEVEL is part or top
+case_result = $(HANDOFF_CASES)/$(1)/pmu_$(3).$(4).$(6)
+case_session = { $(call slack_run,$(3),$(4),$(6),$(call upper,$(6)),$(HANDOFF_CASES)/$(1).sdc,$(case_result)$(2).tsv,$(7)); } \
+    > $(HANDOFF_CASES)/$(1)$(2).session.log 2>&1 || true
+case_failure = FAIL  pmu_$(3) $(4) $(5) $(call upper,$(6)): [-+][0-9.]* ps from sign-off
+handoff_case = mkdir -p $(HANDOFF_CASES)/$(1); \
+    cp $(HANDOFF_CASES)/signoff/pmu_$(3).$(4).$(6).*signoff.tsv $(HANDOFF_CASES)/$(1)/; \
+    $(call case_session,$(1),,$(3),$(4),$(5),$(6),held); \
+    $(call if_gated,$(4),$(call case_session,$(1),.open,$(3),$(4),$(5),$(6),open)); \
+    if $(call compare_slack,pmu_$(3),$(HANDOFF_CASES)/$(1),$(4):$(5):$(6),$(HANDOFF_CASES)/$(1).txt) \
+        > $(HANDOFF_CASES)/$(1).log 2>&1; then outcome=pass; else outcome=fail; fi; \
+    if [ $$outcome = pass ] && [ $(2) = pass ]; then \
+        echo "ok    $(1): passes" | tee -a $(HANDOFF_CASES)/outcomes.txt; \
+    elif [ $$outcome = fail ] && [ $(2) = fail ] && grep -q '$(case_failure)' $(HANDOFF_CASES)/$(1).log; then \
+        echo "ok    $(1): fails with '$$(grep '^FAIL' $(HANDOFF_CASES)/$(1).log)'" | tee -a $(HANDOFF_CASES)/outcomes.txt; \
+    else \
+        echo "WRONG $(1): $$outcome, expected $(2)" | tee -a $(HANDOFF_CASES)/outcomes.txt; \
+        tail -n 5 $(HANDOFF_CASES)/$(1).log; \
+    fi
+# $(call case_signoff,LEVEL,MODE,CORNER,SUFFIX,GATES)
+case_signoff = $(call slack_run,$(1),$(2),$(3),$(call upper,$(3)),signoff,$(HANDOFF_CASES)/signoff/pmu_$(1).$(2).$(3)$(4).signoff.tsv,$(5)) \
+    > $(HANDOFF_CASES)/signoff/pmu_$(1).$(2).$(3)$(4).log 2>&1
+
+CASE_INPUTS := $(call handoff_sdc,pmu_top,func) $(call handoff_sdc,pmu_part,shift) \
+    $(TOP_HANDOFF)/pmu_top.v $(TOP_HANDOFF)/pmu_top.ff.spef $(TOP_HANDOFF)/pmu_top.ss.spef \
+    $(PART_HANDOFF)/pmu_part.v $(PART_HANDOFF)/pmu_part.ss.spef $(PART_HANDOFF)/pmu_part.lef \
+    $(PART_HANDOFF)/pmu_part_FF.lib $(HANDOFF_LEVEL_INPUTS) scripts/handoff_slack.tcl \
+    scripts/compare_handoff_slack.py tests/cases/handoff_sdc_cases.py $(signed_layout.pmu_top) \
+    $(signed_layout.pmu_part)
+
+test-handoff-sdc-check: $(CASE_INPUTS)
+	@rm -rf $(HANDOFF_CASES)
+	@mkdir -p $(HANDOFF_CASES)/signoff
+	python3 tests/cases/handoff_sdc_cases.py --sdc $(call handoff_sdc,pmu_top,func) --clock clk \
+	    --pin '$(CASE_REFERENCE)' --shift-sdc $(call handoff_sdc,pmu_part,shift) --out $(HANDOFF_CASES)
+	{ $(call case_signoff,top,func,ff,,held); } & top=$$!; \
+	$(call case_signoff,part,shift,ss,,held); \
+	wait $$top
+	$(call case_signoff,part,shift,ss,.open,open)
+	@$(call handoff_case,good,pass,top,func,hold,ff)
+	@$(call handoff_case,reference_swapped,fail,top,func,hold,ff)
+	@$(call handoff_case,budgets_dropped,fail,top,func,hold,ff)
+	@$(call handoff_case,shift_good,pass,part,shift,setup,ss)
+	@$(call handoff_case,shift_uncertainty_dropped,fail,part,shift,setup,ss)
+	@! grep -q '^WRONG' $(HANDOFF_CASES)/outcomes.txt
+
+# CLEAN
+clean: clean-handoff
+
+clean-handoff:
+	rm -rf $(HANDOFF_DIR) $(TOP_VIEWS_DIR) $(HANDOFF_CASES)
