@@ -74,7 +74,7 @@ crowd. The first global route after the repairs had no overflow.
      - other
    * - placement
      - +98.4 ps
-     - 47.7%, 23,929 cells with taps
+     - 47.7%, 23,904 cells with taps
    * - clock tree
      - +77.8 ps
      - 50.5%; mean arrival 235.2 ps at SS, 129.6 ps at FF

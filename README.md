@@ -7,61 +7,104 @@ thread that holds most of it, and counts 64 event codes on 16 channels. It
 keeps 96 counters of 48 bits for each of the eight threads, and software reads
 and writes them over a four-phase register port on its own clock. It is built
 in ASAP7 at 1.0 GHz as a top, `pmu_top`, with eight copies of a hardened
-partition, `pmu_part`, each with four SRAM macros (32 in all).
+partition, `pmu_part`, each with four SRAM macros (32 in all). It is delivered
+in two outlines: A0, and B0 at 0.94 of the A0 height.
 
-![The routed top with its eight partitions](doc/images/pmu_top.png)
+![The routed B0 top with its eight partitions](doc/images/pmu_top_b0.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports, registers,
 the cycle an access covers, resets) and [doc/plan.rst](doc/plan.rst) (structure,
-pipeline, floorplan, clocks and power, with the sizes derived). The review of
-the plan is [doc/design_review.rst](doc/design_review.rst). Every run that
-decided something is in [runs/](runs/index.rst). Which tool runs each step is
-in [tools/README.rst](tools/README.rst).
+pipeline, floorplan, clocks and power, with the sizes derived). Chip
+integration reads [doc/integration.rst](doc/integration.rst). The review of the
+plan is [doc/design_review.rst](doc/design_review.rst). Every run that decided
+something is in [runs/](runs/index.rst). Which tool runs each step is in
+[tools/README.rst](tools/README.rst).
 
 ## Status
 
-Base outline (A0) only: routed, filled and streamed to GDS at both levels.
-The reduced outline (B0) is derived (`make b0-outline`) but not built.
-Both levels are signed off in A0: `SIGNOFF PASS pmu_part` (commit 449f214)
-and `SIGNOFF PASS pmu_top` (commit b448988, which changed only `runs/`). What the sign-off command does not measure and is not
-met stands in [signoff/pending](signoff/pending): the size, and B0.
+Both outlines are routed, filled and streamed to GDS at both levels, and all
+four levels are signed off: `SIGNOFF PASS` for `pmu_part`, `pmu_top`,
+`pmu_part_b0` and `pmu_top_b0`, each with `--release`, in the release run of
+commit 748f662 below. Every own check passed on the same layouts (flat
+timing at SS and FF in both modes, clock report, scan shift through all 36
+chains, four-state run after reset, floorplan check, SLVT share, the B0 pin
+comparison and the hand-off SDC check). Nothing is open:
+[signoff/pending](signoff/pending) is empty.
 
-RTL freeze: commit 6aa7cf7, the last change under `rtl/`. The A0 outlines
-at freeze are a partition of 100.872 x 83.700 um and a die of 445.284 x
-197.640 um; B0 derives a die of 445.284 x 185.760 um (0.94 of A0) with
-partitions of 101.466 x 77.760 um at 48.0%. Later RTL changes need a reason
-from a report, a review or a failing test.
+RTL freeze: commit 6aa7cf7, the last change under `rtl/`. Both outlines lay
+out the netlists that synthesis makes from it. B0 keeps the A0 scan chains
+flop for flop and its repairs only size and buffer, so the sign-off `frozen`
+check finds its logic and pin order equal to A0's placement start at both
+levels.
 
-`make signoff` from a clean clone of commit 404a9ab rebuilt both levels to
-GDS in 38 minutes, gave `SIGNOFF PASS` for both, with every figure within 2%
-of [runs/signoff.csv](runs/signoff.csv), and passed every own check (flat
-timing, clock report, scan shift, four-state run, floorplan, SLVT and B0).
+## Targets and results
 
-Figures are from those two sign-off runs (`build/signoff/NAME/report.json`,
-result lines in [runs/](runs/index.rst)) unless the row names another run.
-The flat timing and the own scripts ran on the same layouts, which rebuild
-byte for byte from the current commit.
+Figures are from the release run of commit 748f662 (`make signoff` from a
+clean checkout; sign-off figures in `build/signoff/NAME/report.json`, result
+lines in [runs/](runs/index.rst)), unless the row names another run. The
+layouts rebuild byte for byte from that commit. Flat timing and the other
+own checks ran on the same layouts.
 
-| target | specification | measured | from |
+| target | specification | A0 | B0 |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | partition +82.3 ps, top +37.6 ps, flat +26.7 ps | sign-off slack; `make flat-timing` |
-| hold at FF | 8 ps uncertainty | partition +11.4 ps, top +4.2 ps, flat +1.0 ps | sign-off slack; `make flat-timing` |
-| register clock | 250 MHz, asynchronous | timed in both levels' func mode, crossings bounded | sign-off slack, crossings |
-| scan shift | 100 MHz, full scan | 36 chains, each returns its pattern; shift slack flat +645 ps setup, +1.0 ps hold | `make scan-shift-part scan-shift-top flat-timing` |
-| port budgets | slot 450, event 500, occupancy 550 ps in; register port 1.6 ns; irq 500 ps | held by the SDC from the mean clock arrival; port registers within 5.5 ps of their mean (limit 30) | sign-off sdc, clocks |
-| throughput | 24 slots and 16 events a cycle, none lost | 24.000 and 16.000 | `FIGURE` lines of `test=workload` |
-| power | for the record | partition 20.9 mW, top 178.5 mW with its eight partitions, at TT on the workload; SRAM power from its Liberty view plus the 0.5 mW each that the specification counts | sign-off power (estimate: typical-only SRAM view) |
-| counter read | at most 8 core cycles from sampled request to the top's register | 7 or 8 by the bank phase, bounded by an RTL assertion | bench, all runs |
-| partition utilization | 45% | 44.8% placed (47.5% after the clock tree and repairs) | run part-c96; sign-off placement |
-| channels | at most 10 um | 5.83 um | `make check-floorplan` |
-| routing layers | partition M1 to M6, top M1 to M7, a third of M6 left to the top | as stated; M6 bands free in the partition's abstract | `make check-floorplan`; sign-off routing |
-| SLVT share | at most 25% | 0% | `make slvt-share` |
-| static IR drop | 3% per rail, 1.5% a level, SRAM at 0.5 mW | partition 0.67%, top 1.35%, 2.02% together | sign-off ir |
-| size | about 170,000 placed cells and 32 SRAMs | 176,277 synthesized; 194,886 placed before the clock tree (8 x 22,673 + 13,502); 222,765 in the final layouts (8 x 25,315 + 20,245, with clock trees, port and hold buffers); 32 SRAMs; `COUNTERS` at 96, the smallest allowed | sign-off figures; runs part-c96, top-c96 |
-| B0 outline | height at most 0.94 of A0, partition utilization at most 48% | derived: 445.3 x 185.8 um, partitions at 48.0%; not built | `make b0-outline` |
+| outline | B0: A0 width, at most 0.94 of the A0 height | die 445.284 x 197.640 um; partition 100.872 x 83.700 um | die 445.284 x 185.760 um (94.0%); partition 102.060 x 77.760 um |
+| partition utilization, before the clock tree | A0 45%, B0 at most 48% | 44.8% (47.5% after the tree) | 47.7% (50.5% after the tree) |
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | partition +82.3 ps, top +37.6 ps, flat +26.7 ps | partition +91.3 ps, top +2.2 ps, flat +6.0 ps |
+| hold at FF | 8 ps uncertainty | partition +11.4 ps, top +4.2 ps, flat +1.0 ps at the occupancy inputs | partition +8.4 ps, top +8.6 ps, flat +8.35 ps at the occupancy inputs |
+| register clock | 250 MHz, asynchronous | timed in func mode, crossings listed | same |
+| scan shift | 100 MHz, full scan | 36 chains each return their pattern; flat shift slack +645 ps setup, +1.0 ps hold | same 36 chains; +656.6 ps setup, +8.4 ps hold |
+| port budgets | slot 450, event 500, occupancy 550 ps in; register port 1.6 ns; irq 500 ps | held from the mean clock arrival; port skew 6.2 ps at the top | port skew 7.6 ps at the top |
+| throughput | 24 slots and 16 events a cycle | 24.000 and 16.000 | same netlist |
+| counter read | at most 8 core cycles | 7 or 8 by the bank phase (RTL assertion) | same netlist |
+| power, for the record | at TT on the workload, SRAM at 0.5 mW each | partition 20.9 mW, top 178.5 mW | partition 20.9 mW, top 178.9 mW |
+| static IR drop | 1.5% a level, 3% in all | partition 0.67%, top 1.35% | partition 0.67%, top 1.39% |
+| channels | at most 10 um | 5.83 um | 4.21 um |
+| pins | B0: west and south as A0, north in A0 order | | `make compare-pins`: 10 of 10 rules pass |
+| routing layers | partition M1 to M6, top M1 to M7, a third of M6 left to the top | as stated | as stated |
+| SLVT share | at most 25% | 0% | 0% |
+| size | estimate about 170,000 placed cells and 32 SRAMs | 194,886 placed before the clock tree, 222,765 in the final layouts, 176,277 synthesized; 32 SRAMs | 195,130 placed before the clock tree (8 x 22,710 + 13,450, without taps), 223,481 in the final layouts (8 x 25,342 + 20,745); 32 SRAMs |
+| mutants | caught | 28 of 30, 19 of 20 in control logic | same bench |
+
+The size estimate of the requirements was corrected to the measured size in
+the plan (its Sizing section gives the cells each programmable counter takes);
+`COUNTERS` is 96, the lowest value allowed, and nothing was padded or cut.
+
+The setup and hold figures of the partition and of flat timing include the
+SRAM paths, and `fakeram7_64x28` has a timing view only at the typical corner,
+so those figures are estimates; so is the power, which rests on the same view.
+The kit ships no layout of the SRAM, so DRC and LVS take the 32 SRAMs as black
+boxes at their LEF pins: nothing inside the macros was checked.
 
 What is open is listed, with its figure and cause, in
 [signoff/pending](signoff/pending).
+
+## Release 1.0
+
+Release 1.0 is commit 748f662. `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout with an empty `build/` rebuilt all four levels to GDS, gave
+`SIGNOFF PASS` with `--release` for `pmu_part`, `pmu_top`, `pmu_part_b0` and
+`pmu_top_b0`, passed every own check of both revisions and built the hand-off
+views, in 65 minutes on 15 cores ([runs/release-1.0.rst](runs/release-1.0.rst)).
+
+`make handoff` and `make handoff-b0` build the views that integration takes,
+under `build/handoff/a0/` and `build/handoff/b0/`: for `pmu_top` and for the
+`pmu_part` abstract, the GDS (the top's with the partitions merged), LEF,
+Liberty at SS, TT and FF, netlist, SPEF per corner, an SDC per mode that needs
+no helper, and the pin order. [doc/integration.rst](doc/integration.rst) says
+what the core must provide and what changes from A0 to B0.
+
+Known limitations:
+
+- The kit has no layout of `fakeram7_64x28`, so the SRAMs are black boxes in
+  DRC and LVS, and their typical-only timing view makes the partition's and
+  the flat slack, and every power figure, estimates.
+- The B0 top meets setup by 2.2 ps at sign-off (flat +6.0 ps). Its repairs
+  keep the A0 logic, so the holder search keeps its synthesized form.
+- Only the functional and shift modes are timed; a scan capture cycle is not.
+- Three mutants survive the bench (listed with their reasons in
+  [runs/bench.rst](runs/bench.rst)).
+- A plain timing session leaves the partition's gated registers untimed in
+  shift mode; the hand-off SDC check judges that mode with the gate opened.
 
 ## Building
 
@@ -73,16 +116,23 @@ under `$FLOW_HOME`, Verilator, KLayout and OpenROAD.
 |---|---|
 | `bash .ci/run` | the test command: the CI legs, ending in a line `N passed, M failed` |
 | `make ci` | the same legs without the environment set-up |
-| `make place-part`, `make gds-part`, `make views-part` | the partition to placement, to GDS, and its routed views |
-| `make place-top`, `make gds-top` | the top to placement and to GDS |
-| `make signoff` | both levels from the sources to GDS, the sign-off command on each, then the project's own checks (38 minutes on this machine) |
-| `make handoff` | each level's GDS, netlist, parasitics per corner and SDC, the partition's LEF and timing views, and the pin order, under `build/handoff` |
+| `make place-part`, `make gds-part`, `make views-part` | the A0 partition to placement, to GDS, and its routed views |
+| `make place-top`, `make gds-top` | the A0 top to placement and to GDS |
+| `make gds-part-b0`, `make gds-top-b0`, ... | any target with `-b0` appended builds the B0 copy, after the A0 files that it reads |
+| `make signoff` | both revisions of both levels from the sources to GDS, the sign-off command on all four, the own checks and the hand-off views |
+| `make handoff`, `make handoff-b0` | the hand-off views of one revision under `build/handoff/a0` or `build/handoff/b0` |
+| `make handoff-sdc-check` | the stand-alone hand-off SDC read in a fresh session against the sign-off slack |
 | `make doc-pictures` | the pictures in `doc/images` from the final DEFs |
+
+The hand-off of each level holds its GDS (the top's with the partitions
+merged), LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, an SDC per
+mode that stands alone, and the pin order (edge, order, coordinates, layer and
+size of every signal pin).
 
 CI runs the sign-off bench at both levels with coverage and mutants at the
 top; the partition's flow through placement, which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an open
 supply; the equivalence of that placed netlist with the RTL; the early
-sign-off of both levels; and the floorplan, SLVT and B0 checks, one of them
-seen to fail on its bad cases. `build/` holds every output and is never
-committed.
+sign-off of both levels; the floorplan, SLVT and B0 outline checks; and the
+cases of the floorplan check and the B0 pin comparison, each seen to fail on
+its bad inputs. `build/` holds every output and is never committed.
