@@ -42,7 +42,7 @@ levels.
 Figures are from the release run of commit 748f662 (`make signoff` from a
 clean checkout; sign-off figures in `build/signoff/NAME/report.json`, result
 lines in [runs/](runs/index.rst)), unless the row names another run. The
-layouts rebuild byte for byte from that commit. Flat timing and the other
+final DEFs rebuild byte for byte from that commit. Flat timing and the other
 own checks ran on the same layouts.
 
 | target | specification | A0 | B0 |
@@ -62,7 +62,7 @@ own checks ran on the same layouts.
 | pins | B0: west and south as A0, north in A0 order | | `make compare-pins`: 10 of 10 rules pass |
 | routing layers | partition M1 to M6, top M1 to M7, a third of M6 left to the top | as stated | as stated |
 | SLVT share | at most 25% | 0% | 0% |
-| size | estimate about 170,000 placed cells and 32 SRAMs | 194,886 placed before the clock tree, 222,765 in the final layouts, 176,277 synthesized; 32 SRAMs | 195,130 placed before the clock tree (8 x 22,710 + 13,450, without taps), 223,481 in the final layouts (8 x 25,342 + 20,745); 32 SRAMs |
+| size | estimate about 170,000 placed cells and 32 SRAMs | 194,834 placed before the clock tree (8 x 22,685 + 13,354, without taps), 222,765 in the final layouts (8 x 25,315 + 20,245), 176,277 synthesized; 32 SRAMs | 195,130 placed before the clock tree (8 x 22,710 + 13,450, without taps), 223,481 in the final layouts (8 x 25,342 + 20,745); 32 SRAMs |
 | mutants | caught | 28 of 30, 19 of 20 in control logic | same bench |
 
 The size estimate of the requirements was corrected to the measured size in
