@@ -51,21 +51,9 @@ if {$channel > $max_channel || $channel < 2 * $partition_halo} {
     error "B0 channel of $channel um is outside [expr {2 * $partition_halo}] to $max_channel um"
 }
 
-initialize_floorplan -site $kit_site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $edge_margin $edge_margin [expr {$die_width - $edge_margin}] [expr {$die_height - $edge_margin}]]
-source $kit_dir/openRoad/make_tracks.tcl
-set_layers
-
-# PARTITIONS
-set south_y $edge_margin
-set north_y [expr {$edge_margin + $partition_height + $spine}]
-for {set column 0} {$column < 4} {incr column} {
-    set x [expr {$first_column + $column * $column_pitch}]
-    place_inst -name u_part$column -location [list $x $south_y] -orientation R0 -status FIRM
-    place_inst -name u_part[expr {$column + 4}] -location [list $x $north_y] -orientation MX -status FIRM
-}
-check_macros $block {R0 MX}
+# OUTLINE AND PARTITIONS
+place_outline_and_partitions $die_width $die_height $edge_margin $first_column $column_pitch \
+    $partition_height $spine
 
 # KEEP-OUTS AND TAPS
 keep_outs_and_taps $block $partition_halo $west_column

@@ -14,6 +14,28 @@ proc partition_grid {site} {
     return [ord::dbu_to_microns $grid]
 }
 
+# OUTLINE AND PARTITIONS
+# The core keeps the edge margin on every side. The south row is R0 and the
+# north row MX, so each partition's pin edge faces the spine.
+proc place_outline_and_partitions {die_width die_height edge_margin first_column column_pitch
+        partition_height spine} {
+    initialize_floorplan -site $::kit_site \
+        -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $edge_margin $edge_margin [expr {$die_width - $edge_margin}] \
+            [expr {$die_height - $edge_margin}]]
+    source $::kit_dir/openRoad/make_tracks.tcl
+    set_layers
+
+    set south_y $edge_margin
+    set north_y [expr {$edge_margin + $partition_height + $spine}]
+    for {set column 0} {$column < 4} {incr column} {
+        set x [expr {$first_column + $column * $column_pitch}]
+        place_inst -name u_part$column -location [list $x $south_y] -orientation R0 -status FIRM
+        place_inst -name u_part[expr {$column + 4}] -location [list $x $north_y] -orientation MX -status FIRM
+    }
+    check_macros [ord::get_db_block] {R0 MX}
+}
+
 # KEEP-OUTS AND TAPS
 # Row pieces narrower than half the west column are dropped, so the channels
 # and the east margin hold no cells. The placer would otherwise pull the
