@@ -46,7 +46,8 @@ PART_RTL := $(sort $(wildcard rtl/pmu_part*.sv rtl/pmu_fold_bank*.sv \
 PART_FUNC_SDC := constraints/pmu_part.func.sdc
 PART_SDC := $(PART_FUNC_SDC) constraints/pmu_part.shift.sdc /opt/signoff/sdc.tcl
 # Files that only one stage reads are listed with that stage.
-STAGE_TCL := flow/common/check_mode.tcl flow/common/pins.tcl flow/common/eco.tcl
+STAGE_TCL := flow/common/check_mode.tcl flow/common/pins.tcl flow/common/eco.tcl \
+    flow/common/views.tcl
 COMMON_TCL := $(filter-out $(STAGE_TCL),$(sort $(wildcard flow/common/*.tcl)))
 PART_SETUP := $(COMMON_TCL) flow/pmu_part/setup.tcl $(PART_SDC)
 
@@ -158,7 +159,7 @@ $(PART_EQUIV): $(PART_EQUIV).sum
 # The layout view and each timing view come from sessions of their own.
 abstract-part: $(PART_LEF) $(PART_LIB_SS) $(PART_LIB_TT) $(PART_LIB_FF)
 
-PART_ABSTRACT_INPUTS := $(PART_PLACE) $(PART_SETUP) flow/pmu_part/abstract.tcl
+PART_ABSTRACT_INPUTS := $(PART_PLACE) $(PART_SETUP) flow/pmu_part/abstract.tcl flow/common/views.tcl
 part_view = VIEW=$(1) $(call layout,flow/pmu_part/abstract.tcl)
 
 $(PART_LEF).sum $(PART_LIB_SS).sum $(PART_LIB_TT).sum $(PART_LIB_FF).sum: $(PART_ABSTRACT_INPUTS) FORCE

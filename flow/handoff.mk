@@ -31,7 +31,7 @@ $(call part_spef,ff): $(PART_ROUTED_DIR)/pmu_part_FF.lib ;
 TOP_VIEWS_DIR := $(TOP_DIR)/views
 TOP_VIEW_LEF := $(TOP_VIEWS_DIR)/pmu_top.lef
 TOP_VIEW_LIBS := $(foreach corner,SS TT FF,$(TOP_VIEWS_DIR)/pmu_top_$(corner).lib)
-TOP_VIEWS_INPUTS := $(TOP_FINAL) $(TOP_SETUP) flow/pmu_top/views.tcl
+TOP_VIEWS_INPUTS := $(TOP_FINAL) $(TOP_SETUP) flow/pmu_top/views.tcl flow/common/views.tcl
 # $(call top_view,VIEW,SPEF)
 top_view = VIEW=$(1)$(if $(2), SPEF=$(2)) $(call layout,flow/pmu_top/views.tcl)
 

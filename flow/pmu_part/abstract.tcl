@@ -1,4 +1,5 @@
 source flow/pmu_part/setup.tcl
+source flow/common/views.tcl
 
 # One view per session. With several corners loaded, the fast view would
 # take clock-to-output times of the slow corner.
@@ -47,25 +48,12 @@ proc write_layout_view {block file} {
 }
 
 # TIMING VIEW
-# The driving cell of the clock port would be counted into every arc of the
-# model, and the top adds its own drivers, so the view is written without
-# the set_driving_cell lines of the constraints.
 proc write_timing_view {corner} {
     global build_dir design func_sdc kit_dir
     read_timing_views $corner
     source $kit_dir/setRC.tcl
 
-    set channel [open $func_sdc]
-    set lines [split [read $channel] \n]
-    close $channel
-    set kept [lmap line $lines {
-        expr {[string match "set_driving_cell *" [string trim $line]] ? [continue] : $line}
-    }]
-    set view_sdc $build_dir/$design.$corner.view.sdc
-    set channel [open $view_sdc w]
-    puts -nonewline $channel [join $kept \n]
-    close $channel
-    read_constraints $view_sdc
+    read_view_constraints $func_sdc $build_dir/$design.$corner.view.sdc
 
     estimate_parasitics -placement
     set name [string toupper $corner]

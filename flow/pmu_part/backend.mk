@@ -95,7 +95,7 @@ $(PART_GDS): $(PART_GDS).sum
 # As for the placed views, each view comes from a session of its own.
 views-part: $(PART_ROUTED_LEF) $(PART_ROUTED_LIBS)
 
-PART_VIEWS_INPUTS := $(PART_FINAL) $(PART_SETUP) flow/pmu_part/views.tcl
+PART_VIEWS_INPUTS := $(PART_FINAL) $(PART_SETUP) flow/pmu_part/views.tcl flow/common/views.tcl
 routed_view = VIEW=$(1) $(call layout,flow/pmu_part/views.tcl)
 
 $(PART_ROUTED_LEF).sum $(addsuffix .sum,$(PART_ROUTED_LIBS)): $(PART_VIEWS_INPUTS) FORCE

@@ -1,4 +1,5 @@
 source flow/pmu_part/setup.tcl
+source flow/common/views.tcl
 
 # One view per session, since with several corners loaded the fast view
 # would take the slow corner's clock-to-output times.
@@ -52,27 +53,14 @@ proc write_layout_view {block file} {
 }
 
 # TIMING VIEW
-# The view is written from the extracted wires and the built tree. The
-# constraints go in without their set_driving_cell lines, because the
-# driver of the clock port would be counted into every arc and the top
-# brings its own drivers.
+# The view is written from the extracted wires and the built tree.
 proc write_timing_view {corner directory} {
     global design func_sdc kit_dir
     read_timing_views $corner
     source $kit_dir/setRC.tcl
 
-    set channel [open $func_sdc]
-    set lines [split [read $channel] \n]
-    close $channel
-    set kept [lmap line $lines {
-        expr {[string match "set_driving_cell *" [string trim $line]] ? [continue] : $line}
-    }]
-    set view_sdc $directory/$design.$corner.view.sdc
-    set channel [open $view_sdc w]
-    puts -nonewline $channel [join $kept \n]
-    close $channel
     set ::clock_tree_built 1
-    read_constraints $view_sdc
+    read_view_constraints $func_sdc $directory/$design.$corner.view.sdc
 
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
     write_spef $directory/$design.$corner.spef

@@ -1,4 +1,5 @@
 source flow/pmu_top/setup.tcl
+source flow/common/views.tcl
 
 # One view per session, since with several corners loaded the fast view
 # would take the slow corner's clock-to-output times.
@@ -17,25 +18,14 @@ if {$view eq "lef"} {
 }
 
 # TIMING VIEW
-# As for the partition, the constraints go in without their set_driving_cell
-# lines. The wires are this corner's extraction of the final layout, read
-# ahead of the constraints, because the port budgets measure the clock
-# arrival at the registers.
+# The wires are this corner's extraction of the final layout, read ahead of
+# the constraints, because the port budgets measure the clock arrival at the
+# registers.
 read_top_timing_views $view
 read_spef $::env(SPEF)
 
-set channel [open $func_sdc]
-set lines [split [read $channel] \n]
-close $channel
-set kept [lmap line $lines {
-    expr {[string match "set_driving_cell *" [string trim $line]] ? [continue] : $line}
-}]
-set view_sdc $view_dir/$design.$view.view.sdc
-set channel [open $view_sdc w]
-puts -nonewline $channel [join $kept \n]
-close $channel
 set ::clock_tree_built 1
-read_constraints $view_sdc
+read_view_constraints $func_sdc $view_dir/$design.$view.view.sdc
 set_propagated_clock [all_clocks]
 
 report_checks -path_delay max -format slack_only
