@@ -390,6 +390,15 @@ class Report:
     def failed(self):
         return any(not passed for _, passed, _ in self.rows)
 
+    def finish(self, path):
+        """Prints the report, also writes it to path if one is given, and returns the exit status."""
+        self.write(sys.stdout)
+        if path:
+            Path(path).parent.mkdir(parents=True, exist_ok=True)
+            with open(path, "w") as stream:
+                self.write(stream)
+        return 1 if self.failed else 0
+
 
 # CHECKS
 
@@ -814,12 +823,7 @@ def main():
     except (OSError, ValueError, KeyError, IndexError) as error:
         report.add("input", False, f"{type(error).__name__}: {error}")
 
-    report.write(sys.stdout)
-    if args.report:
-        Path(args.report).parent.mkdir(parents=True, exist_ok=True)
-        with open(args.report, "w") as stream:
-            report.write(stream)
-    return 1 if report.failed else 0
+    return report.finish(args.report)
 
 
 if __name__ == "__main__":

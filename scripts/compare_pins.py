@@ -401,12 +401,7 @@ def main():
         check_north(a0, b0, report)
         check_east(a0, b0, report)
 
-    report.write(sys.stdout)
-    if args.report:
-        Path(args.report).parent.mkdir(parents=True, exist_ok=True)
-        with open(args.report, "w") as stream:
-            report.write(stream)
-    return 1 if report.failed else 0
+    return report.finish(args.report)
 
 
 if __name__ == "__main__":
