@@ -75,43 +75,56 @@ proc check_timing_views {} {
 }
 
 # Every driver must be annotated in full. A driver whose net reaches no
-# other pin has no wire, so it is counted and passed.
+# other pin has no wire, so it is counted and passed. OpenROAD's extraction
+# writes no net for an input port without a wire, such as the status inputs
+# that the top leaves unread, so such a port is passed in the same way.
+# A port's net in the netlist bears the port's name.
+proc port_reaches_no_pin {port} {
+    set net [get_nets -quiet [get_full_name $port]]
+    return [expr {![llength $net] || ![llength [get_pins -quiet -of_objects $net]]}]
+}
+
 proc check_annotation {} {
     with_output_to_variable text {report_parasitic_annotation -report_unannotated}
     set counts {}
-    set pins {unannotated {} partial {}}
+    set names {unannotated {} partial {}}
     set section ""
     foreach line [split $text \n] {
         if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
             set section [expr {$kind eq "unannotated" ? "unannotated" : "partial"}]
             dict set counts $section $count
         } elseif {[string trim $line] ne "" && $section ne ""} {
-            dict lappend pins $section [string trim $line]
+            dict lappend names $section [string trim $line]
         }
     }
     if {[dict size $counts] != 2} { error "report_parasitic_annotation gave no counts:\n$text" }
     dict for {section count} $counts {
-        if {[llength [dict get $pins $section]] != $count} {
-            error "report_parasitic_annotation lists [llength [dict get $pins $section]] $section drivers for $count"
+        if {[llength [dict get $names $section]] != $count} {
+            error "report_parasitic_annotation lists [llength [dict get $names $section]] $section drivers for $count"
         }
     }
 
-    set unloaded 0
+    set unloaded_pins 0
+    set unloaded_ports 0
     set open {}
-    foreach name [dict get $pins unannotated] {
+    foreach name [dict get $names unannotated] {
         set pin [get_pins -quiet $name]
+        set port [get_ports -quiet $name]
         if {[llength $pin] && [get_property $pin direction] eq "output"
             && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] == 1} {
-            incr unloaded
+            incr unloaded_pins
+        } elseif {[llength $port] == 1 && [get_property $port direction] eq "input"
+            && [port_reaches_no_pin $port]} {
+            incr unloaded_ports
         } else {
             lappend open $name
         }
     }
-    set partial [dict get $pins partial]
+    set partial [dict get $names partial]
     if {[llength $open] || [llength $partial]} {
         error "parasitics missing on [llength $open] drivers and in part on [llength $partial]:\n  [join [lrange [concat $open $partial] 0 19] "\n  "]"
     }
-    puts "parasitics: every driver annotated but $unloaded that drive no other pin"
+    puts "parasitics: every driver annotated but $unloaded_pins pins and $unloaded_ports input ports that drive no other pin"
 }
 
 # CONSTRAINTS

@@ -27,6 +27,18 @@ def swap_reference(text, clock, pin):
     return text.replace(found[0], swapped), count
 
 
+# Writes the text without the lines that match, and returns how many went.
+# A text with no such line fails, since the case would test nothing.
+def drop_lines(text, pattern, path, missing):
+    lines = text.split("\n")
+    kept = [line for line in lines if not pattern.match(line)]
+    if len(kept) == len(lines):
+        fail(missing)
+    with open(path, "w") as out:
+        out.write("\n".join(kept))
+    return len(lines) - len(kept)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdc", required=True, help="a good hand-off SDC")
@@ -48,12 +60,8 @@ def main():
         out.write(swapped)
 
     # BUDGETS DROPPED
-    lines = text.split("\n")
-    kept = [line for line in lines if not BUDGET.match(line)]
-    if len(kept) == len(lines):
-        fail(f"{args.sdc} sets no input or output delay")
-    with open(os.path.join(args.out, "budgets_dropped.sdc"), "w") as out:
-        out.write("\n".join(kept))
+    budgets = drop_lines(text, BUDGET, os.path.join(args.out, "budgets_dropped.sdc"),
+                         f"{args.sdc} sets no input or output delay")
 
     # SHIFT GOOD
     shift = open(args.shift_sdc).read()
@@ -61,16 +69,12 @@ def main():
         out.write(shift)
 
     # SHIFT UNCERTAINTY DROPPED
-    shift_lines = shift.split("\n")
-    shift_kept = [line for line in shift_lines if not SETUP_UNCERTAINTY.match(line)]
-    if len(shift_kept) == len(shift_lines):
-        fail(f"{args.shift_sdc} sets no setup uncertainty")
-    with open(os.path.join(args.out, "shift_uncertainty_dropped.sdc"), "w") as out:
-        out.write("\n".join(shift_kept))
+    uncertainty = drop_lines(shift, SETUP_UNCERTAINTY, os.path.join(args.out, "shift_uncertainty_dropped.sdc"),
+                             f"{args.shift_sdc} sets no setup uncertainty")
 
     print(f"handoff_sdc_cases: {args.clock} reference swapped for {args.pin} in {count} places, "
-          f"{len(lines) - len(kept)} budget lines dropped, "
-          f"{len(shift_lines) - len(shift_kept)} setup uncertainty lines dropped from the shift SDC, in {args.out}")
+          f"{budgets} budget lines dropped, "
+          f"{uncertainty} setup uncertainty lines dropped from the shift SDC, in {args.out}")
 
 
 if __name__ == "__main__":
