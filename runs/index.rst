@@ -184,3 +184,12 @@ power figure are estimates.
      - 0
      - 0
      - nothing left to repair; trials on A0 copies reach a 20 ps hold margin
+   * - `release-1.0 <release-1.0.rst>`_
+     - all four levels, clean checkout of 748f662
+     - SIGNOFF PASS with --release, all own checks
+     - A0 +37.6, B0 +2.2 (tops)
+     - 0
+     - A0 +4.2, B0 +8.6 (tops)
+     - 0
+     - 0 beyond stock markers
+     - 65 min from an empty build folder

@@ -8,7 +8,7 @@ each, then every own check and the hand-off views of both revisions. It
 took 3,906 s (65 min) and ended with exit status 0. The ``--release`` runs are
 the sign-off steps of this run; no other ``--release`` run was made.
 
-Verdicts (result lines of the run)::
+Verdicts (the result lines of every check are in `signoff-release-1.0.txt <signoff-release-1.0.txt>`_)::
 
     SIGNOFF PASS pmu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS pmu_part_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults

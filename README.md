@@ -43,7 +43,10 @@ Figures are from the release run of commit 748f662 (`make signoff` from a
 clean checkout; sign-off figures in `build/signoff/NAME/report.json`, result
 lines in [runs/](runs/index.rst)), unless the row names another run. The
 final DEFs rebuild byte for byte from that commit. Flat timing and the other
-own checks ran on the same layouts.
+own checks ran on the same layouts. The commits after it merge duplicated
+script code and change no result: rebuilt from c22c259, the databases,
+timing views and hand-off SDCs of both revisions equal the release run's,
+and the flat timing, hand-off SDC check and their bad cases pass again.
 
 | target | specification | A0 | B0 |
 |---|---|---|---|
