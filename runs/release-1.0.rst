@@ -76,3 +76,5 @@ CI
 ``bash .ci/run`` from a clean checkout of 7a34d24, with no ``HOME``: 11 of 11
 legs in 12 min 44 s on an idle machine. From a clean checkout of 748f662,
 niced beside the release run: 11 of 11 legs in 30 min 34 s.
+From a clean checkout of c22c259 (the merged script code after the
+release), with no ``HOME``: 11 of 11 legs in 10 min 52 s.
