@@ -46,7 +46,7 @@
       "+test=race +seed=2",
       "+test=holder +seed=3",
       "+test=enable +seed=4",
-      "+test=overflow +seed=5",
+      "+test=overflow,irq_enable,flag_bound +seed=5",
       "+test=ecc +seed=6",
       "+test=regs +seed=7",
       "+test=core_reset +seed=8",

@@ -288,9 +288,18 @@ ignore writes. Bit 7 of every ``EVSEL`` byte reads 0.
      - 
      - bit 0: memory initialization has finished; since every access
        waits for that, it reads 1
+   * - 0xF3
+     - ``FREEZE``
+     - read, write
+     - 0
+     - revision B1 only: bits 7:0 ``FRZ[t]``, bits 15:8 ``FRZ_ON_IRQ[t]``
+       (see "Counter freeze")
 
 Offsets 0xF0 to 0xFF with bits 10:8 other than 0 are unmapped, as are all
-other offsets. ``irq[l]`` is the OR of the interrupts of every thread t whose
+other offsets. In A0 and B0 offset 0xF3 is not a top register. The access is
+sent to partition 0 as thread control offset 0xF3, which holds no register,
+so it reads 0, ignores writes and is answered at E0 + 3 like a thread control
+register. ``irq[l]`` is the OR of the interrupts of every thread t whose
 ``IRQ_ROUTE`` field is l. Thread t's interrupt is the OR over its counters of
 ``OVF`` and ``IRQEN``.
 
@@ -363,6 +372,19 @@ Requests that meet
    * - ``ECC_INJECT`` armed, then a counter write of the selected bank
      - the write stores its word with the masked bits inverted, and disarms
        ``ECC_INJECT``
+   * - a ``FREEZE`` write meets thread t's interrupt, which the ``irq``
+       output register loads as 1 at edge E0 + 1, the edge that applies the
+       write (B1)
+     - ``FRZ[t]`` is set if the written or kept ``FRZ_ON_IRQ[t]`` is 1, and
+       is the written ``FRZ[t]`` otherwise, from pin cycle E0 + 2
+   * - an ``ENABLE`` write and a ``FREEZE`` write one or two cycles apart (B1)
+     - each applies from its own E0 + 2, whatever the spacing, and each pin
+       cycle is counted under one pair of values (for thread t only with
+       ``ENABLE[t]`` = 1 and ``FRZ[t]`` = 0). Because one transfer is in
+       progress at a time, the two E0 are in fact never that close
+   * - a register reset while ``FREEZE`` is set (B1)
+     - ``FREEZE`` keeps its value and frozen threads stay frozen. A
+       ``FREEZE`` write that the core domain has sampled takes effect
 
 Thread t's counters 0 to 47 lie in bank 0 and counters 48 to 95 in bank 1.
 
@@ -382,12 +404,141 @@ not specified.
 Overflow and interrupts
 -----------------------
 
-A counter's overflow flag is set when its count wraps. The flag is set within
-110 core cycles of the wrap (one background update interval), or at the read
-of that counter if that comes first, and stays set until software writes 1
-to it. A set and a clear in the same cycle leave it set. ``irq`` follows the
-flags and enables within 3 core cycles. The flag of a thread that is disabled
-right after its wrap is still set within that interval.
+A counter's overflow flag is set when its count wraps, and stays set until
+software writes 1 to it. A set and a clear in the same cycle leave it set.
+
+The partition adds each pin cycle's counts into an accumulator per counter,
+and a background update takes every accumulator in turn and adds it into the
+counter, so the wrap is found at the first take that holds the wrapping
+count. A take at core edge T holds the counts of pin cycles up to T - 5. Let
+W be the pin cycle whose count wraps the counter. The flag register is set at
+core edge W + 116 at the latest:
+
+.. list-table:: Flag latency from pin cycle W, worst case
+   :header-rows: 1
+
+   * - term
+     - cycles
+     - from
+   * - trace depth
+     - 4
+     - the count of pin cycle W is in the accumulator after edge W + 4 (input
+       stage, classifier, partition input, increment, accumulator)
+   * - take interval
+     - 110
+     - the take at edge W + 4 just misses that count, and the next take of
+       the same counter comes at most 110 cycles later (a fold round of 96
+       cycles and 2 for each of up to 7 counter accesses to the same bank)
+   * - take to flag
+     - 2
+     - sum register with the carry, then the flag register
+   * - flag register
+     - W + 116
+     - 
+
+The bound is reached when the wrap falls in pin cycle T - 4 of a take at edge
+T, the first pin cycle that this take misses, and the next take comes after
+the longest interval. A wrap earlier in the interval sets the flag sooner. A
+read of the counter with E0 at or after W sets the flag by edge E0 + 8, if
+that comes first.
+
+A read of ``OVF`` returns the flag registers as they stand after edge E0 + 1,
+so every read with E0 at or after W + 115 returns the flag set. ``irq``
+follows the flags and enables within 3 core cycles of the first pin cycle
+from which a read returns them. After a wrap it rises two core edges after
+the flag register, at edge W + 118 at the latest. The flag of a thread that
+is disabled right after its wrap is still set within this bound.
+
+Counter freeze (revision B1)
+----------------------------
+
+Revision B1 adds a counter freeze, which stops a thread's counting on a
+register write or on the thread's own interrupt. A0 and B0 do not have it.
+Nothing else changes in B1: pins, partitions, the other registers, access
+latencies, and throughput with every thread enabled and none frozen are as
+in A0 and B0.
+
+.. list-table:: ``FREEZE`` (top control space, offset 0xF3, revision B1)
+   :header-rows: 1
+
+   * - bits
+     - name
+     - access
+     - function
+   * - 7:0
+     - ``FRZ[t]``
+     - read, write
+     - thread t is frozen
+   * - 15:8
+     - ``FRZ_ON_IRQ[t]``
+     - read, write
+     - thread t's interrupt sets ``FRZ[t]``
+   * - 63:16
+     - 
+     - 
+     - read 0, ignored on a write
+
+``rst_n`` clears ``FREEZE`` and ``reg_rst_n`` leaves it alone. As a top
+control register it is answered at E0 + 1.
+
+Thread t counts in a pin cycle only if ``ENABLE[t]`` = 1 and ``FRZ[t]`` = 0.
+A frozen thread is treated exactly as a disabled one. It counts no
+slot, event or cycle (counter 51), slots charged to it are counted nowhere,
+its counts stay readable and writable, and the flag of a wrap in its last
+counted cycles is still set within the flag bound. ``ENABLE`` reads back as
+written, whatever ``FRZ``. The holder rule is unchanged and uses the
+occupancy of all eight threads, whatever their enables and freezes.
+
+A ``FREEZE`` write takes effect from pin cycle E0 + 2, as an ``ENABLE`` write
+does.
+
+Freeze on interrupt
+~~~~~~~~~~~~~~~~~~~
+
+While ``FRZ_ON_IRQ[t]`` and thread t's interrupt are both 1, ``FRZ[t]`` is set
+at the next ``clk`` edge. Thread t's interrupt is the OR of its enabled
+flags, taken before ``IRQ_ROUTE``. The set uses ``FRZ_ON_IRQ`` as a write in
+the same cycle leaves it, so:
+
+- a write that clears ``FRZ_ON_IRQ[t]`` and ``FRZ[t]`` together unfreezes the
+  thread, even while its interrupt is high;
+- a write that sets ``FRZ_ON_IRQ[t]`` while the interrupt is high freezes the
+  thread from pin cycle E0 + 2, as a write of ``FRZ[t]`` = 1 does;
+- a write of 0 to ``FRZ[t]`` that leaves ``FRZ_ON_IRQ[t]`` set, while the
+  interrupt is high, leaves ``FRZ[t]`` set.
+
+To resume counting, software clears the flag (or its ``IRQEN`` bit) first and
+then writes ``FRZ[t]`` = 0.
+
+``FRZ[t]`` is set at the core edge Q at which the ``irq`` output register
+loads thread t's interrupt, so ``irq`` rises at Q unless its line was already
+high. Pin cycle Q is still counted, and pin cycle Q + 1 is the first that is
+not. With ``FRZ_ON_IRQ[t]`` and the counter's ``IRQEN`` bit set, the first
+uncounted pin cycle after the pin cycle W whose count wraps the counter is
+at most W + 119:
+
+.. list-table:: Freeze latency from pin cycle W, worst case
+   :header-rows: 1
+
+   * - term
+     - cycles
+     - reaches
+   * - trace depth, take interval, take to flag
+     - 4 + 110 + 2
+     - flag register at edge W + 116 (see "Overflow and interrupts")
+   * - interrupt
+     - 2
+     - the partition's interrupt register, then the ``irq`` output register
+       and ``FRZ[t]`` at edge W + 118
+   * - freeze
+     - 1
+     - the input stage samples the frozen enable with pin cycle W + 119
+   * - first uncounted pin cycle
+     - W + 119
+     - 
+
+Counts of pin cycles W + 1 to W + 118 can therefore land in the frozen
+thread's counters.
 
 Reset behaviour
 ---------------

@@ -12,7 +12,12 @@ package pmu_model_pkg;
   localparam int CYCLE_COUNTER = 51;
   localparam int FIRST_EVENT = 52;
   localparam int EVENT_COUNTERS = COUNTERS - FIRST_EVENT;
-  localparam int FLAG_INTERVAL = 110;   // one background update interval
+  // A wrap in pin cycle W loads its flag register at edge W + 116 at the latest. A read at E0 sees
+  // the flag register as of edge E0 + 1, so the last read that may miss the flag has E0 = W + 114.
+  localparam int TRACE_DEPTH = 4;       // input stage to accumulator
+  localparam int TAKE_INTERVAL = 110;   // longest interval between two takes of a counter
+  localparam int TAKE_TO_FLAG = 2;      // sum register, then flag register
+  localparam int FLAG_INTERVAL = TRACE_DEPTH + TAKE_INTERVAL + TAKE_TO_FLAG - 2;
   localparam int READ_SETTLE = 8;       // a read has set its flag by E0 + 8
   localparam int IRQ_LAG = 3;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
@@ -608,11 +613,14 @@ package pmu_model_pkg;
             int i = 64*a.index + b;
             if (i < COUNTERS) begin
               flag_e f = ovf[t][i];
+              // A flag that its deadline set after E0 may still read clear.
+              if (f == FLAG_SET && ovf_due[t][i] >= a.e0) f = FLAG_PENDING;
               if (f == FLAG_SET) expect_value[b] = 1;
               else if (f == FLAG_PENDING || f == FLAG_EITHER) begin
                 dont_care[b] = 1;
                 if (rdata[b]) begin
                   ovf[t][i] = FLAG_SET;
+                  if (ovf_due[t][i] >= a.e0) ovf_due[t][i] = a.e0 - 1;
                 end else if (f == FLAG_PENDING && ovf_due[t][i] < a.e0) begin
                   dont_care[b] = 0;
                 end else if (f == FLAG_EITHER && ovf_due[t][i] < a.e0) begin

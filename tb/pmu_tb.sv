@@ -1330,6 +1330,136 @@ module pmu_tb;
     end
   endtask
 
+  // FLAG BOUND
+  // The take schedule is not visible at the ports. The bench learns it from one wrap seen on irq,
+  // then follows the fold round: each word is taken once in 2 * BANK_WORDS cycles, and each counter
+  // access to the bank delays the later takes by two cycles. Counter accesses are kept clear of the
+  // takes, so that each one delays exactly the takes after it.
+  localparam int FOLD_ROUND = 2 * BANK_WORDS;
+  localparam int FLAG_TO_IRQ = 2;   // partition interrupt register, then the irq output register
+  localparam int AIM_NONE = 0;
+  localparam int AIM_FIRST = 1;     // E0 at the first pin cycle whose read must see the flag
+  localparam int AIM_BEFORE = 2;    // E0 one pin cycle earlier
+
+  longint take_anchor = 0;          // a take of the counter under test, after every bank access
+  longint access_parity = 0;        // parity of a bank access's E0 against the takes, which sets its bank phase
+
+  function automatic longint take_after(longint n);
+    longint take = take_anchor;
+    while (take <= n) take += FOLD_ROUND;
+    return take;
+  endfunction
+
+  // Transfer whose E0 is exactly pin cycle e0. A falling reg_clk edge must come nine core cycles
+  // ahead of e0, so reg_clk is slipped by whole core periods first.
+  task automatic aimed(bit write, bit [11:0] addr, bit [63:0] wdata, longint e0, output bit [63:0] rdata);
+    bit acked;
+    int slip;
+    @(negedge reg_clk);
+    slip = int'(((e0 - 9 - cyc) % 4 + 4) % 4);
+    if (slip > 0) slip_reg_clk(slip);
+    if (e0 - 9 <= cyc) mismatch($sformatf("test error: E0 %0d aimed too late at pin cycle %0d", e0, cyc));
+    raise_at_cycle = e0 - 9;
+    transfer(write, addr, wdata, LOOSE, rdata, acked);
+    raise_at_cycle = 0;
+    if (last_e0 != e0) mismatch($sformatf("test error: E0 %0d aimed, %0d reached", e0, last_e0));
+  endtask
+
+  // A counter access of the bank at pin cycle e0 or e0 + 1, or just after the next take if that is
+  // close.
+  task automatic bank_access(bit write, int t, int i, bit [63:0] wdata, longint e0);
+    bit [63:0] unused;
+    longint take = take_after(e0 - 4);
+    e0 += ((e0 - take) & 1) ^ access_parity;
+    if (e0 > take - 12) e0 = take + 4 + access_parity;
+    aimed(write, counter_addr(t, i), wdata, e0, unused);
+    take_anchor = take_after(e0) + 2;
+  endtask
+
+  // Counter i of thread t wraps in the pin cycle that a take just misses, so the flag waits for the
+  // next take, which extra reads of the bank delay. An early wrap comes one cycle sooner, and the
+  // same take catches it. A read of OVF can be aimed at the bound or one cycle before it.
+  task automatic bound_trial(int t, int i, bit early, int extra, int aim);
+    int line = line_of(t);
+    longint take;
+    longint wrap;
+    longint interval;
+    longint flag;
+    longint rise;
+    longint read_e0 = 0;
+    bit [63:0] flags = '0;
+    string where;
+    string seen = "";
+    if (irq[line] !== 1'b0) mismatch($sformatf("test error: irq line %0d high before the wrap", line));
+    bank_access(1'b1, t, i, {16'h0, COUNT_MASK}, cyc + 40);
+    take = take_after(last_e0 + 70);
+    wrap = take - TRACE_DEPTH - longint'(early);
+    overrides[wrap] = single_event(t, 20);
+
+    // flag register edge, and the first read that sees it
+    interval = early ? 1 : FOLD_ROUND + 2 * extra;   // an early wrap meets a take one cycle later
+    flag = wrap + TRACE_DEPTH + interval + TAKE_TO_FLAG;
+    rise = flag + FLAG_TO_IRQ;
+    for (int k = 0; k < extra; k++) bank_access(1'b0, t, i + 1 + k, '0, take + 4 + 70 * k);
+    if (!early && take_after(take) != take + interval)
+      mismatch($sformatf("test error: %0d reads did not fit between two takes", extra));
+    if (aim != AIM_NONE) begin
+      read_e0 = aim == AIM_FIRST ? flag - 1 : flag - 2;
+      aimed(1'b0, control_addr(t, i / 64), '0, read_e0, flags);
+      if (flags[i % 64] != (aim == AIM_FIRST))
+        mismatch($sformatf("OVF of counter %0d thread %0d read %0d at E0 = wrap + %0d, wrap in pin cycle %0d",
+                           i, t, flags[i % 64], read_e0 - wrap, wrap));
+    end
+
+    // irq from its expected edge on, and the flag still set after it
+    while (cyc < flag + 20) begin
+      @(negedge clk);
+      if (cyc >= rise && irq[line] !== 1'b1)
+        mismatch($sformatf("irq line %0d low at pin cycle %0d after the flag of the wrap in %0d", line, cyc, wrap));
+    end
+    where = early ? "caught by the next take" : "just after a take";
+    if (aim != AIM_NONE) seen = $sformatf(", OVF read %0d at E0 = wrap + %0d", flags[i % 64], read_e0 - wrap);
+    $display("NOTE flag bound: wrap in %0d, %s, %0d reads, flag at wrap + %0d, irq rose at wrap + %0d%s",
+             wrap, where, extra, flag - wrap, irq_rise[line] - wrap, seen);
+    if (irq_rise[line] != rise)
+      mismatch($sformatf("irq line %0d rose at pin cycle %0d for the wrap in %0d, expected %0d",
+                         line, irq_rise[line], wrap, rise));
+    rd(control_addr(t, i / 64), flags);
+    if (!flags[i % 64]) mismatch($sformatf("OVF of counter %0d thread %0d clear after the bound", i, t));
+    clear_ovf(t, i);
+    check_read(control_addr(t, i / 64));
+  endtask
+
+  task automatic test_flag_bound();
+    int t = 0;
+    int i = 70;
+    longint wrap;
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase > 0) restart_core();
+      profile_dense(8'hff);
+      set_enable(8'hff);
+      access_parity = phase;
+      set_evsel(t, i, 1'b1, 20);
+      set_irqen(t, i, 1'b1);
+
+      // first wrap, which gives a take
+      preset(t, i, 0);
+      wrap = cyc + 30;
+      overrides[wrap] = single_event(t, 20);
+      while (cyc < wrap + 2 * FOLD_ROUND) @(posedge clk);
+      if (irq_rise[line_of(t)] <= wrap) mismatch("test error: the first wrap raised no interrupt");
+      take_anchor = irq_rise[line_of(t)] - FLAG_TO_IRQ - TAKE_TO_FLAG;
+      clear_ovf(t, i);
+
+      bound_trial(t, i, 1, 0, AIM_FIRST);
+      bound_trial(t, i, 0, 0, AIM_BEFORE);
+      bound_trial(t, i, 0, 0, AIM_FIRST);
+      bound_trial(t, i, 0, 1, AIM_FIRST);
+      bound_trial(t, i, 0, 2, AIM_NONE);
+    end
+    set_irqen(t, i, 1'b0);
+  endtask
+
   // INTERRUPT ENABLES
   task automatic wr_loose(bit [11:0] addr, bit [63:0] data);
     bit [63:0] unused;
@@ -1868,6 +1998,7 @@ module pmu_tb;
       "both_reset": test_both_reset();
       "random": test_random();
       "irq_enable": test_irq_enable();
+      "flag_bound": test_flag_bound();
       default: mismatch($sformatf("unknown test %s", name));
     endcase
   endtask
