@@ -10,22 +10,51 @@ export BUILD
 # A0 is the first outline and B0 the 6% shorter one. Both lay out the netlists
 # that synthesis makes from the frozen RTL, so synthesis is shared and each
 # revision has its own layout folders. A B0 target is the A0 target's name
-# with -b0 appended, which runs it again with REVISION=b0.
+# with -b0 appended, which runs it again with REVISION=b0. B1 is an ECO of the
+# routed B0 top with the B0 partition unchanged, so its partition files are
+# B0's; its targets end in -b1.
 REVISION ?= a0
 export REVISION
 ifeq ($(REVISION),a0)
 LEVEL_SUFFIX :=
+PART_SUFFIX :=
 else ifeq ($(REVISION),b0)
 LEVEL_SUFFIX := _b0
+PART_SUFFIX := _b0
+else ifeq ($(REVISION),b1)
+LEVEL_SUFFIX := _b1
+PART_SUFFIX := _b0
 else
-$(error REVISION is a0 or b0, not $(REVISION))
+$(error REVISION is a0, b0 or b1, not $(REVISION))
 endif
 
 include tools/tools.mk
 
+# B1 SOURCES
+# B1 changes pmu_access alone. Its RTL and bench changes are patches in
+# eco/b1, applied to copies under build/b1, so that rtl/ and tb/ stay as
+# released. A copy is rewritten only when its content changes.
+B1_SOURCE_DIR := $(BUILD)/b1
+B1_RTL := $(B1_SOURCE_DIR)/rtl/pmu_access.sv
+B1_BENCH := $(B1_SOURCE_DIR)/tb/pmu_model.sv $(B1_SOURCE_DIR)/tb/pmu_tb.sv
+B1_SOURCES := $(B1_RTL) $(B1_BENCH)
+
+.PHONY: b1-sources
+b1-sources: $(B1_SOURCES)
+
+# $(call b1_patch,SOURCE)
+define b1_patch
+$(B1_SOURCE_DIR)/$(1): $(1) eco/b1/$(basename $(notdir $(1))).patch
+	@mkdir -p $$(@D)
+	patch --quiet --fuzz=0 --no-backup-if-mismatch --reject-file=- -o - $(1) \
+	    eco/b1/$(basename $(notdir $(1))).patch > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach source,rtl/pmu_access.sv tb/pmu_model.sv tb/pmu_tb.sv,$(eval $(call b1_patch,$(source))))
+
 # PARTITION FILES
 PART_SYNTH_DIR := $(BUILD)/synth_pmu_part
-PART_DIR := $(BUILD)/pmu_part$(LEVEL_SUFFIX)
+PART_DIR := $(BUILD)/pmu_part$(PART_SUFFIX)
 # The top's synthesis reads the A0 partition's placed slow view in both
 # revisions, so that both lay out one top netlist.
 A0_PART_LIB_SS := $(BUILD)/pmu_part/pmu_part_SS.lib
@@ -67,6 +96,11 @@ endef
 FORCE:
 
 all: abstract-part
+
+# B1 reads the B0 partition as built and has no rules that could build it,
+# so a stale B0 file stops a B1 make instead of being rebuilt with B1's
+# settings.
+ifneq ($(REVISION),b1)
 
 # SYNTHESIS
 synth-part: $(PART_NETLIST)
@@ -176,6 +210,7 @@ $(PART_LIB_TT): $(PART_LIB_TT).sum
 
 $(PART_LIB_FF): $(PART_LIB_FF).sum
 	$(call part_view,ff) 2>&1 | tee $(PART_DIR)/abstract_ff.log
+endif
 
 # B0 TARGETS
 # A B0 stage reads A0 files that only an A0 run can make: the partition's
@@ -189,6 +224,22 @@ B0_TOP_FROM_A0 := $(B0_PART_FROM_A0) $(BUILD)/pmu_top/floorplan.odb $(BUILD)/pmu
 %-b0: FORCE
 	$(MAKE) --no-print-directory REVISION=a0 $(if $(and $(findstring part,$*),$(if $(findstring top,$*),,1)),$(B0_PART_FROM_A0),$(B0_TOP_FROM_A0))
 	$(MAKE) --no-print-directory REVISION=b0 $*
+
+# A B1 target first builds the B0 files that B1 reads, and their A0 files.
+%-b1: FORCE
+	$(MAKE) --no-print-directory b1-start-b0
+	$(MAKE) --no-print-directory REVISION=b1 $*
+endif
+
+# B1 STARTS FROM B0
+# The routed B0 top ahead of its fill, with its parasitics and chains, the
+# B0 partition's views and stream, and the final B0 top and its extraction,
+# which the ECO report compares with B1.
+ifeq ($(REVISION),b0)
+.PHONY: b1-start
+b1-start: $(BUILD)/pmu_top_b0/eco.odb $(BUILD)/pmu_top_b0/final.gds views-part gds-part \
+    $(BUILD)/checks_b0/parasitics/pmu_top.ss.spef $(BUILD)/checks_b0/parasitics/pmu_top.tt.spef \
+    $(BUILD)/checks_b0/parasitics/pmu_top.ff.spef
 endif
 
 # CLEAN
@@ -215,7 +266,7 @@ clean-part:
 # illegal placement or a cell far from its tap.
 ci-part: place-part check-shift-part
 
-.PHONY: ci signoff-part signoff-top early-part early-top clean-ci
+.PHONY: ci signoff-part signoff-top signoff-b1-bench early-part early-top clean-ci
 
 CI_DIR := $(BUILD)/ci
 # The sign-off legs run alone in CI, so they may take most of the machine.
@@ -226,6 +277,11 @@ SIGNOFF := signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-part:
 	$(SIGNOFF) signoff/pmu_part.toml --only lock,design,bench --out $(CI_DIR)/signoff_part
+
+# B1's design is the patched RTL and bench, so its coverage and mutants are
+# the patched pmu_access's.
+signoff-b1-bench: $(B1_SOURCES)
+	$(SIGNOFF) signoff/pmu_top_b1.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_top_b1
 
 # The top's design holds every module of both levels, so its coverage and
 # mutants stand for the partition's too.
@@ -240,7 +296,7 @@ early-top: views-part $(TOP_PLACE)
 
 # Every leg runs, whatever the legs before it gave. Each leg's output goes to
 # the console and to its own log, and the summary to legs.txt.
-CI_LEGS := signoff-part signoff-top ci-part equiv-part early-part early-top \
+CI_LEGS := signoff-part signoff-top signoff-b1-bench ci-part equiv-part early-part early-top \
     check-floorplan test-check-floorplan slvt-share b0-outline test-compare-pins
 
 ci:
@@ -273,19 +329,22 @@ clean-ci:
 # runs that do not depend on each other run side by side. Outside CI: a whole
 # run takes about two hours with the whole machine.
 SIGNOFF_DIR := $(BUILD)/signoff
-PART_LEVEL := pmu_part$(LEVEL_SUFFIX)
+PART_LEVEL := pmu_part$(PART_SUFFIX)
 TOP_LEVEL := pmu_top$(LEVEL_SUFFIX)
 OWN_CHECKS := flat-timing clock-report scan-shift-part scan-shift-top xprop-top check-floorplan \
     slvt-share
 A0_CHECKS := test-flat-timing test-xprop test-check-floorplan b0-outline test-compare-pins \
     test-handoff-sdc-check
 B0_CHECKS := compare-pins
+# B1 shares the B0 partition, whose own chains the top's shift run covers.
+B1_CHECKS := $(filter-out scan-shift-part,$(OWN_CHECKS)) compare-pins eco-report
 
 .PHONY: signoff signoff-part-full signoff-top-full layout-part layout-top own-checks \
     part-signoff-top-layout
 
 layout-part: gds-part views-part
-layout-top: gds-top
+# B1's sign-off also reads its reference netlist and its patched sources.
+layout-top: gds-top $(if $(filter b1,$(REVISION)),$(TOP_NETLIST) $(B1_SOURCES))
 
 signoff-part-full: layout-part
 	$(SIGNOFF) signoff/$(PART_LEVEL).toml --out $(SIGNOFF_DIR)/$(PART_LEVEL)
@@ -293,7 +352,7 @@ signoff-part-full: layout-part
 signoff-top-full: layout-top
 	$(SIGNOFF) signoff/$(TOP_LEVEL).toml --out $(SIGNOFF_DIR)/$(TOP_LEVEL)
 
-own-checks: $(OWN_CHECKS) $(if $(LEVEL_SUFFIX),$(B0_CHECKS),$(A0_CHECKS))
+own-checks: $(if $(filter b1,$(REVISION)),$(B1_CHECKS),$(OWN_CHECKS) $(if $(LEVEL_SUFFIX),$(B0_CHECKS),$(A0_CHECKS)))
 
 # The partition's sign-off beside the top's layout, in one make, since both
 # read the partition's views.
@@ -302,13 +361,20 @@ part-signoff-top-layout: signoff-part-full layout-top
 # A b0- target here runs its B0 target in a make of its own and skips the A0
 # step of the -b0 rule, because an earlier phase has built what it reads from
 # A0.
+# B1 follows once the B0 top is laid out.
 b0_run = $(MAKE) --no-print-directory REVISION=b0 $(1)
+b1_run = $(MAKE) --no-print-directory REVISION=b1 $(1)
 signoff:
 	$(MAKE) --no-print-directory layout-part
 	$(MAKE) --no-print-directory -k -j 3 signoff-part-full layout-top b0-layout-part
 	$(MAKE) --no-print-directory -k -j 3 signoff-top-full b0-part-signoff-top-layout
-	$(MAKE) --no-print-directory -k -j 2 b0-signoff-top-full own-checks
-	$(MAKE) --no-print-directory -k b0-own-checks handoff b0-handoff handoff-sdc-check b0-handoff-sdc-check
+	$(MAKE) --no-print-directory -k -j 3 b0-signoff-top-full own-checks b1-layout-top
+	$(MAKE) --no-print-directory -k -j 2 b1-signoff-top-full b0-own-checks
+	$(MAKE) --no-print-directory -k b1-own-checks handoff b0-handoff b1-handoff handoff-sdc-check \
+	    b0-handoff-sdc-check b1-handoff-sdc-check
 
 b0-%: FORCE
 	$(call b0_run,$*)
+
+b1-%: FORCE
+	$(call b1_run,$*)

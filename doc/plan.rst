@@ -384,6 +384,33 @@ The planned size at 96 is therefore:
 The final figures hold the clock trees and the port and hold buffers (A0
 sign-off runs). Nothing was added or removed to move these numbers.
 
+B1 adds to the routed B0 top what the counter freeze needs, counted from its
+logic before the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+   * - ``FRZ`` and ``FRZ_ON_IRQ`` flops
+     - 16
+   * - next-state logic, a gate and an inverter for each flop
+     - 32
+   * - 0xF3 write and read selects
+     - 6
+   * - 16 more bits on the top-register side of the read mux
+     - 16
+   * - AND of ``ENABLE`` and ``~FRZ`` on the enable output, one a thread
+     - 8
+   * - initialized bit held to index 2, new clock leaf buffer
+     - 2
+   * - estimate
+     - 80
+
+The ECO may add at most twice the estimate (160 cells, a goal of the B1
+sign-off). The hold buffers that the new scan hops need come on top of the
+logic; the figure that the ECO reached is in the B1 run record.
+
 Partition port budgets
 ----------------------
 

@@ -5,6 +5,9 @@ SIM_DIR := $(BUILD)/sim$(LEVEL_SUFFIX)
 SIM_CELLS := $(SIM_DIR)/cells/cells.f
 SIM_SRAM := models/fakeram7_64x28.sv
 SIM_RTL := $(sort $(wildcard rtl/pmu_*.sv))
+ifeq ($(REVISION),b1)
+SIM_RTL := $(patsubst rtl/pmu_access.sv,$(B1_RTL),$(SIM_RTL))
+endif
 SIM_PART_NETLIST := $(PART_DIR)/final.v
 SIM_TOP_NETLIST := $(TOP_DIR)/final.v
 SIM_PART_CHAINS := $(PART_DIR)/scan_chains.txt

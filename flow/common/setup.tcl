@@ -1,17 +1,19 @@
 # REVISION
 # A0 is the first outline and B0 the 6% shorter one. Both lay out the same
-# netlists, and each keeps its layout in folders of its own.
+# netlists, and each keeps its layout in folders of its own. B1 is an ECO of
+# the B0 top on the B0 partition.
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "a0"}]
 switch $revision {
-    a0 { set level_suffix "" }
-    b0 { set level_suffix _b0 }
-    default { error "REVISION is a0 or b0, not $revision" }
+    a0 { set level_suffix ""; set part_suffix "" }
+    b0 { set level_suffix _b0; set part_suffix _b0 }
+    b1 { set level_suffix _b1; set part_suffix _b0 }
+    default { error "REVISION is a0, b0 or b1, not $revision" }
 }
 
 # B0 repairs only size and buffer, without pin swaps or rebuilt logic, so
-# that its netlist stays the A0 logic.
+# that its netlist stays the A0 logic. B1 keeps its ECO's logic the same way.
 proc keep_revision_logic {} {
-    if {$::revision eq "b0"} { set_opt_config -keep_logic 1 }
+    if {$::revision in {b0 b1}} { set_opt_config -keep_logic 1 }
 }
 
 source flow/common/kit.tcl

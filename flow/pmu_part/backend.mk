@@ -13,6 +13,8 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: cts-part route-part eco-part finish-part gds-part views-part
 
+ifneq ($(REVISION),b1)
+
 # CLOCK TREE
 cts-part: $(PART_CTS)
 
@@ -106,3 +108,4 @@ $(PART_ROUTED_LEF): $(PART_ROUTED_LEF).sum
 
 $(PART_ROUTED_DIR)/pmu_part_%.lib: $(PART_ROUTED_DIR)/pmu_part_%.lib.sum
 	$(call routed_view,$(subst S,s,$(subst T,t,$(subst F,f,$*)))) 2>&1 | tee $(PART_ROUTED_DIR)/$*.log
+endif

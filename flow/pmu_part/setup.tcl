@@ -4,7 +4,7 @@ source flow/common/report.tcl
 
 set design pmu_part
 set a0_build_dir $::env(BUILD)/pmu_part
-set build_dir $::env(BUILD)/pmu_part$level_suffix
+set build_dir $::env(BUILD)/pmu_part$part_suffix
 set netlist $::env(BUILD)/synth_pmu_part/pmu_part.v
 set func_sdc constraints/pmu_part.func.sdc
 set shift_sdc constraints/pmu_part.shift.sdc

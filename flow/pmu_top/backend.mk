@@ -50,6 +50,18 @@ TOP_ECO_RUN := ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(call layout,flow/pmu_top
 
 $(TOP_DIR)/route.spef: $(TOP_ROUTE) ;
 
+# B1 is the functional ECO in eco/b1 on the routed B0 top ahead of its fill,
+# which it reads with that stage's parasitics and chain list. The B0 files
+# have no rule here, so they must be built first (the -b1 targets do that).
+ifeq ($(REVISION),b1)
+B1_START_DIR := $(BUILD)/pmu_top_b0
+TOP_ECO_INPUTS := $(B1_START_DIR)/eco.odb $(B1_START_DIR)/eco.spef $(B1_START_DIR)/scan_chains.txt \
+    $(TOP_SETUP) flow/common/eco.tcl $(sort $(wildcard eco/b1/*.tcl))
+TOP_ECO_RUN := $(call layout,eco/b1/eco.tcl)
+
+$(TOP_DIR)/scan_chains.txt: $(TOP_ECO) ;
+endif
+
 $(TOP_ECO).sum: $(TOP_ECO_INPUTS) FORCE
 	$(call signature,$(TOP_ECO_INPUTS),$(TOP_ECO_RUN))
 

@@ -1,5 +1,7 @@
 # TOP FILES
-TOP_SYNTH_DIR := $(BUILD)/synth_pmu_top
+# B1 synthesizes its patched RTL with the same settings, as the reference of
+# its equivalence; its layout is the ECO of the B0 top.
+TOP_SYNTH_DIR := $(BUILD)/synth_pmu_top$(if $(filter b1,$(REVISION)),_b1)
 TOP_DIR := $(BUILD)/pmu_top$(LEVEL_SUFFIX)
 TOP_NETLIST := $(TOP_SYNTH_DIR)/pmu_top.v
 TOP_FLOORPLAN := $(TOP_DIR)/floorplan.odb
@@ -8,6 +10,9 @@ TOP_PLACE := $(TOP_DIR)/place.odb
 CHECK_DIR := $(BUILD)/checks$(LEVEL_SUFFIX)
 
 TOP_RTL := $(filter-out $(PART_RTL),$(sort $(wildcard rtl/pmu_*.sv)))
+ifeq ($(REVISION),b1)
+TOP_RTL := $(patsubst rtl/pmu_access.sv,$(B1_RTL),$(TOP_RTL))
+endif
 TOP_FUNC_SDC := constraints/pmu_top.func.sdc
 TOP_SDC := $(TOP_FUNC_SDC) constraints/pmu_top.shift.sdc /opt/signoff/sdc.tcl
 
@@ -82,12 +87,16 @@ KIT_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(KIT_LEF_DIR)/asap7sc7p5t_2
     $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF_DIR)/fakeram7_64x28.lef
 lef_words = $(foreach lef,$(1),--lef $(lef))
 
-check-floorplan: $(PART_PLACE) $(TOP_PLACE)
+# B1 places no cell anew, so its layout ahead of the fill stands for the
+# placed top.
+TOP_PLACED := $(if $(filter b1,$(REVISION)),$(TOP_DIR)/eco,$(TOP_DIR)/place)
+
+check-floorplan: $(PART_PLACE) $(TOP_PLACED).odb
 	python3 scripts/check_floorplan.py --level partition --def $(PART_DIR)/place.def \
 	    $(call lef_words,$(KIT_LEFS)) --settings flow/pmu_part/setup.tcl \
-	    --limits signoff/pmu_part$(LEVEL_SUFFIX).limits.toml --sram-orientations "R0 MY" \
+	    --limits signoff/pmu_part$(PART_SUFFIX).limits.toml --sram-orientations "R0 MY" \
 	    $(if $(LEVEL_SUFFIX),--max-utilization 0.48) --report $(CHECK_DIR)/floorplan_pmu_part.txt
-	python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/place.def \
+	python3 scripts/check_floorplan.py --level top --def $(TOP_PLACED).def \
 	    $(call lef_words,$(KIT_LEFS) $(TOP_PART_LEF)) --settings flow/pmu_top/setup.tcl \
 	    --limits signoff/pmu_top$(LEVEL_SUFFIX).limits.toml $(if $(LEVEL_SUFFIX),--west-pin-ratio 1) \
 	    --report $(CHECK_DIR)/floorplan_pmu_top.txt
@@ -96,9 +105,9 @@ b0-outline: $(PART_PLACE) $(TOP_FLOORPLAN)
 	python3 scripts/b0_outline.py --top-def $(TOP_DIR)/floorplan.def --partition-def $(PART_DIR)/place.def \
 	    $(call lef_words,$(KIT_LEFS) $(TOP_PART_LEF)) --report $(CHECK_DIR)/b0_outline.txt
 
-slvt-share: $(PART_PLACE) $(TOP_PLACE)
+slvt-share: $(PART_PLACE) $(TOP_PLACED).odb
 	python3 scripts/slvt_share.py $(PART_DIR)/place.def --report $(CHECK_DIR)/slvt_pmu_part.txt
-	python3 scripts/slvt_share.py $(TOP_DIR)/place.def --report $(CHECK_DIR)/slvt_pmu_top.txt
+	python3 scripts/slvt_share.py $(TOP_PLACED).def --report $(CHECK_DIR)/slvt_pmu_top.txt
 
 # The check must pass on a clean small top and fail on each mutated copy, on
 # the rule that the mutation breaks.

@@ -7,7 +7,7 @@ set a0_build_dir $::env(BUILD)/pmu_top
 set build_dir $::env(BUILD)/pmu_top$level_suffix
 set netlist $::env(BUILD)/synth_pmu_top/pmu_top.v
 set func_sdc constraints/pmu_top.func.sdc
-set partition_dir $::env(BUILD)/pmu_part$level_suffix
+set partition_dir $::env(BUILD)/pmu_part$part_suffix
 file mkdir $build_dir
 
 # ROUTING LAYERS
