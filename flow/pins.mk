@@ -10,13 +10,28 @@ PIN_CASES := $(BUILD)/checks/pin_cases
 
 .PHONY: compare-pins test-compare-pins clean-pins
 
+# B1 is an ECO in the B0 outline, so every pin must stay as B0 has it.
+ifeq ($(REVISION),b1)
+compare-pins:
+	python3 scripts/compare_pins.py --same B0 B1 --a0 $(PINS_B0_DEF) --b0 $(BUILD)/pmu_top_b1/final.def \
+	    --report $(BUILD)/checks_b1/pins_pmu_top.txt
+else
 compare-pins:
 	python3 scripts/compare_pins.py --a0 $(PINS_A0_DEF) --b0 $(PINS_B0_DEF) --report $(PINS_REPORT)
+endif
 
 # The comparison must pass on a good small pair and fail on each bad B0 copy,
-# on the rules that the copy breaks.
+# on the rules that the copy breaks. For one outline, a DEF against itself
+# must pass and the good pair, whose north and east pins move, must fail.
 test-compare-pins:
 	python3 tests/cases/pin_cases.py --out $(PIN_CASES)
+	python3 scripts/compare_pins.py --same B0 B1 --a0 $(PIN_CASES)/good/b0.def --b0 $(PIN_CASES)/good/b0.def \
+	    > $(PIN_CASES)/same_good.txt
+	if python3 scripts/compare_pins.py --same B0 B1 --a0 $(PIN_CASES)/good/a0.def --b0 $(PIN_CASES)/good/b0.def \
+	    > $(PIN_CASES)/same_moved.txt; then echo "WRONG same_moved: passed"; exit 1; fi
+	grep -q '^FAIL north: ' $(PIN_CASES)/same_moved.txt
+	grep -q '^FAIL east: ' $(PIN_CASES)/same_moved.txt
+	@echo "ok    same_good passes, same_moved fails on north and east"
 
 clean: clean-pins
 

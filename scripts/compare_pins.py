@@ -11,7 +11,10 @@ import check_floorplan as floorplan  # noqa: E402
 EDGES = ("west", "south", "north", "east")
 COMPARISONS = ("die", "signal_set", "edges", "west", "south", "north_order", "north_position", "east")
 RULES = ("a0_input", "b0_input") + COMPARISONS
+SAME_COMPARISONS = ("die", "signal_set", "edges") + EDGES
 SHOWN = 4
+# Labels of the earlier and the later layout in the report.
+OLD, NEW = "A0", "B0"
 PLACEMENTS = ("PLACED", "FIXED", "COVER")
 ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
@@ -213,10 +216,10 @@ def check_die(a0, b0, report):
     ax0, ay0, ax1, ay1 = a0.design.die
     bx0, by0, bx1, by1 = b0.design.die
     if (ax0, ay0, ax1) != (bx0, by0, bx1):
-        problems.append(f"B0 spans x {um(bx0, units)} to {um(bx1, units)} from y {um(by0, units)}, "
-                        f"A0 x {um(ax0, units)} to {um(ax1, units)} from y {um(ay0, units)}")
+        problems.append(f"{NEW} spans x {um(bx0, units)} to {um(bx1, units)} from y {um(by0, units)}, "
+                        f"{OLD} x {um(ax0, units)} to {um(ax1, units)} from y {um(ay0, units)}")
     drop = ay1 - by1
-    detail = (f"A0 {size(a0.design.die, units)}, B0 {size(b0.design.die, units)}, "
+    detail = (f"{OLD} {size(a0.design.die, units)}, {NEW} {size(b0.design.die, units)}, "
               f"north edge {'lower' if drop >= 0 else 'higher'} by {um(abs(drop), units)} um")
     report.add("die", not problems, detail + "".join(f"; {problem}" for problem in problems))
 
@@ -231,13 +234,13 @@ def check_signal_set(a0, b0, report):
             changed.append(f"{name} {old['direction']} net {old['net']} -> {new['direction']} net {new['net']}")
     problems = []
     if missing:
-        problems.append(f"{len(missing)} missing in B0: {', '.join(missing[:SHOWN])}")
+        problems.append(f"{len(missing)} missing in {NEW}: {', '.join(missing[:SHOWN])}")
     if extra:
-        problems.append(f"{len(extra)} only in B0: {', '.join(extra[:SHOWN])}")
+        problems.append(f"{len(extra)} only in {NEW}: {', '.join(extra[:SHOWN])}")
     if changed:
         problems.append(f"{len(changed)} with another direction or net: {listed(changed)}")
     report.add("signal_set", not problems,
-               f"A0 {len(a0.signal)}, B0 {len(b0.signal)} signal pins"
+               f"{OLD} {len(a0.signal)}, {NEW} {len(b0.signal)} signal pins"
                + (f"; {'; '.join(problems)}" if problems else ", same names, directions and nets"))
 
 
@@ -249,25 +252,25 @@ def check_edges(a0, b0, report):
                  for name, edges in sorted(side.off_edge.items())]
         if stray:
             problems.append(f"{counted(len(stray), side.label + ' pin')} not on one edge: {listed(stray)}")
-    if not counts["A0"]:
-        problems.append("A0 has no pins on any edge")
+    if not counts[OLD]:
+        problems.append(f"{OLD} has no pins on any edge")
     for edge in EDGES:
-        if counts["A0"][edge] and not counts["B0"][edge]:
-            problems.append(f"B0 has no {edge} pins, A0 has {counts['A0'][edge]}")
+        if counts[OLD][edge] and not counts[NEW][edge]:
+            problems.append(f"{NEW} has no {edge} pins, {OLD} has {counts[OLD][edge]}")
     figures = "; ".join(f"{label} " + ", ".join(f"{edge} {found[edge]}" for edge in EDGES)
                         for label, found in counts.items())
     report.add("edges", not problems, figures + "".join(f"; {problem}" for problem in problems))
 
 
 def edge_names(a0, b0, edge):
-    """A0 pins of an edge, and those of them that B0 has placed."""
+    """Earlier pins of an edge, and those of them that the later layout has placed."""
     names = sorted(name for name, found in a0.edges.items() if found == edge)
     return names, [name for name in names if name in b0.pins]
 
 
 def absent(names, compared):
     left = len(names) - len(compared)
-    return f", {left} missing or unplaced in B0" if left else ""
+    return f", {left} missing or unplaced in {NEW}" if left else ""
 
 
 def wrong_edge(name, edge, b0, old, new):
@@ -286,17 +289,23 @@ def check_fixed_edge(a0, b0, report, edge):
         elif old["location"] != new["location"] or not same_shape(old, new):
             differences.append(change(name, old, new, a0.units))
     if not compared:
-        report.add(edge, False, f"no {edge} pins compared, A0 has {len(names)}")
+        report.add(edge, False, f"no {edge} pins compared, {OLD} has {len(names)}")
     elif differences:
         report.add(edge, False, f"{len(differences)} of {len(compared)} {edge} pins differ{absent(names, compared)}: "
                    + listed(differences))
     else:
         report.add(edge, True, f"{len(compared)} {edge} pins compared ({layer_counts(a0.pins, compared)}), "
-                   f"each at its A0 location, layer and shape{absent(names, compared)}")
+                   f"each at its {OLD} location, layer and shape{absent(names, compared)}")
+
+
+def check_same_die(a0, b0, report):
+    same = a0.units == b0.units and a0.design.die == b0.design.die
+    report.add("die", same, f"{OLD} {size(a0.design.die, a0.units)}, {NEW} {size(b0.design.die, b0.units)}"
+               + ("" if same else "; the outlines differ"))
 
 
 def order_differences(a0_order, b0_order):
-    return [f"place {index + 1}: A0 {old}, B0 {new}"
+    return [f"place {index + 1}: {OLD} {old}, {NEW} {new}"
             for index, (old, new) in enumerate(zip(a0_order, b0_order)) if old != new]
 
 
@@ -311,10 +320,10 @@ def check_north(a0, b0, report):
     b0_order = sorted(kept, key=lambda name: (b0.pins[name]["location"][0], name))
     swapped = order_differences(a0_order, b0_order)
     if not kept:
-        report.add("north_order", False, f"no north pins compared, A0 has {len(names)}")
+        report.add("north_order", False, f"no north pins compared, {OLD} has {len(names)}")
     else:
         report.add("north_order", not swapped,
-                   f"{len(kept)} north pins " + (f"out of the A0 order west to east at {len(swapped)} places: "
+                   f"{len(kept)} north pins " + (f"out of the {OLD} order west to east at {len(swapped)} places: "
                                                  f"{listed(swapped)}" if swapped else "in the A0 order west to east"))
 
     # POSITION
@@ -329,14 +338,14 @@ def check_north(a0, b0, report):
             differences.append(change(name, old, new, units) + depth(depths, units))
     drop = um(a0_top - b0_top, units)
     if not compared:
-        report.add("north_position", False, f"no north pins compared, A0 has {len(names)}")
+        report.add("north_position", False, f"no north pins compared, {OLD} has {len(names)}")
     elif differences:
         report.add("north_position", False,
-                   f"{len(differences)} of {len(compared)} north pins not at their A0 x, layer, shape and depth below "
+                   f"{len(differences)} of {len(compared)} north pins not at their {OLD} x, layer, shape and depth below "
                    f"the edge, which is {drop} um lower{absent(names, compared)}: {listed(differences)}")
     else:
         report.add("north_position", True,
-                   f"{len(compared)} north pins compared ({layer_counts(a0.pins, compared)}), each at its A0 x, layer, "
+                   f"{len(compared)} north pins compared ({layer_counts(a0.pins, compared)}), each at its {OLD} x, layer, "
                    f"shape and depth below the edge, which is {drop} um lower{absent(names, compared)}")
 
 
@@ -360,11 +369,11 @@ def check_east(a0, b0, report):
     b0_order = sorted(kept, key=lambda name: (b0.pins[name]["location"][1], name))
     swapped = order_differences(a0_order, b0_order)
     if not compared:
-        report.add("east", False, f"no east pins compared, A0 has {len(names)}{note}")
+        report.add("east", False, f"no east pins compared, {OLD} has {len(names)}{note}")
         return
     problems = []
     if swapped:
-        problems.append(f"out of the A0 order south to north at {len(swapped)} places: {listed(swapped)}")
+        problems.append(f"out of the {OLD} order south to north at {len(swapped)} places: {listed(swapped)}")
     if differences:
         problems.append(f"{len(differences)} with another edge, layer, shape or depth: {listed(differences)}")
     moved = f"moved {um(min(shifts), units)} to {um(max(shifts), units)} um in y" if shifts else "none kept on the edge"
@@ -382,16 +391,27 @@ def main():
     parser.add_argument("--a0", required=True, help="A0 top DEF")
     parser.add_argument("--b0", required=True, help="B0 top DEF")
     parser.add_argument("--report", help="also write the report to this file")
+    parser.add_argument("--same", nargs=2, metavar=("OLD", "NEW"),
+                        help="revisions of one outline under these labels: every pin must stay as it was")
     args = parser.parse_args()
 
+    global OLD, NEW
+    if args.same:
+        OLD, NEW = args.same
     report = floorplan.Report()
-    a0, b0 = read_side("A0", args.a0), read_side("B0", args.b0)
+    a0, b0 = read_side(OLD, args.a0), read_side(NEW, args.b0)
     check_input(a0, report)
     check_input(b0, report)
     if a0.fatal or b0.fatal:
         unread = " and ".join(side.label for side in (a0, b0) if side.fatal)
-        for rule in COMPARISONS:
+        for rule in SAME_COMPARISONS if args.same else COMPARISONS:
             report.add(rule, False, f"not run, the {unread} DEF cannot be read")
+    elif args.same:
+        check_same_die(a0, b0, report)
+        check_signal_set(a0, b0, report)
+        check_edges(a0, b0, report)
+        for edge in EDGES:
+            check_fixed_edge(a0, b0, report, edge)
     else:
         check_die(a0, b0, report)
         check_signal_set(a0, b0, report)
