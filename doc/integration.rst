@@ -637,25 +637,162 @@ The pin order file lists every signal pin with its edge, its index along the
 edge (counted from the south or west end), direction, layer, centre x and y,
 and width and height. Supply pins are left out of it and are in the LEF.
 
-The Liberty views are written from the final layout's extraction at each
-corner, with propagated clocks and the functional constraints. Shift timing
-is taken from the netlist, the parasitics and the shift SDC.
+Extraction
+~~~~~~~~~~
+
+Every hand-off file that depends on the wires rests on one extraction of the
+final layout, which OpenROAD makes from the final DEF with the kit's rules and
+via resistances, as sign-off extracts. The kit's rules hold a single model, so
+one SPEF serves all three corners, and its total capacitance equals that of
+sign-off's own extraction. The layout flow writes its own views from the
+router's extraction, which gives about 9% more capacitance than the hand-off
+SPEF at the partition and 7% more at the top, and sets no via resistance. We
+keep the flow's views as they are, because the tops were laid out and signed
+off on the partition's. The timing views hold the functional mode, and shift
+timing is taken from the netlist, the SPEF and the shift SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - extraction
+     - made by
+   * - ``pmu_top.*.spef``, ``pmu_part.*.spef``
+     - OpenROAD
+     - the hand-off extraction
+   * - ``pmu_part_SS.lib``, ``pmu_part_TT.lib``, ``pmu_part_FF.lib``
+     - OpenROAD (the hand-off SPEF)
+     - the flow's view session on the final database with the hand-off SPEF
+       in place of the router's extraction, one corner per session, from the
+       functional constraints without their driving cells
+   * - ``pmu_top_SS.lib``, ``pmu_top_TT.lib``, ``pmu_top_FF.lib``
+     - OpenROAD (the hand-off SPEF)
+     - the same session for the top, with the partition's hand-off view of
+       the same corner
+   * - ``pmu_top.*.sdc``, ``pmu_part.*.sdc``
+     - OpenROAD (the hand-off SPEF)
+     - reference registers measured on the hand-off netlist and SPEF, at the
+       top with the partition views that its sign-off read
+   * - the top's sign-off
+     - sign-off's own extraction for the top's wires, the router's extraction
+       for the partitions
+     - the partition views of the flow (``build/pmu_part/routed/`` for A0,
+       ``build/pmu_part_b0/routed/`` for B0)
+
+The two sets of timing views are written by the same session and differ in
+the extraction that it reads. ``make handoff``
+compares every arc of each hand-off view with the flow's view of the same
+corner and writes ``build/handoff/<revision>/work/views/<level>.differences.txt``.
+Each table is read at the middle point of the flow's table, and the
+hand-off view is interpolated there. The table below gives the median of the
+absolute differences and the largest difference, hand-off less flow, in ps,
+from the ``make handoff`` and ``make b0-handoff`` runs on the signed-off A0
+and B0 layouts. Insertion stands for the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, and constraint for the setup, hold, pulse width
+and period checks.
+
+.. list-table:: Hand-off timing views against the flow's (ps)
+   :header-rows: 1
+
+   * - level
+     - corner
+     - insertion, A0
+     - delay, A0
+     - constraint, A0
+     - insertion, B0
+     - delay, B0
+     - constraint, B0
+   * - ``pmu_part``
+     - SS
+     - 0.61, -1.20
+     - 3.78, -9.54
+     - 1.15, -6.06
+     - 0.60, -0.89
+     - 3.74, -9.01
+     - 0.70, -11.95
+   * - ``pmu_part``
+     - TT
+     - 0.47, -0.70
+     - 2.26, -6.35
+     - 0.68, -1.96
+     - 0.43, +0.77
+     - 2.08, -5.37
+     - 0.25, -3.17
+   * - ``pmu_part``
+     - FF
+     - 0.37, +0.53
+     - 1.37, -3.19
+     - 0.41, -1.41
+     - 0.43, +0.80
+     - 1.08, -3.69
+     - 0.21, -2.14
+   * - ``pmu_top``
+     - SS
+     - 4.25, +7.17
+     - 1.20, -31.54
+     - 11.09, -37.00
+     - 4.67, +14.74
+     - 1.47, -32.08
+     - 9.20, -42.28
+   * - ``pmu_top``
+     - TT
+     - 4.08, +7.13
+     - 1.52, -17.92
+     - 9.43, -26.40
+     - 4.70, +14.88
+     - 1.22, -18.26
+     - 8.67, -31.35
+   * - ``pmu_top``
+     - FF
+     - 3.89, +6.92
+     - 1.87, -10.77
+     - 8.38, -19.48
+     - 4.35, +13.97
+     - 1.42, +12.72
+     - 7.89, -23.66
+
+At the partition the hand-off clock-to-output delays are shorter by about
+4 ps at SS, in line with the lower capacitance, and the largest constraint
+difference is the minimum period of ``clk``. At the top the partition's
+difference adds to that of the top's own wires, whose via resistance the
+router's extraction leaves out. The long routes of the scan ports change
+most, in the ``scan_in`` setup and ``scan_out`` delay arcs, and the falling
+edge of the ``clk`` insertion delay is up to 14.7 ps later in the B0 hand-off
+view.
+
+Constraints
+~~~~~~~~~~~
 
 The hand-off SDC is the sign-off SDC with the budgets' reference written out
 literally. Where sign-off calls its SDC helper to find the register clock pin
 nearest the mean arrival, the hand-off SDC names that pin. If every corner
 picks the same register it names one pin, else one per corner, and then the
 variable ``corner`` must be set to ``ss``, ``tt`` or ``ff`` before the file is
-read. The file also sets every clock propagated. ``make handoff-sdc-check``
-reads each hand-off SDC in a fresh session with the hand-off netlist,
-parasitics and partition views, and requires its worst setup slack at SS
-and hold slack at FF, in each mode and at each level, to come within 2 ps of
-the sign-off run of the same layout. The hand-off parasitics are extracted
-as sign-off extracts them. In shift mode a plain timing session passes no
-rising edge through the partition's clock gate, whose test enable is held
-at 1, and leaves the gated registers untimed. The check therefore judges the
-partition's shift mode with the gate's test enable set to 0, as sign-off
-times it, and prints the plain session's figure beside it as not judged.
+read. The file also sets every clock propagated.
+
+In shift mode ``scan_en`` holds the test enable (SE) of the partition's
+clock gate at 1. The kit's gate carries the rising CLK to GCLK edge only in
+its unconditional arc, and OpenROAD's timer disables that arc once the
+condition ``(ENA) + (!ENA * SE)`` of the gate's falling arc is true, so a
+plain session would leave 3,336 of the partition's 3,428 registers without a
+clock edge. The partition's hand-off shift SDC therefore sets SE of
+``u_clock_gate.u_icg`` to 0 after the mode's case analysis. With ENA left
+unknown, the gate then passes both edges as the open gate does, the falling
+edge takes the worse of the gate's falling arcs, and ENA is checked against
+CLK, which the open gate does not need. No check of the session with SE at 1
+is dropped. The timer warns that the value differs from the one propagated
+from ``scan_en`` (STA-1521). The top has no clock gate of its own, and its
+shift SDC needs no such line.
+
+``make handoff-sdc-check`` reads each hand-off SDC as it stands in a fresh
+OpenROAD session with the hand-off netlist and SPEF, and at the top with the
+partition views that the top's sign-off read. Its worst setup slack at SS
+and hold slack at FF, in each mode and at each level, must come within 2 ps
+of the sign-off run of the same layout, and every register clock pin must
+get a rising clock edge. In the ``make handoff-sdc-check`` and
+``make b0-handoff-sdc-check`` runs on the same layouts, every one of these
+figures equals sign-off's to 0.001 ps, shift mode included, and every
+register is clocked.
 
 From A0 to B0
 -------------

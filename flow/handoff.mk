@@ -2,8 +2,8 @@
 # What chip integration takes of each level: GDS, netlist, LEF, timing views
 # at SS, TT and FF, parasitics per corner, SDC per mode and the pin order.
 # Every file is made from the layout of this revision and copied only when
-# the content of its source changes. Signatures and session logs stay in
-# work/, beside the two levels' folders.
+# the content of its source changes. Signatures, session logs and the files
+# made for the hand-off alone stay in work/, beside the two levels' folders.
 HANDOFF_DIR := $(BUILD)/handoff/$(REVISION)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 PART_HANDOFF := $(HANDOFF_DIR)/pmu_part
@@ -26,8 +26,9 @@ $(call part_spef,tt): $(PART_ROUTED_DIR)/pmu_part_TT.lib ;
 $(call part_spef,ff): $(PART_ROUTED_DIR)/pmu_part_FF.lib ;
 
 # TOP VIEWS
-# The top's layout view and timing views, each from a session of its own as
-# for the partition. Each timing view reads its own corner's extraction.
+# The top's layout view and the flow's timing views, each from a session of
+# its own as for the partition. Each timing view reads the router's
+# extraction of its own corner. The hand-off takes the layout view alone.
 TOP_VIEWS_DIR := $(TOP_DIR)/views
 TOP_VIEW_LEF := $(TOP_VIEWS_DIR)/pmu_top.lef
 TOP_VIEW_LIBS := $(foreach corner,SS TT FF,$(TOP_VIEWS_DIR)/pmu_top_$(corner).lib)
@@ -56,7 +57,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_timing_view,$(corner))))
 # OPENROAD
 # The hand-off parasitics, the reference registers and the SDC check run in
 # OpenROAD, the extractor and timer of sign-off, since the router's
-# extraction and timer were both seen to differ from sign-off's.
+# extraction and timer were both seen to differ from sign-off's. The timing
+# views are written by the router from OpenROAD's extraction (see below).
 OPENROAD := openroad
 OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null | head -n 1)
 # $(call openroad,SCRIPT)
@@ -89,6 +91,60 @@ $(call handoff_extraction,$(1)): $(call handoff_extraction,$(1)).sum
 endef
 $(foreach level,pmu_part pmu_top,$(eval $(call extraction_rules,$(level))))
 
+# HAND-OFF TIMING VIEWS
+# The hand-off views are written from the hand-off parasitics, so that the
+# views and the SPEF of a level rest on one extraction. Each corner has a
+# session of its own, the flow's view session on the final database with the
+# hand-off SPEF in place of the router's extraction, and the top reads the
+# partition's hand-off view of its corner. The sessions run in the router,
+# whose views give early and late arcs and checks against the clock slew,
+# where OpenROAD's give late arcs and scalar checks alone. The flow's views
+# are left as they are, since the top's layout and sign-off read the
+# partition's.
+HANDOFF_VIEWS_DIR := $(HANDOFF_WORK)/views
+# $(call handoff_view,LEVEL,CORNER)
+handoff_view = $(HANDOFF_VIEWS_DIR)/$(1)_$(call upper,$(2)).lib
+view_database.pmu_part := $(PART_FINAL)
+view_database.pmu_top := $(TOP_FINAL)
+view_partition.pmu_top = $(call handoff_view,pmu_part,$(1))
+view_inputs = $(view_database.$(1)) $(call handoff_extraction,$(1)) $(call view_partition.$(1),$(2)) \
+    $(LEVEL_INPUTS) flow/common/views.tcl scripts/write_handoff_view.tcl
+view_run = LEVEL=$(patsubst pmu_%,%,$(1)) CORNER=$(2) DB=$(view_database.$(1)) SPEF=$(call handoff_extraction,$(1)) \
+    $(if $(call view_partition.$(1),$(2)),PART_VIEW=$(call view_partition.$(1),$(2))) LIBERTY=$(call handoff_view,$(1),$(2)) \
+    $(call layout,scripts/write_handoff_view.tcl)
+
+define view_rules
+$(call handoff_view,$(1),$(2)).sum: $(call view_inputs,$(1),$(2)) FORCE
+	$$(call signature,$(call view_inputs,$(1),$(2)),$(call view_run,$(1),$(2)))
+
+$(call handoff_view,$(1),$(2)): $(call handoff_view,$(1),$(2)).sum
+	$(call view_run,$(1),$(2)) 2>&1 | tee $(HANDOFF_VIEWS_DIR)/$(1)_$(call upper,$(2)).log
+endef
+$(foreach level,pmu_part pmu_top,$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call view_rules,$(level),$(corner)))))
+
+# The hand-off views against the flow's, arc by arc at each corner. The
+# figures are set down for the record, and a view that cannot be read or
+# that holds other arcs stops the hand-off.
+flow_view.pmu_part = $(PART_ROUTED_DIR)/pmu_part_$(call upper,$(1)).lib
+flow_view.pmu_top = $(TOP_VIEWS_DIR)/pmu_top_$(call upper,$(1)).lib
+view_differences = $(HANDOFF_VIEWS_DIR)/$(1).differences.txt
+differences_inputs = scripts/compare_liberty_views.py \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call flow_view.$(1),$(corner)) $(call handoff_view,$(1),$(corner)))
+differences_run = python3 scripts/compare_liberty_views.py --level $(1) \
+    $(foreach corner,$(HANDOFF_CORNERS),--pair $(corner) $(call flow_view.$(1),$(corner)) $(call handoff_view,$(1),$(corner))) \
+    --report $(call view_differences,$(1))
+
+define differences_rules
+$(call view_differences,$(1)).sum: $(call differences_inputs,$(1)) FORCE
+	$$(call signature,$(call differences_inputs,$(1)),$(call differences_run,$(1)))
+
+$(call view_differences,$(1)): $(call view_differences,$(1)).sum
+	$(call differences_run,$(1))
+endef
+$(foreach level,pmu_part pmu_top,$(eval $(call differences_rules,$(level))))
+VIEW_DIFFERENCES := $(foreach level,pmu_part pmu_top,$(call view_differences,$(level)))
+
 # COPIES
 # $(call handoff_copy,LEVEL,FILE,SOURCE)
 define handoff_copy
@@ -106,7 +162,7 @@ $(eval $(call handoff_copy,pmu_part,pmu_part.gds,$(PART_GDS)))
 $(eval $(call handoff_copy,pmu_part,pmu_part.v,$(PART_DIR)/final.v))
 $(eval $(call handoff_copy,pmu_part,pmu_part.lef,$(PART_ROUTED_LEF)))
 $(foreach corner,$(HANDOFF_CORNERS),\
-    $(eval $(call handoff_copy,pmu_part,pmu_part_$(call upper,$(corner)).lib,$(PART_ROUTED_DIR)/pmu_part_$(call upper,$(corner)).lib))\
+    $(eval $(call handoff_copy,pmu_part,pmu_part_$(call upper,$(corner)).lib,$(call handoff_view,pmu_part,$(corner))))\
     $(eval $(call handoff_copy,pmu_part,pmu_part.$(corner).spef,$(call handoff_extraction,pmu_part))))
 
 # The top's stream holds the partitions' own streams.
@@ -114,7 +170,7 @@ $(eval $(call handoff_copy,pmu_top,pmu_top.gds,$(TOP_GDS)))
 $(eval $(call handoff_copy,pmu_top,pmu_top.v,$(TOP_DIR)/final.v))
 $(eval $(call handoff_copy,pmu_top,pmu_top.lef,$(TOP_VIEW_LEF)))
 $(foreach corner,$(HANDOFF_CORNERS),\
-    $(eval $(call handoff_copy,pmu_top,pmu_top_$(call upper,$(corner)).lib,$(TOP_VIEWS_DIR)/pmu_top_$(call upper,$(corner)).lib))\
+    $(eval $(call handoff_copy,pmu_top,pmu_top_$(call upper,$(corner)).lib,$(call handoff_view,pmu_top,$(corner))))\
     $(eval $(call handoff_copy,pmu_top,pmu_top.$(corner).spef,$(call handoff_extraction,pmu_top))))
 
 # PIN ORDER
@@ -137,22 +193,22 @@ $(eval $(call handoff_pins,pmu_top,$(TOP_DIR)/final.def))
 # The sign-off SDC places the port budgets at the register nearest the mean
 # clock arrival, which the budget helper measures in the timing session.
 # Each level, mode and corner gets a session of its own, as in sign-off, on
-# the hand-off netlist and parasitics. The sessions run in OpenROAD because
-# the helper picks its register by another rule in the router. A clock gate
-# that scan_en holds open is opened before the helper measures (see the SDC
-# check below), so that the helper sees the registers behind it as sign-off
-# does and picks sign-off's register. The partition's shift SDC thus names a
-# register behind its gate, and a timer that passes no rising edge through
-# the gate loses the budgets of that SDC.
+# the hand-off netlist and parasitics. The top reads the partition views that
+# its sign-off read, the flow's, so that the helper measures what sign-off
+# measured. The sessions run in OpenROAD because the helper picks its
+# register by another rule in the router. A clock gate that scan_en holds
+# open is opened before the helper measures (see handoff_levels.tcl), so that
+# the helper sees the registers behind it as sign-off does and picks
+# sign-off's register.
 REFERENCES_DIR := $(HANDOFF_WORK)/references
 HANDOFF_LEVEL_INPUTS := $(LEVEL_INPUTS) scripts/handoff_levels.tcl
 # $(call handoff_env,CORNER,CORNER IN CAPITALS)
 handoff_env = TOP_NETLIST=$(TOP_HANDOFF)/pmu_top.v TOP_SPEF=$(TOP_HANDOFF)/pmu_top.$(1).spef \
     PART_NETLIST=$(PART_HANDOFF)/pmu_part.v PART_SPEF=$(PART_HANDOFF)/pmu_part.$(1).spef \
-    PART_LEF=$(PART_HANDOFF)/pmu_part.lef PART_VIEW=$(PART_HANDOFF)/pmu_part_$(2).lib
+    PART_LEF=$(PART_ROUTED_LEF) PART_VIEW=$(PART_ROUTED_DIR)/pmu_part_$(2).lib
 handoff_level_files.pmu_part = $(PART_HANDOFF)/pmu_part.v $(PART_HANDOFF)/pmu_part.$(1).spef
 handoff_level_files.pmu_top = $(TOP_HANDOFF)/pmu_top.v $(TOP_HANDOFF)/pmu_top.$(1).spef \
-    $(PART_HANDOFF)/pmu_part.lef $(PART_HANDOFF)/pmu_part_$(call upper,$(1)).lib
+    $(PART_ROUTED_LEF) $(PART_ROUTED_DIR)/pmu_part_$(call upper,$(1)).lib
 # $(call references_file,LEVEL,MODE,CORNER)
 references_file = $(REFERENCES_DIR)/$(1).$(2).$(3).tsv
 # $(call references_inputs,LEVEL,CORNER)
@@ -174,7 +230,9 @@ $(foreach level,pmu_part pmu_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corne
 # HAND-OFF SDC
 # The sign-off SDC with the helper's source line dropped and each reference
 # written out: one pin where every corner picks the same register, else a
-# pin for each corner, chosen by the variable corner.
+# pin for each corner, chosen by the variable corner. Where the references
+# opened a clock gate, the SDC sets its test enable to 0 itself, so that a
+# plain session times the registers behind it.
 # $(call handoff_sdc,LEVEL,MODE)
 handoff_sdc = $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc
 handoff_sdc_inputs = constraints/$(1).$(2).sdc scripts/write_handoff_sdc.py \
@@ -196,60 +254,51 @@ endef
 $(foreach level,pmu_part pmu_top,$(foreach mode,$(HANDOFF_MODES),\
     $(eval $(call handoff_sdc_rules,$(level),$(mode)))))
 
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) $(VIEW_DIFFERENCES)
 	@echo "hand-off of $(REVISION) in $(HANDOFF_DIR): $(words $(HANDOFF_FILES)) files"
+	@cat $(VIEW_DIFFERENCES)
 
 # SDC CHECK
-# Each hand-off SDC is read in a fresh OpenROAD session with the hand-off
-# netlist, parasitics and partition views. Its worst setup slack at SS and
-# hold slack at FF in each mode must come within 2 ps of the last sign-off
-# run of the same layout, whose report and timing report give the figures.
-# The sign-off SDC is timed the same way beside it, to show how much of a
+# Each hand-off SDC is read as it stands in a fresh OpenROAD session with the
+# hand-off netlist and parasitics, and at the top the partition views of its
+# sign-off. Its worst setup slack at SS and hold slack at FF in each mode
+# must come within 2 ps of the last sign-off run of the same layout, whose
+# report and timing report give the figures, and every register clock pin
+# must get a rising clock edge. The sign-off SDC is timed the same way beside
+# it, with the clock gates that it holds open opened, to show how much of a
 # difference lies in the SDC.
 SDC_CHECK_DIR := $(HANDOFF_WORK)/sdc_check
 SDC_CHECK_LIMIT := 2
 SDC_CHECK_RUNS := $(foreach level,pmu_part pmu_top,$(foreach mode,$(HANDOFF_MODES),$(level):$(mode):ss $(level):$(mode):ff))
 SDC_CHECK_ROWS := func:setup:ss func:hold:ff shift:setup:ss shift:hold:ff
-# In shift mode scan_en holds SE of the partition's clock gate at 1, and
-# OpenSTA then passes no rising edge through the kit's gate, so that the
-# registers behind it go untimed while sign-off times them. Each SDC of that
-# mode is therefore timed a second time with the gate opened (GATES=open).
-# Where the first session leaves registers unclocked, the second figure is
-# judged and the first printed beside it as not judged. In any other mode,
-# or where the opened gate still leaves a register unclocked, an unclocked
-# register fails the check.
-SDC_CHECK_GATED_MODES := shift
 HANDOFF_SIGNOFF_DIR := $(BUILD)/signoff
+signed_run.pmu_part := $(HANDOFF_SIGNOFF_DIR)/$(notdir $(PART_DIR))
+signed_run.pmu_top := $(HANDOFF_SIGNOFF_DIR)/$(notdir $(TOP_DIR))
 signed_layout.pmu_part := $(PART_DIR)/final.def $(PART_GDS)
-signed_layout.pmu_top := $(TOP_DIR)/final.def $(TOP_GDS)
+signed_layout.pmu_top := $(TOP_DIR)/final.def $(TOP_GDS) $(PART_ROUTED_LEF) $(PART_ROUTED_LIBS)
 
-# $(call slack_run,LEVEL,MODE,CORNER,CORNER IN CAPITALS,SDC,REPORT,GATES), where LEVEL is part or top
-# and GATES held or open
-slack_run = $(call handoff_env,$(3),$(4)) LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=$(5) REPORT=$(6) GATES=$(7) \
+# $(call slack_run,LEVEL,MODE,CORNER,CORNER IN CAPITALS,SDC,REPORT), where LEVEL is part or top
+slack_run = $(call handoff_env,$(3),$(4)) LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=$(5) REPORT=$(6) \
     $(call openroad,scripts/handoff_slack.tcl)
-# $(call if_gated,MODE,COMMANDS) runs the commands in the gated modes only
-if_gated = case " $(SDC_CHECK_GATED_MODES) " in *" $(1) "*) $(2);; esac
 # $(call compare_slack,LEVEL,RESULTS,ROWS,REPORT)
 compare_slack = python3 scripts/compare_handoff_slack.py --level $(1) \
-    --signoff $(HANDOFF_SIGNOFF_DIR)/$(1)$(LEVEL_SUFFIX) --layout $(signed_layout.$(1)) \
+    --signoff $(signed_run.$(1)) --layout $(signed_layout.$(1)) \
     --parasitics $(HANDOFF_DIR)/$(1)/$(1).ss.spef --results $(2) --rows $(3) \
-    --gated-modes $(SDC_CHECK_GATED_MODES) --limit $(SDC_CHECK_LIMIT) --report $(4)
+    --limit $(SDC_CHECK_LIMIT) --report $(4)
 SDC_CHECK_INPUTS := $(HANDOFF_FILES) $(HANDOFF_LEVEL_INPUTS) scripts/handoff_slack.tcl \
     scripts/compare_handoff_slack.py $(signed_layout.pmu_part) $(signed_layout.pmu_top)
 
-# $(call check_sessions,GATES,SUFFIX), inside the loop below: both SDC side by side
-check_result = $(SDC_CHECK_DIR)/$$name$(1)
-check_session = $(call session,$(call slack_run,$${level#pmu_},$$mode,$$corner,$${corner^^},$(1),$(call check_result,$(2)).tsv,$(3)),$(call check_result,$(2)).log,$(SDC_CHECK_DIR)/sessions.txt)
-check_sessions = { $(call check_session,$(HANDOFF_DIR)/$$level/$$level.$$mode.sdc,$(2),$(1)); } & \
-    { $(call check_session,signoff,$(2).signoff,$(1)); } & wait
+# Inside the loop below: both SDC side by side
+check_result = $(SDC_CHECK_DIR)/$$name
+check_session = $(call session,$(call slack_run,$${level#pmu_},$$mode,$$corner,$${corner^^},$(1),$(check_result)$(2).tsv),$(check_result)$(2).log,$(SDC_CHECK_DIR)/sessions.txt)
 
 handoff-sdc-check: $(SDC_CHECK_INPUTS)
 	@mkdir -p $(SDC_CHECK_DIR)
 	@rm -f $(SDC_CHECK_DIR)/*
 	@for run in $(SDC_CHECK_RUNS); do \
 	    IFS=: read -r level mode corner <<< "$$run"; name=$$level.$$mode.$$corner; \
-	    $(call check_sessions,held,); \
-	    $(call if_gated,$$mode,$(call check_sessions,open,.open)); \
+	    { $(call check_session,$(HANDOFF_DIR)/$$level/$$level.$$mode.sdc,); } & \
+	    { $(call check_session,signoff,.signoff); } & wait; \
 	done
 	@status=0; \
 	$(call compare_slack,pmu_part,$(SDC_CHECK_DIR),$(SDC_CHECK_ROWS),$(SDC_CHECK_DIR)/pmu_part.txt) || status=1; \
@@ -264,22 +313,24 @@ handoff-sdc-check: $(SDC_CHECK_INPUTS)
 # The check must fail on a hand-off SDC of the top whose clk reference is
 # swapped for another register's, and on one without its port budgets. Both
 # are judged on hold at FF in func mode, where the worst path starts at a
-# budgeted input, and the good SDC must pass there. It must also fail on the
-# partition's shift SDC without its setup uncertainty, judged on setup at SS
-# with the clock gate opened, where the good shift SDC must pass.
+# budgeted input, and the good SDC must pass there. On setup at SS in shift
+# mode, it must fail on the partition's shift SDC without its setup
+# uncertainty, and on one without the line that sets the clock gate's test
+# enable to 0, because the registers behind the gate lose their clock, while
+# the good shift SDC must pass.
 HANDOFF_CASES := $(BUILD)/handoff_cases/$(REVISION)
 # A clk register of the A0 top that is clocked 4 ps ahead of the mean at FF
 CASE_REFERENCE := u_classifier.event_code[37]$$_SDFF_PP0_/CLK
+SLACK_FAILURE := [-+][0-9.]* ps from sign-off
+CLOCK_FAILURE := [0-9]* of [0-9]* register clock pins get no rising clock edge
 
-# $(call handoff_case,NAME,EXPECTED,LEVEL,MODE,CHECK,CORNER), where LEVEL is part or top
+# $(call handoff_case,NAME,EXPECTED,LEVEL,MODE,CHECK,CORNER,FAILURE), where LEVEL is part or top
 case_result = $(HANDOFF_CASES)/$(1)/pmu_$(3).$(4).$(6)
-case_session = { $(call slack_run,$(3),$(4),$(6),$(call upper,$(6)),$(HANDOFF_CASES)/$(1).sdc,$(case_result)$(2).tsv,$(7)); } \
-    > $(HANDOFF_CASES)/$(1)$(2).session.log 2>&1 || true
-case_failure = FAIL  pmu_$(3) $(4) $(5) $(call upper,$(6)): [-+][0-9.]* ps from sign-off
+case_failure = FAIL  pmu_$(3) $(4) $(5) $(call upper,$(6)): $(7)
 handoff_case = mkdir -p $(HANDOFF_CASES)/$(1); \
-    cp $(HANDOFF_CASES)/signoff/pmu_$(3).$(4).$(6).*signoff.tsv $(HANDOFF_CASES)/$(1)/; \
-    $(call case_session,$(1),,$(3),$(4),$(5),$(6),held); \
-    $(call if_gated,$(4),$(call case_session,$(1),.open,$(3),$(4),$(5),$(6),open)); \
+    cp $(HANDOFF_CASES)/signoff/pmu_$(3).$(4).$(6).signoff.tsv $(HANDOFF_CASES)/$(1)/; \
+    { $(call slack_run,$(3),$(4),$(6),$(call upper,$(6)),$(HANDOFF_CASES)/$(1).sdc,$(case_result).tsv); } \
+        > $(HANDOFF_CASES)/$(1).session.log 2>&1 || true; \
     if $(call compare_slack,pmu_$(3),$(HANDOFF_CASES)/$(1),$(4):$(5):$(6),$(HANDOFF_CASES)/$(1).txt) \
         > $(HANDOFF_CASES)/$(1).log 2>&1; then outcome=pass; else outcome=fail; fi; \
     if [ $$outcome = pass ] && [ $(2) = pass ]; then \
@@ -290,31 +341,30 @@ handoff_case = mkdir -p $(HANDOFF_CASES)/$(1); \
         echo "WRONG $(1): $$outcome, expected $(2)" | tee -a $(HANDOFF_CASES)/outcomes.txt; \
         tail -n 5 $(HANDOFF_CASES)/$(1).log; \
     fi
-# $(call case_signoff,LEVEL,MODE,CORNER,SUFFIX,GATES)
-case_signoff = $(call slack_run,$(1),$(2),$(3),$(call upper,$(3)),signoff,$(HANDOFF_CASES)/signoff/pmu_$(1).$(2).$(3)$(4).signoff.tsv,$(5)) \
-    > $(HANDOFF_CASES)/signoff/pmu_$(1).$(2).$(3)$(4).log 2>&1
+# $(call case_signoff,LEVEL,MODE,CORNER)
+case_signoff = $(call slack_run,$(1),$(2),$(3),$(call upper,$(3)),signoff,$(HANDOFF_CASES)/signoff/pmu_$(1).$(2).$(3).signoff.tsv) \
+    > $(HANDOFF_CASES)/signoff/pmu_$(1).$(2).$(3).log 2>&1
 
 CASE_INPUTS := $(call handoff_sdc,pmu_top,func) $(call handoff_sdc,pmu_part,shift) \
-    $(TOP_HANDOFF)/pmu_top.v $(TOP_HANDOFF)/pmu_top.ff.spef $(TOP_HANDOFF)/pmu_top.ss.spef \
-    $(PART_HANDOFF)/pmu_part.v $(PART_HANDOFF)/pmu_part.ss.spef $(PART_HANDOFF)/pmu_part.lef \
-    $(PART_HANDOFF)/pmu_part_FF.lib $(HANDOFF_LEVEL_INPUTS) scripts/handoff_slack.tcl \
-    scripts/compare_handoff_slack.py tests/cases/handoff_sdc_cases.py $(signed_layout.pmu_top) \
-    $(signed_layout.pmu_part)
+    $(TOP_HANDOFF)/pmu_top.v $(TOP_HANDOFF)/pmu_top.ff.spef $(PART_HANDOFF)/pmu_part.v \
+    $(PART_HANDOFF)/pmu_part.ss.spef $(PART_ROUTED_LEF) $(PART_ROUTED_DIR)/pmu_part_FF.lib \
+    $(HANDOFF_LEVEL_INPUTS) scripts/handoff_slack.tcl scripts/compare_handoff_slack.py \
+    tests/cases/handoff_sdc_cases.py $(signed_layout.pmu_top) $(signed_layout.pmu_part)
 
 test-handoff-sdc-check: $(CASE_INPUTS)
 	@rm -rf $(HANDOFF_CASES)
 	@mkdir -p $(HANDOFF_CASES)/signoff
 	python3 tests/cases/handoff_sdc_cases.py --sdc $(call handoff_sdc,pmu_top,func) --clock clk \
 	    --pin '$(CASE_REFERENCE)' --shift-sdc $(call handoff_sdc,pmu_part,shift) --out $(HANDOFF_CASES)
-	{ $(call case_signoff,top,func,ff,,held); } & top=$$!; \
-	$(call case_signoff,part,shift,ss,,held); \
+	{ $(call case_signoff,top,func,ff); } & top=$$!; \
+	$(call case_signoff,part,shift,ss); \
 	wait $$top
-	$(call case_signoff,part,shift,ss,.open,open)
-	@$(call handoff_case,good,pass,top,func,hold,ff)
-	@$(call handoff_case,reference_swapped,fail,top,func,hold,ff)
-	@$(call handoff_case,budgets_dropped,fail,top,func,hold,ff)
-	@$(call handoff_case,shift_good,pass,part,shift,setup,ss)
-	@$(call handoff_case,shift_uncertainty_dropped,fail,part,shift,setup,ss)
+	@$(call handoff_case,good,pass,top,func,hold,ff,$(SLACK_FAILURE))
+	@$(call handoff_case,reference_swapped,fail,top,func,hold,ff,$(SLACK_FAILURE))
+	@$(call handoff_case,budgets_dropped,fail,top,func,hold,ff,$(SLACK_FAILURE))
+	@$(call handoff_case,shift_good,pass,part,shift,setup,ss,$(SLACK_FAILURE))
+	@$(call handoff_case,shift_uncertainty_dropped,fail,part,shift,setup,ss,$(SLACK_FAILURE))
+	@$(call handoff_case,shift_gate_held,fail,part,shift,setup,ss,$(CLOCK_FAILURE))
 	@! grep -q '^WRONG' $(HANDOFF_CASES)/outcomes.txt
 
 # CLEAN

@@ -104,7 +104,7 @@ def slack_row(session, name):
 
 # An unclocked line gives the register clock pins that no rising clock edge
 # reaches, then all register clock pins. An opened line gives the number of
-# clock gates opened, their names and their cell.
+# clock gate test enables set to 0, their names and the gate's cell.
 def count_row(session, name):
     path, rows = session
     if name not in rows:
@@ -150,20 +150,16 @@ def main():
                         help="hand-off SPEF, whose total capacitance is set beside sign-off's")
     parser.add_argument("--results", required=True,
                         help="folder of the timing results, LEVEL.MODE.CORNER.tsv of the hand-off SDC and "
-                             "LEVEL.MODE.CORNER.signoff.tsv of the sign-off SDC, with .open before .tsv "
-                             "where the clock gates were opened")
+                             "LEVEL.MODE.CORNER.signoff.tsv of the sign-off SDC")
     parser.add_argument("--rows", nargs="+", required=True, help="MODE:CHECK:CORNER, such as func:setup:ss")
-    parser.add_argument("--gated-modes", nargs="*", default=[],
-                        help="modes in which a clock gate held open by scan_en may leave registers unclocked")
     parser.add_argument("--limit", type=float, default=2.0, help="ps")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    lines = [f"{'level':<9} {'mode':<6} {'check':<6} {'corner':<6} {'session':<9} {'sign-off':>9} "
+    lines = [f"{'level':<9} {'mode':<6} {'check':<6} {'corner':<6} {'sign-off':>9} "
              f"{'same SDC':>9} {'hand-off':>9} {'diff':>8} {'SDC diff':>8}  result"]
     outcomes = []
     notes = []
-    gated = False
     try:
         source, figures, items = signoff_figures(args.signoff, args.layout)
         notes.append(f"sign-off: {source}, inputs match {', '.join(args.layout)}")
@@ -182,6 +178,9 @@ def main():
     except Unreadable as error:
         outcomes.append(f"FAIL  {args.level} parasitics: {error}")
 
+    # Every register clock pin must get a rising edge in both sessions. The
+    # sign-off SDC is timed with the clock gates that it holds open opened, as
+    # sign-off times them, and the hand-off SDC as it stands.
     for row in args.rows:
         mode, check, corner = row.split(":")
         label = f"{args.level} {mode} {check} {corner.upper()}"
@@ -199,76 +198,37 @@ def main():
             result = os.path.join(args.results, f"{args.level}.{mode}.{corner}")
             handoff = session_rows(result + ".tsv")
             same_sdc = session_rows(result + ".signoff.tsv")
-            plain = slack_row(handoff, check)
-            plain_same = slack_row(same_sdc, check)[0]
-            unclocked, registers = count_row(handoff, "unclocked")
-            opened = None
-            if unclocked:
-                if mode not in args.gated_modes:
-                    raise Unreadable(f"{unclocked} of {registers} register clock pins get no rising clock edge")
-                handoff_open = session_rows(result + ".open.tsv")
-                same_open = session_rows(result + ".open.signoff.tsv")
-                gate_count, gates = count_row(handoff_open, "opened")
-                if not gate_count:
-                    raise Unreadable(f"{unclocked} of {registers} register clock pins get no rising clock edge, "
-                                     f"and no clock gate is held open by scan_en")
-                for session in handoff_open, same_open:
-                    left = count_row(session, "unclocked")[0]
-                    if left:
-                        raise Unreadable(f"{left} of {registers} register clock pins get no rising clock edge "
-                                         f"in {session[0]}, with the clock gates opened")
-                cell = handoff_open[1]["opened"][2]
-                opened = slack_row(handoff_open, check), slack_row(same_open, check)[0]
+            for session in handoff, same_sdc:
+                unclocked, registers = count_row(session, "unclocked")
+                if unclocked:
+                    raise Unreadable(f"{unclocked} of {registers} register clock pins get no rising clock edge "
+                                     f"in {session[0]}")
+            slack, start, end = slack_row(handoff, check)
+            same = slack_row(same_sdc, check)[0]
+            opened_count, opened = count_row(same_sdc, "opened")
         except Unreadable as error:
             outcomes.append(f"FAIL  {label}: {error}")
             continue
 
-        head = f"{args.level:<9} {mode:<6} {check:<6} {corner.upper():<6}"
-        slack, start, end = plain
         difference = round(slack - signed, 3) + 0.0
+        verdict = "pass" if abs(difference) <= args.limit else "FAIL"
+        lines.append(f"{args.level:<9} {mode:<6} {check:<6} {corner.upper():<6} {signed:>+9.3f} {same:>+9.3f} "
+                     f"{slack:>+9.3f} {difference:>+8.3f} {slack - same:>+8.3f}  {verdict}")
         notes.append(f"{label}: sign-off worst path {signoff_path(items, mode, corner, check, signed)}")
         notes.append(f"{label}: hand-off worst path {start} to {end}")
-        if opened is None:
-            verdict = "pass" if abs(difference) <= args.limit else "FAIL"
-            lines.append(f"{head} {'plain':<9} {signed:>+9.3f} {plain_same:>+9.3f} {slack:>+9.3f} "
-                         f"{difference:>+8.3f} {slack - plain_same:>+8.3f}  {verdict}")
-            if verdict == "pass":
-                outcomes.append(f"pass  {label}: {difference:+.3f} ps from sign-off")
-            else:
-                outcomes.append(f"FAIL  {label}: {difference:+.3f} ps from sign-off, limit {args.limit:g}")
-            continue
-
-        gated = True
-        (open_slack, open_start, open_end), open_same = opened
-        open_difference = round(open_slack - signed, 3) + 0.0
-        verdict = "pass" if abs(open_difference) <= args.limit else "FAIL"
-        lines.append(f"{head} {'plain':<9} {signed:>+9.3f} {plain_same:>+9.3f} {slack:>+9.3f} "
-                     f"{difference:>+8.3f} {slack - plain_same:>+8.3f}  not judged")
-        lines.append(f"{head} {'gate open':<9} {signed:>+9.3f} {open_same:>+9.3f} {open_slack:>+9.3f} "
-                     f"{open_difference:>+8.3f} {open_slack - open_same:>+8.3f}  {verdict}")
-        notes.append(f"{label}: hand-off worst path with the clock gate opened {open_start} to {open_end}")
-        outcomes.append(f"not judged  {label}: the plain figure, {difference:+.3f} ps from sign-off, because "
-                        f"{unclocked} of {registers} register clock pins get no rising clock edge through "
-                        f"{gates} ({cell}) while scan_en holds its SE at 1")
+        if opened_count:
+            notes.append(f"{label}: the sign-off SDC timed with {opened} set to 0")
         if verdict == "pass":
-            outcomes.append(f"pass  {label}: {open_difference:+.3f} ps from sign-off with the clock gate opened")
+            outcomes.append(f"pass  {label}: {difference:+.3f} ps from sign-off")
         else:
-            outcomes.append(f"FAIL  {label}: {open_difference:+.3f} ps from sign-off with the clock gate opened, "
-                            f"limit {args.limit:g}")
+            outcomes.append(f"FAIL  {label}: {difference:+.3f} ps from sign-off, limit {args.limit:g}")
 
     # The sign-off SDC read on the same netlist and parasitics shows how much
     # of a difference lies in the SDC and how much in the parasitics and timer.
     text = [f"hand-off SDC against sign-off, {args.level}, worst slack in ps",
-            "sign-off: the sign-off run; same SDC: the sign-off SDC on the hand-off netlist and parasitics;",
-            f"hand-off: the hand-off SDC there; diff: hand-off less sign-off, at most {args.limit:g}", ""]
-    if gated:
-        text += ["Not judged: the plain figures of a mode in which scan_en holds the test enable (SE) of a clock",
-                 "gate at 1. OpenSTA then disables the gate's unconditional CLK to GCLK arc, the only one that",
-                 "carries a rising edge, because a conditional arc of the cell is true, so the registers behind",
-                 "the gate go untimed. Sign-off times them. A second session times the mode with SE of the gate",
-                 "set to 0 before the SDC's helper measures the clock arrival, so that with ENA unknown the gate",
-                 "lets both edges through, and that figure is judged (gate open).",
-                 ""]
+            "sign-off: the sign-off run; same SDC: the sign-off SDC on the hand-off netlist and parasitics,",
+            "with every clock gate that it holds open opened; hand-off: the hand-off SDC there, as it stands;",
+            f"diff: hand-off less sign-off, at most {args.limit:g}", ""]
     text += lines + [""] + notes + [""] + outcomes
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     with open(args.report, "w") as out:

@@ -1,21 +1,23 @@
 source scripts/levels.tcl
 
 # CLOCK GATES HELD OPEN
-# OpenSTA disables the unconditional CLK to GCLK arc of the kit's clock gate,
-# the only one that carries a rising edge, once a conditional arc of the cell
-# is true, as with SE held at 1 by scan_en in shift mode. The registers
-# behind the gate then go untimed, while sign-off times them. This sets SE of
-# every such gate to 0: with ENA unknown, no condition holds and the gate
-# passes both edges.
+# The kit's clock gate carries the rising CLK to GCLK edge in its
+# unconditional arc alone. OpenSTA disables that arc once the condition of
+# another CLK to GCLK arc is true. With SE held at 1 by scan_en in shift
+# mode, the condition "(ENA) + (!ENA * SE)" of the falling arc is, so the
+# registers behind the gate go untimed. This sets SE of every such gate to
+# 0: with ENA unknown, no condition holds and the gate passes both edges.
+# The hand-off shift SDC sets the same pins itself.
+set clock_gate_test_pin SE
 set opened_gates {}
 
 proc open_clock_gates {} {
     foreach gate [get_cells -quiet -hierarchical -filter "ref_name == $::clock_gate_cell"] {
-        set test_enable [get_pins [get_full_name $gate]/SE]
+        set test_enable [get_pins [get_full_name $gate]/$::clock_gate_test_pin]
         if {[sta::pin_sim_logic_value $test_enable] eq "1"} {
             set_case_analysis 0 $test_enable
-            lappend ::opened_gates [get_full_name $gate]
-            puts "clock gate opened: [get_full_name $gate]"
+            lappend ::opened_gates [get_full_name $test_enable]
+            puts "clock gate opened: [get_full_name $test_enable] set to 0"
         }
     }
 }

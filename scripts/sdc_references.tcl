@@ -11,7 +11,8 @@ file delete $output
 # The words that the budget helper gives for each clock are kept. Sign-off
 # times the registers behind a clock gate that scan_en holds open, so such a
 # gate is opened before the helper measures the mean arrival, to pick the
-# register that sign-off picks.
+# register that sign-off picks. The test enables set to 0 are listed for the
+# hand-off SDC, which sets them too.
 set references {}
 
 proc keep_reference {clock} {
@@ -33,7 +34,7 @@ if {![llength $references]} { error "the $mode constraints of $level ask for no 
 # Early and late arrival of the rising clock edge at each reference pin, and
 # the mean that the helper measured, in ps.
 set lines [list "# reference registers of $level, $mode mode, $corner corner"]
-foreach gate [lsort -unique $opened_gates] { lappend lines "# clock gate opened: $gate" }
+foreach pin [lsort -unique $opened_gates] { lappend lines "# test enable set to 0: $pin" }
 lappend lines [join {clock pin early late mean} \t]
 set seen {}
 foreach {clock words} $references {

@@ -9,7 +9,8 @@ CORNERS = ("ss", "tt", "ff")
 HELPER_CALL = re.compile(r"^(\s*)set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 SOURCE = re.compile(r"^\s*source\s+(\S+)\s*$")
 HELPER_WORDS = re.compile(r"at_mean_arrival|mean_clock_arrival|clock_arrival::")
-GATE_LINE = "# clock gate opened:"
+GATE_LINE = "# test enable set to 0:"
+CASE_LINE = re.compile(r"^\s*set_case_analysis\s")
 
 
 def fail(message):
@@ -20,7 +21,7 @@ def read_references(path):
     if not os.path.exists(path):
         fail(f"{path} is missing")
     lines = [line.rstrip("\n") for line in open(path)]
-    gates = {line[len(GATE_LINE):].strip() for line in lines if line.startswith(GATE_LINE)}
+    test_enables = {line[len(GATE_LINE):].strip() for line in lines if line.startswith(GATE_LINE)}
     body = [line for line in lines if line and not line.startswith("#")]
     if not body or body[0].split("\t") != ["clock", "pin", "early", "late", "mean"] or body[-1] != "end":
         fail(f"{path} has no header or no end line")
@@ -35,7 +36,7 @@ def read_references(path):
         except ValueError:
             fail(f"{path}: cannot read '{line}'")
         references[clock] = {"pin": pin, "early": early, "late": late, "mean": mean}
-    return references, gates
+    return references, test_enables
 
 
 def reference_lines(indent, variable, clock, by_corner):
@@ -55,6 +56,20 @@ def reference_lines(indent, variable, clock, by_corner):
     return lines, len(set(pins.values())) > 1
 
 
+def gate_lines(pins):
+    return ["",
+            "# CLOCK GATE",
+            "# scan_en holds SE of the clock gate at 1, which opens it. The kit's gate",
+            "# carries the rising CLK to GCLK edge in its unconditional arc alone, and",
+            "# OpenSTA disables that arc while the condition \"(ENA) + (!ENA * SE)\" of",
+            "# its falling arc is true, which leaves every register behind the gate",
+            "# without a clock. SE is set to 0 here instead. With ENA unknown, the timer",
+            "# then passes both edges as the open gate does, takes the worse of its",
+            "# falling arcs and checks ENA, which the open gate does not need. OpenSTA",
+            "# warns that the value differs from the one that scan_en gives (STA-1521).",
+            *(f"set_case_analysis 0 [get_pins {{{pin}}}]" for pin in pins)]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdc", required=True)
@@ -66,7 +81,7 @@ def main():
 
     read = {corner: read_references(getattr(args, corner)) for corner in CORNERS}
     by_corner = {corner: read[corner][0] for corner in CORNERS}
-    gates = sorted(set().union(*(read[corner][1] for corner in CORNERS)))
+    test_enables = sorted(set().union(*(read[corner][1] for corner in CORNERS)))
     clocks = set(by_corner["ss"])
     for corner in CORNERS:
         if set(by_corner[corner]) != clocks:
@@ -107,6 +122,17 @@ def main():
     if resolved != clocks:
         fail(f"{args.sdc} asks for {sorted(resolved)}, the references hold {sorted(clocks)}")
 
+    # The test enables of the clock gates that this mode holds open go after
+    # the mode's own case analysis.
+    if test_enables:
+        cases = [index for index, line in enumerate(lines) if CASE_LINE.match(line)]
+        if not cases:
+            fail(f"{args.sdc} sets no case analysis, yet the references set {', '.join(test_enables)} to 0")
+        added = gate_lines(test_enables)
+        lines[cases[-1] + 1:cases[-1] + 1] = added
+        if cases[-1] < helper_line:
+            helper_line += len(added)
+
     # The propagated clocks and, where the reference register differs by
     # corner, the test of the corner variable go ahead of the section that
     # sourced the helper.
@@ -114,13 +140,8 @@ def main():
         helper_line -= 1
     inserted = ["# CLOCK TREES",
                 "# The trees are built, so the budgets count from the propagated arrival at",
-                "# the reference register."]
-    if gates:
-        inserted += [f"# scan_en holds the clock gate {', '.join(gates)} open in this mode, and the",
-                     "# arrivals were measured with both clock edges passing through it, as sign-off",
-                     "# times it. A timer that passes no rising edge through the gate here leaves the",
-                     "# registers behind it untimed and loses the budgets counted from them."]
-    inserted += ["set_propagated_clock [all_clocks]"]
+                "# the reference register.",
+                "set_propagated_clock [all_clocks]"]
     if per_corner:
         inserted += ["",
                      "# CORNER",
@@ -136,7 +157,8 @@ def main():
     with open(args.out, "w") as out:
         out.write(head + "\n" + "\n".join(lines))
     print(f"write_handoff_sdc: {args.out}, references of {', '.join(sorted(clocks))}"
-          f"{' by corner' if per_corner else ''}")
+          f"{' by corner' if per_corner else ''}"
+          f"{', ' + ', '.join(test_enables) + ' set to 0' if test_enables else ''}")
 
 
 if __name__ == "__main__":

@@ -7,6 +7,7 @@ import sys
 
 BUDGET = re.compile(r"^\s*set_(input|output)_delay\s")
 SETUP_UNCERTAINTY = re.compile(r"^\s*set_clock_uncertainty\s+-setup\s")
+GATE_TEST_ENABLE = re.compile(r"^\s*set_case_analysis\s+0\s+\[get_pins\s")
 
 
 def fail(message):
@@ -72,9 +73,16 @@ def main():
     uncertainty = drop_lines(shift, SETUP_UNCERTAINTY, os.path.join(args.out, "shift_uncertainty_dropped.sdc"),
                              f"{args.shift_sdc} sets no setup uncertainty")
 
+    # SHIFT GATE HELD
+    # Without the line that sets its test enable to 0, the clock gate passes
+    # no rising edge in OpenSTA.
+    gate = drop_lines(shift, GATE_TEST_ENABLE, os.path.join(args.out, "shift_gate_held.sdc"),
+                      f"{args.shift_sdc} sets no clock gate's test enable to 0")
+
     print(f"handoff_sdc_cases: {args.clock} reference swapped for {args.pin} in {count} places, "
           f"{budgets} budget lines dropped, "
-          f"{uncertainty} setup uncertainty lines dropped from the shift SDC, in {args.out}")
+          f"{uncertainty} setup uncertainty lines and {gate} test enable lines dropped from the shift SDC, "
+          f"in {args.out}")
 
 
 if __name__ == "__main__":
