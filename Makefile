@@ -258,6 +258,7 @@ clean-part:
 -include flow/checks.mk
 -include flow/pins.mk
 -include flow/handoff.mk
+-include flow/eco_report.mk
 
 # CONTINUOUS INTEGRATION
 # Synthesis, floorplan, global and detailed placement of the partition. The
@@ -337,7 +338,7 @@ A0_CHECKS := test-flat-timing test-xprop test-check-floorplan b0-outline test-co
     test-handoff-sdc-check
 B0_CHECKS := compare-pins
 # B1 shares the B0 partition, whose own chains the top's shift run covers.
-B1_CHECKS := $(filter-out scan-shift-part,$(OWN_CHECKS)) compare-pins eco-report
+B1_CHECKS := $(filter-out scan-shift-part,$(OWN_CHECKS)) compare-pins eco-report test-eco-report
 
 .PHONY: signoff signoff-part-full signoff-top-full layout-part layout-top own-checks \
     part-signoff-top-layout
