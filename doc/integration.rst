@@ -837,6 +837,52 @@ From A0 to B0
      - made from the B0 layout
      - read the B0 views, since the A0 timing views and SPEF do not describe B0
 
+From B0 to B1
+-------------
+
+B1 is the B0 block with the counter freeze of the interface note's "Counter
+freeze (revision B1)" section. The change was made as an ECO on the routed
+B0 top: new cells went into free sites of the spine beside the configuration
+block and the touched nets were routed again, while every B0 cell kept its
+place and the partitions are the B0 partition unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - B1 against B0
+     - what integration redoes
+   * - outline, pins, M7 straps
+     - identical (``make compare-pins-b1`` holds every pin to B0's)
+     - nothing
+   * - partitions
+     - the B0 partition's GDS, netlist and views, unchanged
+     - nothing
+   * - registers
+     - ``FREEZE`` at top control offset 0xF3, cleared by ``rst_n``
+     - software that uses it; 0xF3 no longer reaches partition 0
+   * - netlist
+     - 97 cells more at the top: 16 flops of ``FREEZE``, their logic, the
+       read-back and enable gates, one clock leaf buffer and 17 buffers on
+       the new scan hops
+     - take the B1 netlist for simulation and timing
+   * - scan chains
+     - chain 34 takes the 16 new flops between ``u_access.enable[6]`` and
+       ``u_access.enable[5]`` and is 435 flops long; every other chain is
+       unchanged
+     - patterns of chain 34
+   * - constraints
+     - the same SDC files; the B1 hand-off SDC names the B1 layout's
+       reference registers
+     - take the B1 hand-off SDC
+   * - GDS, LEF, timing views, parasitics
+     - the top's made from the B1 layout; the partition's equal B0's
+     - read the top's B1 views
+
+``make handoff-b1`` builds the B1 hand-off under ``build/handoff/b1/``. Its
+partition files are made again from the B0 partition and equal B0's but for
+the header lines.
+
 Which revision is built and signed off stands in the README.
 
 What is not checked
