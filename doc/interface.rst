@@ -538,7 +538,11 @@ at most W + 119:
      - 
 
 Counts of pin cycles W + 1 to W + 118 can therefore land in the frozen
-thread's counters.
+thread's counters. The take interval of 110 cycles allows for seven counter
+accesses to one bank between two takes. A transfer on the register port
+takes about 44 core cycles, so at most three fall into one interval, and the
+latest first uncounted pin cycle that the port can bring about is W + 105
+plus 2 for each access to the bank in that interval (W + 111 with three).
 
 Reset behaviour
 ---------------
