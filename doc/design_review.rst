@@ -230,3 +230,76 @@ plan in the same way as the findings above.
      - The bypass is an inverter and an AO22 instantiated from the kit and
        kept as drawn.
      - sign-off ``crossings`` check of the top
+
+Revision B1
+-----------
+
+The counter freeze was reviewed as a change to the routed B0 top before the
+ECO script was written, with the same method.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-1
+     - The new flops hang on the nearest existing leaf buffers, which also
+       clock the request-hop launch, the read register and the ``irq`` port
+       registers. About 12 fF more on a leaf delays every flop on it by some
+       10 ps at SS, more than the B0 top's +2.2 ps, and the frozen placement
+       allows no repair by moving.
+     - serious
+     - One new leaf buffer. Its parent is the candidate whose computed
+       arrival shift leaves the most slack at every flop under it (3.2 ps at
+       SS against at least 13.2 ps of slack).
+     - ECO report (largest shift 4.2 ps, smallest slack left 4.1 ps, port
+       registers within 8.3 ps); sign-off ``clocks`` and ``slack`` of
+       ``pmu_top_b1``
+   * - ECO-2
+     - Appending the flops at the end of a chain routes a new 200 um net
+       along the spine beside classifier and fan-out nets. Coupling counted
+       as grounded capacitance slows a worst-path net that the ECO never
+       touched, and a list of rerouted nets does not show it.
+     - serious
+     - The flops go between ``enable[6]`` and ``enable[5]`` of chain 34.
+       New cells stay out of the rows of near-critical cells. A rule of
+       double spacing on the touched nets was tried and took 2.7 ps from the
+       worst read path through the nets that global routing moved, so the
+       touched nets are routed with the router's slack weighting instead.
+     - ECO report (no endpoint within 18.4 ps of failing lost more than
+       1 ps; worst setup 5.1 to 5.0 ps); scan shift of chain 34 (435 flops)
+   * - ECO-3
+     - The cheapest read-back edit puts a gate after the gathered OR at the
+       read register's input, on the critical response hop.
+     - moderate
+     - ``FREEZE`` enters on the top-register term of the gate that forms
+       each ``read_data`` bit; no cell on a term that reaches ``rsp_data``.
+     - ECO report for ``read_data[15:0]``; ``test=freeze_regs``
+   * - ECO-4
+     - A wrap in the pin cycle after the counter's take sets the flag about
+       122 cycles after that pin cycle, and the freeze starts at about 125,
+       not the 115 of the plan. The released flag bound of 110 cycles has
+       the same omission.
+     - moderate
+     - The bound is derived once from the wrapping pin cycle W in the
+       interface note: the flag register by W + 116 (trace 4, take interval
+       110, take to flag 2) and the first uncounted pin cycle by W + 119.
+       The review's 8 cycles from take to flag count the write-back stages,
+       which the flag does not wait for.
+     - ``test=flag_bound`` on the released RTL; ``test=freeze_skid``
+   * - ECO-5
+     - ``FRZ_ON_IRQ[0]`` = 1, interrupt high, ``FRZ[0]`` = 1: a write of 0
+       to the whole register is overridden by the set term's old
+       ``FRZ_ON_IRQ``, and the thread stays frozen with nothing left to
+       clear it. Arming while the interrupt is high freezes one cycle later
+       than a direct freeze.
+     - minor
+     - The set term uses ``FRZ_ON_IRQ`` as the same cycle's write leaves it;
+       set still wins over a write of ``FRZ`` = 0 that leaves
+       ``FRZ_ON_IRQ`` set.
+     - ``test=freeze_writes`` (the four write cases against the model)
+
