@@ -61,3 +61,20 @@ pmu_top_b0,setup_slack_ns,0.002176
 pmu_top_b0,synth_cells,6163
 pmu_top_b0,timed_endpoints,13290
 pmu_top_b0,wire_length_um,431018
+pmu_top_b1,bench_events_per_cycle,16
+pmu_top_b1,bench_freeze_skid_worst,109
+pmu_top_b1,bench_read_latency_max,8
+pmu_top_b1,bench_slots_per_cycle,24
+pmu_top_b1,cell_area_um2,2261.3
+pmu_top_b1,core_area_um2,81357.6
+pmu_top_b1,die_area_um2,82716
+pmu_top_b1,excepted_endpoints,3662
+pmu_top_b1,exceptions,20
+pmu_top_b1,hold_slack_ns,0.008794
+pmu_top_b1,max_delays_ns,3
+pmu_top_b1,period_ns,1
+pmu_top_b1,power_mw,178.963
+pmu_top_b1,setup_slack_ns,0.002313
+pmu_top_b1,synth_cells,6261
+pmu_top_b1,timed_endpoints,13354
+pmu_top_b1,wire_length_um,432421
