@@ -135,6 +135,23 @@ extracted for itself, one corner per session
    Cells added: 97, removed: 0, moved: 0, resized: 0.
    Nets new: 97, rerouted: 559 (61 with changed pins), removed: 0.
 
+The worst path is the same before and after, from ``u_part0/rsp_data[26]``
+to ``read_data[26]`` at SS (``tables/before.ss.paths.rpt`` and
+``after.ss.paths.rpt``):
+
+.. code-block:: text
+
+                  before            after
+   rebuffer10896/Y   37.10 1275.34     37.47 1275.79
+   load_slew17685/Y  37.27 1312.62     37.73 1313.53
+   _07747_/Y         46.90 1359.52     47.07 1360.60
+   data arrival            1359.58           1360.66
+   clock network    396.47 1396.47    397.42 1397.42
+   slack                      5.11              5.04
+
+The two buffers that lost 2.7 ps in attempt 1 lose 0.4 and 0.5 ps here, and
+the capture clock arrives 0.95 ps later.
+
 - Clock (ECO-1): the 17 ``u_access.req_*`` flops under the new leaf's parent
   and the classifier's cycle counter arrive 4.2 ps later at SS and 3.0 ps at
   FF, against the 3.2 and 2.5 ps computed before routing. The

@@ -193,3 +193,21 @@ power figure are estimates.
      - 0
      - 0 beyond stock markers
      - 65 min from an empty build folder
+   * - `eco-b1 <eco-b1.rst>`_
+     - pmu_top_b1, counter freeze on the routed B0 top
+     - sign-off
+     - +2.3
+     - 0
+     - +8.8
+     - 0
+     - 0 beyond stock markers
+     - 97 cells added, none moved or removed; flat +5.9 setup, +8.4 hold
+   * - `release-1.1 <release-1.1.rst>`_
+     - all five levels, clean checkout of 1e4b2af
+     - SIGNOFF PASS with --release, all own checks
+     - A0 +37.6, B0 +2.2, B1 +2.3 (tops)
+     - 0
+     - A0 +4.2, B0 +8.6, B1 +8.8 (tops)
+     - 0
+     - 0 beyond stock markers
+     - 116 min from an empty build folder
