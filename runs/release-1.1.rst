@@ -138,4 +138,6 @@ CI
 
 ``bash .ci/run`` from a clean checkout of 1e4b2af, with no ``HOME``, beside
 this run: 12 of 12 legs in 1,928 s (32 min), of which the B1 bench leg took
-802 s.
+802 s. From a clean checkout of 714cc61 (this record's commit before this
+paragraph), with no ``HOME``, on an idle machine: 12 of 12 legs in 1,098 s
+(18 min), the B1 bench leg 421 s and the released top's 409 s.

@@ -95,7 +95,8 @@ B1 ECO included, gave `SIGNOFF PASS` with `--release` for `pmu_part`,
 check of the three revisions and built their hand-off views, in 116
 minutes on 15 cores, a CI run sharing the machine for the first 32
 ([runs/release-1.1.rst](runs/release-1.1.rst)). CI from a clean checkout of
-the same commit, with no `HOME`: 12 of 12 legs.
+the same commit, with no `HOME`: 12 of 12 legs; from a clean checkout of
+714cc61 on an idle machine, 12 of 12 in 18 min.
 
 B1 adds the `FREEZE` register (top control offset 0xF3) of the interface
 note's "Counter freeze (revision B1)" section: a thread's counters stop, by
