@@ -99,14 +99,16 @@ clock-report: $(CLOCK_INPUTS)
 # the top's, and a top netlist with the clock pin of u_part3 left open.
 FLAT_CUT_NETLIST := $(FLAT_CASES)/clock_cut.v
 
-# $(call expect_failure,NAME,MESSAGE,COMMAND)
-expect_failure = if { $(3); } > $(FLAT_CASES)/$(1).log 2>&1; then \
-        echo "WRONG $(1): passed" | tee -a $(FLAT_CASES)/outcomes.txt; \
-    elif grep -q '$(2)' $(FLAT_CASES)/$(1).log; then \
-        echo "ok    $(1): fails with '$(2)'" | tee -a $(FLAT_CASES)/outcomes.txt; \
+# $(call expect_failure,NAME,MESSAGE,COMMAND[,CASE FOLDER]): the folder is
+# that of these cases unless another is given.
+case_folder = $(or $(1),$(FLAT_CASES))
+expect_failure = if { $(3); } > $(call case_folder,$(4))/$(1).log 2>&1; then \
+        echo "WRONG $(1): passed" | tee -a $(call case_folder,$(4))/outcomes.txt; \
+    elif grep -q '$(2)' $(call case_folder,$(4))/$(1).log; then \
+        echo "ok    $(1): fails with '$(2)'" | tee -a $(call case_folder,$(4))/outcomes.txt; \
     else \
-        echo "WRONG $(1): fails without '$(2)'" | tee -a $(FLAT_CASES)/outcomes.txt; \
-        tail -n 5 $(FLAT_CASES)/$(1).log; \
+        echo "WRONG $(1): fails without '$(2)'" | tee -a $(call case_folder,$(4))/outcomes.txt; \
+        tail -n 5 $(call case_folder,$(4))/$(1).log; \
     fi
 
 WRONG_SPEF_TIMING := $(call flat_run,func,ss,SS,$(FLAT_CASES)/wrong_spef_timing.rpt,TOP_SPEF=$(call part_spef,ss))

@@ -66,15 +66,8 @@ eco_case = python3 tests/cases/eco_report_cases.py $(1) --input $(2) $(if $(3),-
 eco_case_compare = $(call eco_compare,$(or $(2),$(call eco_tsv,after,ss)),$(or $(3),$(call eco_tsv,after,ff)),\
     $(or $(4),$(call eco_def,after)),$(ECO_CASES)/$(1))
 
-# $(call eco_expect_failure,NAME,MESSAGE,COMMAND)
-eco_expect_failure = if { $(3); } > $(ECO_CASES)/$(1).log 2>&1; then \
-        echo "WRONG $(1): passed" | tee -a $(ECO_CASES)/outcomes.txt; \
-    elif grep -q '$(2)' $(ECO_CASES)/$(1).log; then \
-        echo "ok    $(1): fails with '$(2)'" | tee -a $(ECO_CASES)/outcomes.txt; \
-    else \
-        echo "WRONG $(1): fails without '$(2)'" | tee -a $(ECO_CASES)/outcomes.txt; \
-        tail -n 5 $(ECO_CASES)/$(1).log; \
-    fi
+# The cases use expect_failure of flow/checks.mk with their own folder.
+eco_expect_failure = $(call expect_failure,$(1),$(2),$(3),$(ECO_CASES))
 
 test-eco-report: eco-tables scripts/eco_report.py tests/cases/eco_report_cases.py \
     $(call eco_def,before) $(call eco_def,after)
