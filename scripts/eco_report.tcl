@@ -77,28 +77,13 @@ foreach clock {clk reg_clk} {
 }
 
 # PORT REGISTERS
-# check_port_arrivals prints one line a clock, which is caught here. The
-# limit is judged by the compare step, so the call is given none.
-rename ::puts ::plain_puts
-proc ::puts {args} {
-    if {[llength $args] == 1} { lappend ::printed [lindex $args 0] }
-    ::plain_puts {*}$args
-}
-set printed {}
-set failed [catch {check_port_arrivals [list $scene] 1e9} message]
-rename ::puts {}
-rename ::plain_puts ::puts
-if {$failed} { error "port registers: $message" }
-
-set pattern {^arrival of (\S+), \S+: mean (\S+) ps over (\d+) registers \(\S+ to \S+\), (\d+) port registers within (\S+) ps \((\S*)\)$}
-set found 0
-foreach line $printed {
-    if {![regexp $pattern $line -> clock mean count port_count worst register]} continue
-    lappend rows [join [list ports $clock $mean $count $port_count $worst $register] \t]
-    incr found
-}
-if {$found != [dict size $port_groups]} {
-    error "port registers: $found lines read for [dict size $port_groups] clocks:\n[join $printed \n]"
+# The limit is judged by the compare step.
+foreach clock [dict keys $port_groups] {
+    set figures [port_arrivals $clock $scene]
+    dict with figures {
+        lappend rows [join [list ports $clock [format %.1f $mean] $registers $ports [format %+.1f $worst] \
+            $register] \t]
+    }
 }
 lappend rows end
 

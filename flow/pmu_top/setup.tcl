@@ -78,37 +78,48 @@ proc register_arrivals {clock corner} {
     return $arrivals
 }
 
+# The port registers of a clock at one corner against the mean arrival of
+# all its registers: the mean, the register count, the port register count,
+# the worst offset and its register, the earliest and the latest arrival.
+proc port_arrivals {clock corner} {
+    set ports [dict get $::port_groups $clock]
+    set registers {}
+    foreach cell [get_fanout -from [get_ports [dict get $ports inputs]] -endpoints_only -only_cells] {
+        lappend registers [get_full_name $cell]
+    }
+    foreach cell [get_fanin -to [get_ports [dict get $ports outputs]] -startpoints_only -only_cells] {
+        lappend registers [get_full_name $cell]
+    }
+    set arrivals [register_arrivals $clock $corner]
+    set times [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set worst 0.0
+    set worst_register ""
+    set count 0
+    foreach register [lsort -unique $registers] {
+        if {![dict exists $arrivals $register]} continue
+        incr count
+        set offset [expr {[dict get $arrivals $register] - $mean}]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+            set worst_register $register
+        }
+    }
+    dict create mean $mean registers [llength $times] ports $count worst $worst register $worst_register \
+        earliest [tcl::mathfunc::min {*}$times] latest [tcl::mathfunc::max {*}$times]
+}
+
 proc check_port_arrivals {corners limit} {
     set faults {}
-    dict for {clock ports} $::port_groups {
-        set registers {}
-        foreach cell [get_fanout -from [get_ports [dict get $ports inputs]] -endpoints_only -only_cells] {
-            lappend registers [get_full_name $cell]
-        }
-        foreach cell [get_fanin -to [get_ports [dict get $ports outputs]] -startpoints_only -only_cells] {
-            lappend registers [get_full_name $cell]
-        }
+    foreach clock [dict keys $::port_groups] {
         foreach corner $corners {
-            set arrivals [register_arrivals $clock $corner]
-            set times [dict values $arrivals]
-            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-            set worst 0.0
-            set worst_register ""
-            set count 0
-            foreach register [lsort -unique $registers] {
-                if {![dict exists $arrivals $register]} continue
-                incr count
-                set offset [expr {[dict get $arrivals $register] - $mean}]
-                if {abs($offset) > abs($worst)} {
-                    set worst $offset
-                    set worst_register $register
+            set figures [port_arrivals $clock $corner]
+            dict with figures {
+                puts [format "arrival of %s, %s: mean %.1f ps over %d registers (%.1f to %.1f), %d port registers within %+.1f ps (%s)" \
+                    $clock $corner $mean $registers $earliest $latest $ports $worst $register]
+                if {abs($worst) > $limit} {
+                    lappend faults "$register of $clock is $worst ps off the mean at $corner"
                 }
-            }
-            puts [format "arrival of %s, %s: mean %.1f ps over %d registers (%.1f to %.1f), %d port registers within %+.1f ps (%s)" \
-                $clock $corner $mean [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-                $count $worst $worst_register]
-            if {abs($worst) > $limit} {
-                lappend faults "$worst_register of $clock is $worst ps off the mean at $corner"
             }
         }
     }
