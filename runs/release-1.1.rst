@@ -10,6 +10,12 @@ revisions. It took 6,970 s (116 min) and ended with exit
 status 0. For part of the first half a CI run from another clean checkout
 shared the machine. The ``--release`` runs are the sign-off steps of this run.
 
+A first run, of commit c9259fe, was stopped in its third phase: sign-off's
+``record`` check fails a level that has no rows in ``signoff.csv`` yet, and
+B1 had none. A whole B1 sign-off run with ``--record`` (SIGNOFF PASS, result
+lines in `signoff-pmu_top_b1.txt <signoff-pmu_top_b1.txt>`_) wrote them, and
+1e4b2af commits them.
+
 Verdicts (the result line of every check is in `signoff-release-1.1.txt
 <signoff-release-1.1.txt>`_, written by ``scripts/signoff_lines.py`` from each
 level's ``report.json``)::

@@ -120,4 +120,4 @@ $(PART_PICTURE): $(PART_DIR)/final.odb scripts/save_picture.tcl
 doc-pictures: $(TOP_FINAL) $(PART_DIR)/final.odb scripts/save_picture.tcl
 	mkdir -p doc/images
 	PICTURE_WIDTH=1000 $(call picture,$(TOP_STREAM_LEFS),$(TOP_DIR)/final.def,doc/images/pmu_top$(LEVEL_SUFFIX).png)
-	PICTURE_WIDTH=600 $(call picture,$(KIT_LEFS),$(PART_DIR)/final.def,doc/images/pmu_part$(LEVEL_SUFFIX).png)
+	PICTURE_WIDTH=600 $(call picture,$(KIT_LEFS),$(PART_DIR)/final.def,doc/images/pmu_part$(PART_SUFFIX).png)

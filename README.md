@@ -11,7 +11,7 @@ partition, `pmu_part`, each with four SRAM macros (32 in all). It is delivered
 in two outlines: A0, and B0 at 0.94 of the A0 height. B1 is the B0 block
 with a counter freeze, made as an all-layer ECO of the routed B0 top.
 
-![The routed B0 top with its eight partitions](doc/images/pmu_top_b0.png)
+![The routed B1 top with its eight partitions](doc/images/pmu_top_b1.png)
 
 ![The B1 ECO in the spine, new cells in magenta](doc/images/pmu_top_b1_eco.png)
 
@@ -50,7 +50,11 @@ from a clean checkout; sign-off figures in `build/signoff/NAME/report.json`,
 result lines in [runs/](runs/index.rst)), unless the row names another run.
 A0 and B0 rebuilt in that run to the same final DEFs as release 1.0 (commit
 748f662), so their figures are those of both releases. Flat timing and the
-other own checks ran on the same layouts.
+other own checks ran on the same layouts. The commits after the release
+merge duplicated script code and change no result: rebuilt from 80a8c6d, the
+final DEFs, netlists and timing views of the three tops and the B1 ECO
+report equal the release run's, and the flat-timing and ECO-report cases
+fail for their reasons again.
 
 | target | specification | A0 | B0 | B1 |
 |---|---|---|---|---|
