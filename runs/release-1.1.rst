@@ -146,4 +146,6 @@ CI
 this run: 12 of 12 legs in 1,928 s (32 min), of which the B1 bench leg took
 802 s. From a clean checkout of 714cc61 (this record's commit before this
 paragraph), with no ``HOME``, on an idle machine: 12 of 12 legs in 1,098 s
-(18 min), the B1 bench leg 421 s and the released top's 409 s.
+(18 min), the B1 bench leg 421 s and the released top's 409 s. From a clean
+checkout of e0d68f3, after the mends of duplicated code: 12 of 12 legs in
+1,025 s (17 min).
