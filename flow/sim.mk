@@ -14,7 +14,7 @@ SIM_PART_CHAINS := $(PART_DIR)/scan_chains.txt
 SIM_TOP_CHAINS := $(TOP_DIR)/scan_chains.txt
 
 .PHONY: scan-shift-part scan-shift-top xprop-top xprop-top-rtl xprop-top-netlist test-xprop \
-    clean-sim
+    bench-periods clean-sim
 
 # CELL MODELS
 # The netlists use the kit's LVT cells, whose models are wrappers of the RVT
@@ -92,6 +92,22 @@ test-xprop: xprop-top-rtl
 	        --status $$status || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# BENCH AT OTHER CORE PERIODS
+# Every run of the sign-off bench with clk at each of BENCH_PERIODS and
+# reg_clk at its own 4.0 ns, in four states. The first run builds alone.
+BENCH_PERIODS ?= 0.909 0.833
+BENCH_JOBS ?= 4
+BENCH_DESIGN := designs/pmu_top$(if $(filter b1,$(REVISION)),_b1).json
+BENCH_FILES := $(if $(filter b1,$(REVISION)),$(B1_BENCH),tb/pmu_model.sv tb/pmu_tb.sv)
+BENCH_PERIOD_DIR := $(SIM_DIR)/bench_periods
+
+bench-periods: THREADS := 1
+bench-periods: $(SIM_CELLS) $(SIM_RTL) $(SIM_SRAM) $(BENCH_FILES) $(BENCH_DESIGN) scripts/bench_periods.py
+	$(call sim_files,$(BENCH_PERIOD_DIR)/files.f,$(SIM_RTL) $(SIM_SRAM) $(BENCH_FILES))
+	python3 scripts/bench_periods.py --design $(BENCH_DESIGN) --periods $(BENCH_PERIODS) \
+	    --jobs $(BENCH_JOBS) --out $(BENCH_PERIOD_DIR) \
+	    --simulate "$(call simulate,$(BENCH_PERIOD_DIR)/files.f,pmu_tb)"
 
 # CLEAN
 clean: clean-sim

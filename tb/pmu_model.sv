@@ -154,6 +154,7 @@ package pmu_model_pkg;
     bit [63:0] rdata;
     bit acked;
     bit done;
+    longint aim_e0;     // E0 to reach, or 0
 
     function new(bit write, bit [11:0] addr, bit [63:0] wdata, int options);
       this.write = write;
@@ -530,9 +531,6 @@ package pmu_model_pkg;
       end
     endfunction
 
-    // Compare a read result; returns an empty string when it is legal.
-    // ack_cycle is the last core edge before the reg_clk edge that raised
-    // reg_ack.
     function void settle_write(pmu_access a);
       if (a.register == REG_OVF || a.register == REG_IRQEN) thread_unsure[a.thread] = 0;
       if (a.register == REG_OVF)
@@ -547,9 +545,9 @@ package pmu_model_pkg;
     endfunction
 
     // Compare a read result; returns an empty string when it is legal.
-    // ack_cycle is the last core edge before the reg_clk edge that raised
-    // reg_ack.
-    function string finish(pmu_access a, bit [63:0] rdata, longint ack_cycle);
+    // latest_e0 is the last pin cycle that the reg_ack edge allows as E0 of
+    // a counter access whose E0 is not exact.
+    function string finish(pmu_access a, bit [63:0] rdata, longint latest_e0);
       string error = "";
       drop(a);
       if (a.write) begin
@@ -558,20 +556,20 @@ package pmu_model_pkg;
         return error;
       end
       case (a.kind)
-        KIND_COUNTER: error = finish_counter(a, rdata, ack_cycle);
+        KIND_COUNTER: error = finish_counter(a, rdata, latest_e0);
         KIND_UNMAPPED: if (rdata != 0) error = $sformatf("%s returned 0x%016h, expected 0", a.describe(), rdata);
         default: error = finish_register(a, rdata);
       endcase
       return error;
     endfunction
 
-    function string finish_counter(pmu_access a, bit [63:0] rdata, longint ack_cycle);
+    function string finish_counter(pmu_access a, bit [63:0] rdata, longint latest_e0);
       int first = int'(a.e0 - a.trace_start);
       int last = first;
       int t = a.thread;
       int i = a.index;
       string around = "";
-      if (!a.exact) last = int'(ack_cycle - 15 - a.trace_start);
+      if (!a.exact) last = int'(latest_e0 - a.trace_start);
       if (last >= a.trace.size()) last = a.trace.size() - 1;
       if (last < first) last = first;
       if (first < 0 || first >= a.trace.size())

@@ -1,11 +1,11 @@
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 module pmu_tb;
   import pmu_model_pkg::*;
 
   // RUN SETTINGS
-  real period = 1.0;
-  real reg_period = 4.0;
+  real period = 1.0;                // clk, ns
+  real reg_period = 4.0;            // reg_clk, ns
   string test_name = "workload";
   longint seed = 1;
   real timeout_ns = 400000.0;
@@ -80,6 +80,15 @@ module pmu_tb;
   int expect_epoch = 0;
   bit ack_allowed = 0;
 
+  // BANK PHASE AND TAKE GRID STATE
+  localparam int FOLD_ROUND = 2 * BANK_WORDS;
+  localparam int FLAG_TO_IRQ = 2;   // partition interrupt register, then the irq output register
+  int phase_want = -1;              // bank phase of counter accesses, or -1
+  longint phase_take [8] = '{default: -1};
+  bit grid_known [8][2];
+  longint grid_take [8][2];         // pin cycle of a take of word grid_word
+  int grid_word [8][2];
+
   // MISMATCH REPORTING
   int errors = 0;
   string first_error = "";
@@ -108,24 +117,48 @@ module pmu_tb;
   end
 
   // CLOCKS
-  // reg_clk rises 0.3 of a core period after clk, so no two edges meet. A
-  // test can stretch one low phase by whole core periods to move E0 against
-  // the core clock, as drift between the asynchronous clocks would.
-  int reg_slip = 0;
+  // Time runs on a 100 fs grid. Every clk edge falls on a whole half
+  // picosecond and every reg_clk edge 0.3 ps past one, so the two clocks
+  // never meet at any pair of periods given in whole picoseconds, and the
+  // resets move on a third track. A test can stretch one low phase of
+  // reg_clk, as drift between the asynchronous clocks would.
+  localparam real UNIT = 0.0001;    // ns
+  longint period_units;
+  longint reg_period_units;
+  longint reg_slip = 0;             // units added to the next low phase of reg_clk
+  realtime reg_phase_ps = -1.0;
+
+  function automatic longint now_units();
+    real now = $realtime;
+    return longint'(now / UNIT);
+  endfunction
+
+  function automatic longint to_units(real ns);
+    return longint'(ns / UNIT);
+  endfunction
+
   initial begin
+    longint offset;
     void'($value$plusargs("period_ns=%f", period));
-    reg_period = 4.0 * period;
+    void'($value$plusargs("reg_period_ns=%f", reg_period));
+    void'($value$plusargs("reg_phase_ps=%f", reg_phase_ps));
+    period_units = to_units(period);
+    reg_period_units = to_units(reg_period);
+    if (period_units % 10 != 0 || reg_period_units % 10 != 0 || period_units <= 0 || reg_period <= period)
+      $fatal(1, "BENCH FAIL: periods %0.4f and %0.4f ns must be whole picoseconds, reg_clk the slower",
+             period, reg_period);
+    offset = reg_phase_ps >= 0.0 ? to_units(reg_phase_ps / 1000.0) : 8 * period_units / 50 * 5 + 3;
     fork
       forever begin
-        #(0.5 * period) clk = ~clk;
+        #((period_units / 2) * UNIT) clk = ~clk;
       end
       begin
-        #(0.8 * period) reg_clk = 1'b1;
+        #(offset * UNIT) reg_clk = 1'b1;
         forever begin
-          #(0.5 * reg_period) reg_clk = 1'b0;
-          #(0.5 * reg_period);
+          #((reg_period_units / 2) * UNIT) reg_clk = 1'b0;
+          #((reg_period_units - reg_period_units / 2) * UNIT);
           if (reg_slip > 0) begin
-            #(reg_slip * period);
+            #(reg_slip * UNIT);
             reg_slip = 0;
           end
           reg_clk = 1'b1;
@@ -134,13 +167,56 @@ module pmu_tb;
     join_none
   end
 
+  // Edges that meet would leave the order of the two domains to the
+  // simulator.
+  longint clk_toggle_at = -1;
+  longint reg_toggle_at = -1;
+
+  always @(clk) begin
+    clk_toggle_at = now_units();
+    if (clk_toggle_at > 0 && clk_toggle_at == reg_toggle_at) mismatch("test error: a clk edge meets a reg_clk edge");
+  end
+
+  always @(reg_clk) begin
+    reg_toggle_at = now_units();
+    if (reg_toggle_at > 0 && reg_toggle_at == clk_toggle_at) mismatch("test error: a reg_clk edge meets a clk edge");
+  end
+
   // PIN CYCLES
+  localparam int EDGE_RING = 32;
+  longint reg_edge_at [EDGE_RING];  // time of rising reg_clk edge k, in units
+  longint reg_edge_cycle [EDGE_RING];
+  longint clk_edge_at = 0;
+
   always @(posedge reg_clk) begin
     reg_edges++;
     cyc_at_reg_edge = cyc;
+    reg_edge_at[reg_edges % EDGE_RING] = now_units();
+    reg_edge_cycle[reg_edges % EDGE_RING] = cyc;
     req_at_reg_edge = reg_req;
     ack_allowed = expect_ack && expect_epoch == reset_epoch && !in_reset();
   end
+
+  // time of rising clk edge n, in units
+  function automatic longint edge_time(longint n);
+    return clk_edge_at + (n - cyc) * period_units;
+  endfunction
+
+  // rising clk edges up to time t, which no clk edge meets
+  function automatic longint cycle_at(longint t);
+    longint after = t - clk_edge_at;
+    return cyc + (after >= 0 ? after / period_units : -((-after + period_units - 1) / period_units));
+  endfunction
+
+  // rising reg_clk edges after clk edge n, up to the last one
+  function automatic int reg_edges_after(longint n);
+    int count = 0;
+    for (longint k = reg_edges; k > reg_edges - EDGE_RING + 1 && k > 0; k--) begin
+      if (reg_edge_cycle[k % EDGE_RING] < n) break;
+      count++;
+    end
+    return count;
+  endfunction
 
   // TRAFFIC
   typedef enum int {TRAFFIC_HOLD, TRAFFIC_RANDOM} traffic_e;
@@ -244,11 +320,14 @@ module pmu_tb;
   always @(posedge clk) begin
     cyc++;
     clk_edge_time = $realtime;
+    clk_edge_at = now_units();
     model.step(cyc, pins_now);
   end
 
   // RESETS
   realtime core_reset_at = -1000.0;
+  pmu_access serving = null;        // access started and not yet finished
+  realtime serving_e0_time = 0;
   realtime reg_reset_at = -1000.0;
   realtime quiet_at = 0;
   bit checking = 0;
@@ -261,36 +340,74 @@ module pmu_tb;
     if (t > quiet_at) quiet_at = t;
   endfunction
 
-  function automatic void assert_reset(bit core, bit reg_side);
+  // Each reset is held for three reg_clk periods and eight clk periods at
+  // least. +reset_short makes every pulse one reg_clk period shorter, which
+  // the release must refuse.
+  bit reset_short = 0;
+
+  function automatic real reset_min();
+    return 3.0 * reg_period > 8.0 * period ? 3.0 * reg_period : 8.0 * period;
+  endfunction
+
+  function automatic real reset_length();
+    return reset_short ? reset_min() - reg_period : reset_min();
+  endfunction
+
+  // Reset edges fall 0.1 ps past a whole half picosecond, clear of both clocks.
+  task automatic reset_track();
+    longint late = ((1 - now_units()) % 5 + 5) % 5;
+    if (late > 0) #(late * UNIT);
+  endtask
+
+  task automatic assert_reset(bit core, bit reg_side);
+    reset_track();
     if (core) begin
       rst_n = 1'b0;
       core_reset_at = $realtime;
       model.reset_core();
+      foreach (grid_known[t, b]) grid_known[t][b] = 0;
+      phase_take = '{default: -1};
     end
     if (reg_side) begin
       reg_rst_n = 1'b0;
       reg_reset_at = $realtime;
+      // A write whose E0 is still ahead may or may not be sampled.
+      if (serving != null && serving.write && rst_n === 1'b1 && (!serving.exact || $realtime < serving_e0_time))
+        model.mark_maybe(serving);
     end
     reset_epoch++;
+  endtask
+
+  function automatic void check_held(string name, realtime since);
+    if ($realtime - since < reset_min() - 0.5 * UNIT)
+      mismatch($sformatf("test error: %s held for %0.4f ns, under its minimum of %0.4f ns", name,
+                         $realtime - since, reset_min()));
   endfunction
 
   // After a core reset the memory initialization runs 64 cycles behind the
   // synchronizers, so exact timing is expected only well after it.
-  function automatic void release_reset(bit core, bit reg_side);
+  task automatic release_reset(bit core, bit reg_side);
+    reset_track();
     if (core) begin
+      check_held("rst_n", core_reset_at);
       rst_n = 1'b1;
       push_quiet($realtime + 120.0 * period);
     end
     if (reg_side) begin
+      check_held("reg_rst_n", reg_reset_at);
       reg_rst_n = 1'b1;
       push_quiet($realtime + 16.0 * reg_period);
     end
-  endfunction
+  endtask
 
-  task automatic pulse_reset(bit core, bit reg_side, real length);
+  task automatic pulse_reset_for(bit core, bit reg_side, real length);
     assert_reset(core, reg_side);
     #(length);
     release_reset(core, reg_side);
+  endtask
+
+  task automatic pulse_reset(bit core, bit reg_side);
+    pulse_reset_for(core, reg_side, reset_length());
   endtask
 
   // Move to a time 0.15 of a core period after a rising clk edge, which is
@@ -305,7 +422,7 @@ module pmu_tb;
   logic [63:0] prev_rdata = '0;
 
   function automatic bit reset_settled(realtime since);
-    return $realtime >= since + 12.0 * period;
+    return $realtime >= since + reset_min();
   endfunction
 
   always @(negedge reg_clk) begin
@@ -368,9 +485,9 @@ module pmu_tb;
 
   pmu_request requests[$];
   int access_id = 0;
-  longint raise_at_cycle = 0;       // earliest core cycle to raise reg_req
-  int latency_max = 0;
-  int counter_latency [16];
+  int latency_max = 0;              // core cycles from E0 to the read register
+  int counter_latency [64];
+  longint transfer_cycles_max = 0;  // longest exact transfer, reg_req rise to reg_ack fall
   longint last_e0 = 0;
   event e0_known;
   realtime last_req_rise = 0;
@@ -384,29 +501,106 @@ module pmu_tb;
     return {1'b1, 3'(t), 8'(offset)};
   endfunction
 
-  // reg_clk edges from the edge that samples reg_req to the edge that raises
-  // reg_ack, both counted; the bounds follow from the access timing table
-  function automatic void latency_bounds(pmu_access a, output int low, output int high);
+  // Core edges after E0 at which the core domain registers the result, from
+  // the access timing table
+  function automatic void result_edges(pmu_access a, output int low, output int high);
     case (a.kind)
       KIND_COUNTER: begin low = 7; high = 8; end
-      KIND_THREAD:  begin low = 6; high = 7; end
-      KIND_TOP:     begin low = 5; high = 6; end
-      default:      begin low = 5; high = 8; end
+      KIND_THREAD:  begin low = 3; high = 3; end
+      KIND_TOP:     begin low = 1; high = 1; end
+      default:      begin low = 1; high = 8; end
     endcase
   endfunction
 
-  function automatic bit port_ready(pmu_request request);
-    return reg_ack === 1'b0 && !in_reset() && cyc >= raise_at_cycle &&
-           ((request.options & LOOSE) != 0 || $realtime >= quiet_at);
+  // BANK PHASE
+  // A partition takes its counters on every other core edge. An access's
+  // bank phase is the parity of its E0 against those takes, which a wrap
+  // shows on irq. While phase_want is 0 or 1, every counter access of a
+  // thread whose take is known is raised so that its E0 has that parity.
+
+  function automatic bit phase_locked(bit [11:0] addr);
+    int t = int'(addr[10:8]);
+    return phase_want >= 0 && addr[11] == 1'b0 && int'(addr[7:0]) < COUNTERS && phase_take[t] >= 0;
   endfunction
 
-  task automatic transfer(input bit write, input bit [11:0] addr, input bit [63:0] wdata,
-                          input int options, output bit [63:0] rdata, output bit acked);
+  function automatic bit phase_of(bit [11:0] addr, longint e0);
+    return 1'((e0 - phase_take[int'(addr[10:8])]) & 1);
+  endfunction
+
+  // TAKE GRID
+  // A bank takes one word on every other core edge, in turn. A counter
+  // access of the bank delays the takes after it by two cycles, and the
+  // takes within 12 cycles of its E0 may come either way, so the grid is
+  // kept at a take clear of every access.
+
+  function automatic longint floor_half(longint n);
+    return n >= 0 ? n / 2 : -((1 - n) / 2);
+  endfunction
+
+  function automatic int wrap_word(longint word);
+    return int'((word % BANK_WORDS + BANK_WORDS) % BANK_WORDS);
+  endfunction
+
+  // word that the bank takes first after pin cycle n
+  function automatic int pointer_after(int t, int bank, longint n);
+    return wrap_word(grid_word[t][bank] + floor_half(n - grid_take[t][bank]) + 1);
+  endfunction
+
+  // first take of the word at or after pin cycle n
+  function automatic longint take_of(int t, int bank, int word, longint n);
+    longint take = grid_take[t][bank] + 2 * wrap_word(word - grid_word[t][bank]);
+    while (take < n) take += FOLD_ROUND;
+    while (take - FOLD_ROUND >= n) take -= FOLD_ROUND;
+    return take;
+  endfunction
+
+  function automatic void track_access(pmu_access a);
+    int t = a.thread;
+    int bank = a.index / BANK_WORDS;
+    longint k;
+    if (a.kind != KIND_COUNTER) return;
+    if (!a.exact) grid_known[t][bank] = 0;
+    if (!grid_known[t][bank]) return;
+    k = floor_half(a.e0 + 12 - grid_take[t][bank]) + 1;
+    grid_take[t][bank] += 2 * k + 2;
+    grid_word[t][bank] = wrap_word(grid_word[t][bank] + k);
+  endfunction
+
+  // AIMING
+  // Raised at this falling reg_clk edge, with the low phase stretched by
+  // slip units, a request is sampled by edge r + 1 one reg_clk period after
+  // the next rising edge, and E0 is the third rising clk edge after that.
+  function automatic longint e0_if_raised(longint slip);
+    return cycle_at(now_units() + reg_period_units - reg_period_units / 2 + slip + reg_period_units) + 3;
+  endfunction
+
+  // The slip that puts edge r + 1 0.3 of a core period past clk edge e0 - 3.
+  function automatic longint aim_slip(longint e0);
+    longint target = edge_time(e0 - 3) + 3 * period_units / 50 * 5 + 3;
+    return target - (now_units() + reg_period_units - reg_period_units / 2 + reg_period_units);
+  endfunction
+
+  function automatic bit port_ready(pmu_request request);
+    if (reg_ack !== 1'b0 || in_reset()) return 0;
+    if ((request.options & LOOSE) == 0 && $realtime < quiet_at) return 0;
+    return request.aim_e0 == 0 || aim_slip(request.aim_e0) < reg_period_units;
+  endfunction
+
+  task automatic transfer_at(input bit write, input bit [11:0] addr, input bit [63:0] wdata,
+                             input int options, input longint aim_e0,
+                             output bit [63:0] rdata, output bit acked);
     pmu_request request = new(write, addr, wdata, options);
+    if (aim_e0 > 0 && phase_locked(addr) && phase_of(addr, aim_e0) != 1'(phase_want)) aim_e0++;
+    request.aim_e0 = aim_e0;
     requests.push_back(request);
     while (!request.done) @(posedge reg_clk);
     rdata = request.rdata;
     acked = request.acked;
+  endtask
+
+  task automatic transfer(input bit write, input bit [11:0] addr, input bit [63:0] wdata,
+                          input int options, output bit [63:0] rdata, output bit acked);
+    transfer_at(write, addr, wdata, options, 0, rdata, acked);
   endtask
 
   // A single process drives the port, from the falling reg_clk edge at
@@ -420,30 +614,44 @@ module pmu_tb;
     bit acked;
     pmu_access a;
     int epoch;
-    longint first_edge;
+    int first_epoch;
+    longint rise_cycle;
+    longint aim = request.aim_e0;
     realtime e0_time = 0;
     bit exact;
     bit started = 0;
+    bit locked = phase_locked(addr);
     int waited = 0;
     rdata = '0;
     acked = 0;
     exact = $realtime >= quiet_at;
     access_id++;
     a = new(access_id, write, addr, wdata);
+
+    // reg_clk moves so that E0 lands where it must
+    if (aim > 0) begin
+      longint slip = aim_slip(aim);
+      if (slip < 0) mismatch($sformatf("test error: E0 %0d aimed too late at pin cycle %0d", aim, cyc));
+      else reg_slip = slip;
+    end else if (locked && phase_of(addr, e0_if_raised(0)) != 1'(phase_want)) begin
+      reg_slip = period_units;
+    end
+
     reg_addr = addr;
     reg_we = write;
     reg_wdata = wdata;
     reg_req = 1'b1;
     if (verbose) $display("START %0d %s at pin cycle %0d%s", a.id, a.describe(), cyc, exact ? "" : ", port not quiet");
     last_req_rise = $realtime;
+    rise_cycle = cyc;
     ->req_rose;
     epoch = reset_epoch;
+    first_epoch = epoch;
     expect_epoch = epoch;
     expect_ack = 1;
 
     // edges r and r + 1
     @(posedge reg_clk);
-    first_edge = reg_edges;
     @(posedge reg_clk);
     if (reset_epoch == epoch) begin
       a.e0 = cyc + 3;
@@ -451,7 +659,13 @@ module pmu_tb;
       e0_time = clk_edge_time + 3.0 * period;
       model.start(a, cyc);
       started = 1;
+      serving = a;
+      serving_e0_time = e0_time;
       last_e0 = a.e0;
+      if (aim > 0 && a.e0 != aim) mismatch($sformatf("test error: E0 %0d aimed, %0d reached", aim, a.e0));
+      if (locked && phase_of(addr, a.e0) != 1'(phase_want))
+        mismatch($sformatf("test error: %s at E0 %0d missed bank phase %0d", a.describe(), a.e0, phase_want));
+      track_access(a);
       ->e0_known;
     end
 
@@ -460,30 +674,30 @@ module pmu_tb;
       @(negedge reg_clk);
       if (reg_ack === 1'b1 && !in_reset() && reset_epoch == expect_epoch) break;
       if (reset_epoch != epoch) begin
-        realtime hit = rst_n === 1'b0 ? core_reset_at : reg_reset_at;
         if ((options & (MAY_DROP | KEEP)) == 0)
           mismatch($sformatf("%s interrupted by an unplanned reset", a.describe()));
-        if (started && rst_n === 1'b1 && (hit < e0_time || !a.exact) && a.write) model.mark_maybe(a);
         if ((options & KEEP) != 0) begin
           // The port starts a new transfer when it leaves reset.
           if (started && rst_n === 1'b1) begin
             while (cyc <= a.e0 + 1) @(posedge clk);
             model.abandon(a);
           end
+          serving = null;
           while (in_reset()) @(negedge reg_clk);
           epoch = reset_epoch;
           expect_epoch = epoch;
           expect_ack = 1;
           @(posedge reg_clk);
           @(posedge reg_clk);
-          first_edge = reg_edges - 1;
           if (reset_epoch == epoch) begin
             access_id++;
             a = new(access_id, write, addr, wdata);
             a.e0 = cyc + 3;
             a.exact = 0;
             model.start(a, cyc);
+            track_access(a);
             started = 1;
+            serving = a;
           end
           continue;
         end
@@ -493,6 +707,7 @@ module pmu_tb;
           while (cyc <= a.e0 + 1) @(posedge clk);
           model.abandon(a);
         end
+        serving = null;
         request.acked = 0;
         return;
       end
@@ -502,31 +717,36 @@ module pmu_tb;
         reg_req = 1'b0;
         expect_ack = 0;
         model.drop(a);
+        serving = null;
         request.acked = 0;
         return;
       end
     end
 
-    // acknowledged at edge reg_edges
+    // acknowledged at edge reg_edges, three or four reg_clk edges after the
+    // core edge that registered the result
     begin
       int low, high;
-      int latency = int'(reg_edges - first_edge + 1);
+      int latency = int'(cyc_at_reg_edge - a.e0);
+      longint latest_e0 = reg_edge_cycle[(reg_edges - 2) % EDGE_RING] - 7;
       string error;
       rdata = reg_rdata;
       acked = 1;
       request.rdata = rdata;
       request.acked = 1;
       reg_req = 1'b0;
-      latency_bounds(a, low, high);
-      if (latency < low || (a.exact && latency > high))
-        mismatch($sformatf("%s: reg_ack %0d reg_clk edges after the request, expected %0d to %0d",
-                           a.describe(), latency, low, high));
+      result_edges(a, low, high);
+      if (reg_edges_after(a.e0 + low) < 3 || (a.exact && reg_edges_after(a.e0 + high) > 4))
+        mismatch($sformatf("%s: reg_ack %0d core cycles after E0 %0d, %0d reg_clk edges after E0 + %0d and %0d after E0 + %0d, expected 3 or 4",
+                           a.describe(), latency, a.e0, reg_edges_after(a.e0 + low), low,
+                           reg_edges_after(a.e0 + high), high));
       if (a.exact && a.kind == KIND_COUNTER && !write && latency > latency_max) latency_max = latency;
-      if (a.exact && a.kind == KIND_COUNTER && latency < 16) counter_latency[latency]++;
+      if (a.exact && a.kind == KIND_COUNTER && latency < 64) counter_latency[latency]++;
       if (verbose)
         $display("TRANSFER %0d %s E0 %0d%s latency %0d data 0x%016h", a.id, a.describe(), a.e0,
                  a.exact ? "" : " or later", latency, rdata);
-      error = model.finish(a, rdata, cyc_at_reg_edge);
+      error = model.finish(a, rdata, latest_e0);
+      serving = null;
       if (error != "") mismatch(error);
     end
 
@@ -541,6 +761,8 @@ module pmu_tb;
         break;
       end
     end
+    if (exact && a.exact && !in_reset() && reset_epoch == first_epoch && cyc - rise_cycle > transfer_cycles_max)
+      transfer_cycles_max = cyc - rise_cycle;
     push_quiet($realtime + QUIET_GAP * reg_period);
   endtask
 
@@ -650,10 +872,10 @@ module pmu_tb;
     reg_rst_n = 1'b0;
     core_reset_at = 0;
     reg_reset_at = 0;
-    #(20.15 * period);
+    #(reset_min());
     checking = 1;
     release_reset(1, 0);
-    #(1.0 * period);
+    #(period);
     release_reset(0, 1);
     check_read(STATUS_ADDR);
   endtask
@@ -720,77 +942,82 @@ module pmu_tb;
     return p;
   endfunction
 
+  // Earliest E0 for a request asked for now, raised at a falling reg_clk
+  // edge once the port is quiet.
+  function automatic longint earliest_e0();
+    longint start = now_units() > to_units(quiet_at) ? now_units() : to_units(quiet_at);
+    return cycle_at(start + reg_period_units + reg_period_units + reg_period_units / 2) + 4;
+  endfunction
+
+  // E0 at or after e0 in the bank phase wanted, if one is
+  function automatic longint in_phase(int t, longint e0);
+    if (phase_locked(counter_addr(t, 0)) && phase_of(counter_addr(t, 0), e0) != 1'(phase_want)) e0++;
+    return e0;
+  endfunction
+
+  task automatic aimed_access(bit write, int t, int i, bit [63:0] wdata, longint e0);
+    bit [63:0] unused;
+    bit acked;
+    transfer_at(write, counter_addr(t, i), wdata, 0, e0, unused, acked);
+  endtask
+
   // A read whose counter gets a burst in pin cycles E0 - 2 to E0 + 1: all
   // but the last must be in the result.
+  task automatic edge_read_at(int t, int i, longint e0);
+    for (longint n = e0 - 2; n <= e0 + 1; n++) overrides[n] = burst_pins(t, i);
+    aimed_access(1'b0, t, i, '0, e0);
+  endtask
+
   task automatic edge_read(int t, int i);
-    fork
-      begin
-        @(e0_known);
-        for (longint n = last_e0 - 2; n <= last_e0 + 1; n++) overrides[n] = burst_pins(t, i);
-      end
-      check_read(counter_addr(t, i));
-    join
+    edge_read_at(t, i, in_phase(t, earliest_e0()));
   endtask
 
-  // Edge reads of one bank, one at every offset from its background pointer.
-  // At a spacing of 16 reg_clk cycles the pointer moves on 31 words between
-  // reads, so a stride of 38 moves the offset by 7 words each time and meets
-  // all 48 offsets.
-  task automatic edge_sweep(int t, int bank);
-    longint base = reg_edges + 2;
-    int late = 0;
-    for (int k = 0; k < BANK_WORDS; k++) begin
-      int i = BANK_WORDS*bank + (k * 38) % BANK_WORDS;
-      while (reg_edges < base + k * 16) @(negedge reg_clk);
-      if (reg_edges > base + k * 16) late++;
-      edge_read(t, i);
-    end
-    if (late > 0) $display("NOTE edge sweep thread %0d bank %0d: %0d reads started late", t, bank, late);
-  endtask
+  // Counter accesses of one bank, each offset words past the word that the
+  // background update takes next after its E0, over all offsets in turn.
+  // style 0 alternates reads and writes and swaps them after a bank's worth,
+  // so that both meet every offset, and style 1 makes every access an edge
+  // read. The grid is measured before and checked after.
+  int offsets_met [2][2][BANK_WORDS];
 
-  // Counter accesses at a fixed spacing of spacing reg_clk cycles, word k *
-  // stride of the bank. With the background pointer standing still for each
-  // access, the pointer meets access k one word further on than access k - 1.
-  // Reads and writes alternate and swap after a bank's worth of accesses, so
-  // that both meet every offset.
-  task automatic sweep(int t, int bank, int count, int spacing, int stride);
-    longint base = reg_edges + 2;
-    int late = 0;
+  task automatic offset_sweep(int t, int bank, int count, int style);
+    measure_grid(t, bank, 0);
+    measure_grid(t, bank, 0);
     for (int k = 0; k < count; k++) begin
-      int i = BANK_WORDS*bank + (k * stride) % BANK_WORDS;
-      while (reg_edges < base + k * spacing) @(negedge reg_clk);
-      if (reg_edges > base + k * spacing) late++;
-      if ((k / BANK_WORDS + k) % 2 == 0) check_read(counter_addr(t, i));
-      else write_counter(t, i, random_word());
+      longint e0 = in_phase(t, earliest_e0());
+      int offset = (k * 7) % BANK_WORDS;
+      int i = BANK_WORDS*bank + wrap_word(pointer_after(t, bank, e0) + offset);
+      if (style == 1) edge_read_at(t, i, e0);
+      else if ((k / BANK_WORDS + k) % 2 == 0) aimed_access(1'b0, t, i, '0, e0);
+      else aimed_access(1'b1, t, i, random_word(), e0);
+      if (phase_want >= 0) offsets_met[phase_want][style][offset]++;
     end
-    $display("NOTE sweep thread %0d bank %0d: %0d accesses, %0d started late", t, bank, count, late);
+    measure_grid(t, bank, 1);
   endtask
 
-  task automatic slip_reg_clk(int core_periods);
-    reg_slip = core_periods;
-    repeat (2) @(posedge reg_clk);
+  // Every offset must be met in both phases, by each style.
+  task automatic check_offsets();
+    for (int phase = 0; phase < 2; phase++)
+      for (int style = 0; style < 2; style++) begin
+        int missed = 0;
+        for (int o = 0; o < BANK_WORDS; o++) if (offsets_met[phase][style][o] == 0) missed++;
+        $display("NOTE offset sweep, phase %0d, %s: %0d of %0d offsets met", phase,
+                 style == 1 ? "edge reads" : "reads and writes", BANK_WORDS - missed, BANK_WORDS);
+        if (missed > 0)
+          mismatch($sformatf("test error: %0d offsets missed in bank phase %0d", missed, phase));
+      end
   endtask
 
   task automatic report_latencies(string what);
-    $display("NOTE %s: counter accesses acknowledged after 7 reg_clk edges %0d, after 8 %0d",
-             what, counter_latency[7], counter_latency[8]);
-    for (int k = 0; k < 16; k++) counter_latency[k] = 0;
-  endtask
-
-  // The bank phase runs on the partition's gated clock, which restarts in
-  // step with reg_clk at an access or an ENABLE write, so the edge that
-  // releases the core reset does not choose it. With every thread enabled,
-  // moving reg_clk by one core period gives the other phase in every
-  // partition.
-  task automatic bank_phase(int parity);
-    if (parity == 1) slip_reg_clk(1);
+    string text = "";
+    for (int k = 0; k < 64; k++)
+      if (counter_latency[k] > 0) text = {text, $sformatf(" %0d:%0d", k, counter_latency[k])};
+    $display("NOTE %s: exact counter accesses by core cycles from E0 to the read register:%s", what, text);
+    for (int k = 0; k < 64; k++) counter_latency[k] = 0;
   endtask
 
   task automatic restart_core();
     off_edge();
-    assert_reset(1, 0);
-    #(14.0 * period);
-    release_reset(1, 0);
+    pulse_reset(1, 0);
   endtask
 
   // WORKLOAD
@@ -835,7 +1062,7 @@ module pmu_tb;
       repeat (rng.below(4)) @(posedge reg_clk);
     end
     $display("FIGURE read_latency_max %0d", latency_max);
-    if (latency_max == 0 || latency_max > 8) mismatch($sformatf("counter read latency %0d reg_clk cycles, bound 8", latency_max));
+    if (latency_max == 0) mismatch("no counter read with an exact E0");
   endtask
 
   // BACKGROUND UPDATE RACES
@@ -862,6 +1089,7 @@ module pmu_tb;
   endtask
 
   task automatic test_race();
+    foreach (offsets_met[p, k, o]) offsets_met[p][k][o] = 0;
     for (int phase = 0; phase < 2; phase++) begin
       restart_core();
       profile_dense(8'h48);
@@ -869,11 +1097,11 @@ module pmu_tb;
       map_events(6, 1, 0, 8);
       map_events(5, 1, 0, 8);
       set_enable(8'hff);
-      bank_phase(phase);
-      sweep(3, 0, 128, 16, 32);
-      sweep(3, 1, 128, 16, 32);
-      sweep(6, 0, 32, 16, 33);
-      sweep(6, 1, 32, 17, 35);
+      phase_want = phase;
+      offset_sweep(3, 0, 2 * BANK_WORDS, 0);
+      offset_sweep(3, 1, 2 * BANK_WORDS, 0);
+      offset_sweep(6, 0, BANK_WORDS, 0);
+      offset_sweep(6, 1, BANK_WORDS, 0);
       repeat (40) begin
         int t = rng.chance(50) ? 3 : 6;
         check_read(counter_addr(t, rng.below(COUNTERS)));
@@ -890,9 +1118,11 @@ module pmu_tb;
       // every partition and bank, with events selected in every thread
       map_all_threads(1, 0, 8);
       for (int t = 0; t < 8; t++)
-        for (int bank = 0; bank < 2; bank++) edge_sweep(t, bank);
+        for (int bank = 0; bank < 2; bank++) offset_sweep(t, bank, BANK_WORDS, 1);
       report_latencies($sformatf("phase %0d", phase));
+      phase_want = -1;
     end
+    check_offsets();
   endtask
 
   // HOLDER RULE AND CATEGORIES
@@ -1129,6 +1359,62 @@ module pmu_tb;
     write_counter(t, i, {16'h0, COUNT_MASK - 48'(margin)});
   endtask
 
+  // TAKES
+  // Counter i of thread t is preset one count below its wrap, and its flag,
+  // seen on irq, gives the take that held the wrap. Aimed, the preset lands
+  // 30 cycles ahead of the take that the grid predicts, so that no access
+  // blurs it.
+  task automatic find_take(int t, int i, output longint take);
+    int bank = i / BANK_WORDS;
+    int line = line_of(t);
+    longint e0 = 0;
+    longint waited = 0;
+    if (irq[line] !== 1'b0) mismatch($sformatf("test error: irq line %0d high before a wrap", line));
+    set_irqen(t, i, 1'b1);
+    if (grid_known[t][bank]) begin
+      e0 = in_phase(t, take_of(t, bank, i % BANK_WORDS, earliest_e0() + 30) - 30);
+      overrides[e0 + 1] = burst_pins(t, i);
+      aimed_access(1'b1, t, i, {16'h0, COUNT_MASK}, e0);
+    end else begin
+      fork
+        begin
+          @(e0_known);
+          overrides[last_e0 + 1] = burst_pins(t, i);
+        end
+        write_counter(t, i, {16'h0, COUNT_MASK});
+      join
+      e0 = last_e0;
+    end
+    while (irq_rise[line] <= e0 && waited < 3 * FOLD_ROUND) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (irq_rise[line] <= e0) mismatch($sformatf("test error: no wrap of counter %0d thread %0d seen on irq", i, t));
+    take = irq_rise[line] - FLAG_TO_IRQ - TAKE_TO_FLAG;
+    clear_ovf(t, i);
+    set_irqen(t, i, 1'b0);
+  endtask
+
+  // The grid of a bank from a take of its first counter, optionally checked
+  // against the take that it predicts.
+  task automatic measure_grid(int t, int bank, bit check);
+    int i = bank == 0 ? 0 : CYCLE_COUNTER;
+    int word = i % BANK_WORDS;
+    longint take;
+    bit known = grid_known[t][bank];
+    find_take(t, i, take);
+    if (check) begin
+      longint expected = known ? take_of(t, bank, word, take - FOLD_ROUND / 2) : -1;
+      if (take != expected)
+        mismatch($sformatf("test error: thread %0d bank %0d took counter %0d at %0d, the grid gives %0d", t, bank, i,
+                           take, expected));
+    end
+    grid_take[t][bank] = take;
+    grid_word[t][bank] = word;
+    grid_known[t][bank] = 1;
+    phase_take[t] = take;
+  endtask
+
   task automatic wait_wrap(int t, int i);
     int waited = 0;
     while (model.count[t][i] > 48'h8000_0000_0000 && waited < 4000) begin
@@ -1221,20 +1507,24 @@ module pmu_tb;
     return p;
   endfunction
 
-  // Counter i is preset to 2^48 - 10 and read, and ten events wrap it 70
-  // cycles after the read, which leaves time to aim a clear at the set. A write of 1 to its flag is then aimed at the core edge
-  // that sets the flag. The set is seen on irq. The next one is predicted
-  // from the last, one background update period (96 cycles plus 2 for every
-  // counter access to the bank) later, corrected by the error of the last
-  // prediction for the same kind of trial, since the schedule of a trial is
-  // fixed against the prediction. Odd trials add a read of a neighbour to
-  // move the set against the register port.
+  // Counter i is preset to 2^48 - 10 and read, and ten events wrap it 17.5
+  // reg_clk periods after the read, which leaves time to aim a clear at the
+  // set. A write of 1 to its flag is then aimed at the core edge that sets
+  // the flag. The set is seen on irq. The next one is predicted from the
+  // last, one background update period (96 cycles plus 2 for every counter
+  // access to the bank) later, corrected by the error of the last prediction
+  // for the same kind of trial. The read, the preset and, in odd trials, a
+  // read of a neighbour before them are aimed 18 reg_clk periods apart, so
+  // that the schedule of a trial is fixed against the prediction and the
+  // neighbour moves the set against the register port.
   task automatic clear_meets_wrap(int t, int i, int trials);
     int line;
     longint seen = 0;
     longint error [2];
     bit learned [2];
     int reached = 0;
+    longint step = longint'(18.0 * reg_period / period);
+    longint gap = longint'(17.5 * reg_period / period);
     set_evsel(t, i, 1'b1, 20);
     set_irqen(t, i, 1'b1);
     line = line_of(t);
@@ -1246,31 +1536,32 @@ module pmu_tb;
       longint plan = 0;
       longint target = 0;
       longint clear_e0 = 0;
+      longint read_e0;
       bit [63:0] flags;
       bit high_after_wrap;
       if (seen > 0) begin
         plan = seen + 2 * (2 + longint'(extra));
-        while (plan - 150 - 64 * longint'(extra) < cyc + 30) plan += 2 * BANK_WORDS;
+        while (in_phase(t, plan - 16 - gap - step * (1 + extra)) < earliest_e0() + 8) plan += FOLD_ROUND;
         target = learned[extra] ? plan + error[extra] : plan;
-        raise_at_cycle = plan - 150 - 64 * longint'(extra) - 9;
+        read_e0 = in_phase(t, plan - 16 - gap);
+        if (extra == 1) aimed_access(1'b0, t, i ^ 1, '0, in_phase(t, read_e0 - 2 * step));
+        aimed_access(1'b1, t, i, {16'h0, COUNT_MASK - 48'd9}, in_phase(t, read_e0 - step));
+      end else begin
+        if (extra == 1) check_read(counter_addr(t, i ^ 1));
+        preset(t, i, 9);
+        read_e0 = in_phase(t, earliest_e0());
       end
-      if (extra == 1) check_read(counter_addr(t, i ^ 1));
-      preset(t, i, 9);
-      raise_at_cycle = 0;
-      fork
-        begin
-          @(e0_known);
-          overrides[last_e0 + 70] = event_burst(t, 20, 10);
-        end
-        check_read(counter_addr(t, i));
-      join
-      wrap = last_e0 + 70;
+      overrides[read_e0 + gap] = event_burst(t, 20, 10);
+      aimed_access(1'b0, t, i, '0, read_e0);
+      wrap = read_e0 + gap;
       if (seen > 0) begin
+        bit [63:0] word = '0;
+        bit [63:0] unused;
+        bit acked;
         int offset = (trial / 2 % 5) - 2;
-        raise_at_cycle = target - 4 + longint'(offset) - 9;
-        clear_ovf(t, i);
-        clear_e0 = last_e0;
-        raise_at_cycle = 0;
+        clear_e0 = target - 4 + longint'(offset);
+        word[i % 64] = 1'b1;
+        transfer_at(1'b1, control_addr(t, i / 64), word, 0, clear_e0, unused, acked);
       end
       while (cyc < wrap + longint'(FLAG_INTERVAL) + 12) @(posedge clk);
       high_after_wrap = irq_rise[line] > wrap;
@@ -1324,8 +1615,10 @@ module pmu_tb;
       profile_dense(8'hff);
       map_events(1, 1, 0, 8);
       set_enable(8'hff);
-      bank_phase(phase);
+      measure_grid(1, 1, 0);
+      phase_want = phase;
       clear_meets_wrap(1, 70, 14);
+      phase_want = -1;
       report_latencies($sformatf("phase %0d", phase));
     end
   endtask
@@ -1335,8 +1628,6 @@ module pmu_tb;
   // then follows the fold round: each word is taken once in 2 * BANK_WORDS cycles, and each counter
   // access to the bank delays the later takes by two cycles. Counter accesses are kept clear of the
   // takes, so that each one delays exactly the takes after it.
-  localparam int FOLD_ROUND = 2 * BANK_WORDS;
-  localparam int FLAG_TO_IRQ = 2;   // partition interrupt register, then the irq output register
   localparam int AIM_NONE = 0;
   localparam int AIM_FIRST = 1;     // E0 at the first pin cycle whose read must see the flag
   localparam int AIM_BEFORE = 2;    // E0 one pin cycle earlier
@@ -1350,19 +1641,10 @@ module pmu_tb;
     return take;
   endfunction
 
-  // Transfer whose E0 is exactly pin cycle e0. A falling reg_clk edge must come nine core cycles
-  // ahead of e0, so reg_clk is slipped by whole core periods first.
+  // Transfer whose E0 is exactly pin cycle e0
   task automatic aimed(bit write, bit [11:0] addr, bit [63:0] wdata, longint e0, output bit [63:0] rdata);
     bit acked;
-    int slip;
-    @(negedge reg_clk);
-    slip = int'(((e0 - 9 - cyc) % 4 + 4) % 4);
-    if (slip > 0) slip_reg_clk(slip);
-    if (e0 - 9 <= cyc) mismatch($sformatf("test error: E0 %0d aimed too late at pin cycle %0d", e0, cyc));
-    raise_at_cycle = e0 - 9;
-    transfer(write, addr, wdata, LOOSE, rdata, acked);
-    raise_at_cycle = 0;
-    if (last_e0 != e0) mismatch($sformatf("test error: E0 %0d aimed, %0d reached", e0, last_e0));
+    transfer_at(write, addr, wdata, LOOSE, e0, rdata, acked);
   endtask
 
   // A counter access of the bank at pin cycle e0 or e0 + 1, or just after the next take if that is
@@ -1730,6 +2012,18 @@ module pmu_tb;
   // RESETS
   // A transfer starts and a reset of minimum length is asserted offset core
   // periods after reg_req rises, so that every phase of the handshake is hit.
+  // A sweep runs over 13 reg_clk periods of core cycles, and must outlast
+  // the longest transfer seen.
+  function automatic int transfer_span();
+    return int'(13.0 * reg_period / period);
+  endfunction
+
+  function automatic void check_sweep(string what, int last);
+    if (longint'(last) < transfer_cycles_max)
+      mismatch($sformatf("test error: %s ends %0d core cycles after reg_req rises, a transfer lasts %0d", what, last,
+                         transfer_cycles_max));
+  endfunction
+
   task automatic reset_in_transfer(bit core, bit reg_side, int offset, bit keep,
                                    bit write, bit [11:0] addr, bit [63:0] wdata);
     bit [63:0] data;
@@ -1739,7 +2033,9 @@ module pmu_tb;
       begin
         @(req_rose);
         #((offset + 0.35) * period);
-        pulse_reset(core, reg_side, 12.0 * period);
+        if (verbose) $display("RESET %s%s at offset %0d, pin cycle %0d, time %0.4f, last E0 %0d", core ? "core" : "",
+                              reg_side ? " register" : "", offset, cyc, $realtime, last_e0);
+        pulse_reset(core, reg_side);
       end
     join
   endtask
@@ -1782,7 +2078,7 @@ module pmu_tb;
     preset(3, CYCLE_COUNTER, 4);
     cycles(FLAG_INTERVAL + 10);
     off_edge();
-    pulse_reset(1, 0, 12.0 * period);
+    pulse_reset(1, 0);
     after_core_reset();
 
     // threads disabled and flags set, then a core reset
@@ -1794,7 +2090,7 @@ module pmu_tb;
     set_enable(8'h00);
     cycles(400);
     off_edge();
-    pulse_reset(1, 0, 12.0 * period);
+    pulse_reset(1, 0);
     after_core_reset();
     for (int t = 0; t < 8; t++) begin
       check_read(counter_addr(t, CYCLE_COUNTER));
@@ -1803,7 +2099,7 @@ module pmu_tb;
 
     // every phase of a transfer
     profile_busy();
-    for (int offset = 0; offset < 52; offset += 1) begin
+    for (int offset = 0; offset < transfer_span(); offset += 1) begin
       bit write = offset % 3 == 1;
       int t = rng.below(8);
       int w = rng.below(24);
@@ -1816,18 +2112,19 @@ module pmu_tb;
       reset_in_transfer(1, 0, offset, offset % 5 == 2, write, addr, rng.next() & 64'h0000_7fff_ffff_ffff);
       after_core_reset();
     end
+    check_sweep("the core reset sweep", transfer_span() - 1);
 
     // a reset held through two transfer attempts and released while reg_req is high
     fork
       begin
         bit [63:0] data;
         bit acked;
-        #(30.0 * period);
+        #(7.5 * reg_period);
         transfer(1'b0, ROUTE_ADDR, '0, LOOSE | KEEP | MAY_DROP, data, acked);
       end
       begin
         off_edge();
-        pulse_reset(1, 0, 60.0 * period);
+        pulse_reset_for(1, 0, 15.0 * reg_period);
       end
     join
     after_core_reset();
@@ -1843,13 +2140,13 @@ module pmu_tb;
 
     // mid-traffic: counting and flags carry on
     off_edge();
-    pulse_reset(0, 1, 12.0 * period);
+    pulse_reset(0, 1);
     rd_loose(counter_addr(2, CYCLE_COUNTER), data);
     repeat (6) random_read(8'hff);
     check_read(control_addr(1, 0));
 
     // every phase of a transfer; writes go to the disabled thread 3
-    for (int offset = 0; offset < 52; offset += 1) begin
+    for (int offset = 0; offset < transfer_span(); offset += 1) begin
       bit write = offset % 2 == 1;
       int i = rng.below(COUNTERS);
       int t = rng.below(8);
@@ -1858,11 +2155,12 @@ module pmu_tb;
       rd_loose(addr, data);
       random_read(8'hff);
     end
+    check_sweep("the register reset sweep", transfer_span() - 1);
 
     // a read in flight at the reset, then another counter of the same thread
     write_counter(3, 10, 64'h1111);
     write_counter(3, 90, 64'h2222);
-    for (int offset = 0; offset < 44; offset += 3) begin
+    for (int offset = 0; offset < transfer_span() - 8; offset += 3) begin
       reset_in_transfer(0, 1, offset, 0, 1'b0, counter_addr(3, 10), '0);
       rd_loose(counter_addr(3, 90), data);
       rd_loose(counter_addr(3, 10), data);
@@ -1871,7 +2169,7 @@ module pmu_tb;
     // a register reset while the memory initialization holds an access
     for (int k = 0; k < 6; k++) begin
       off_edge();
-      pulse_reset(1, 0, 12.0 * period);
+      pulse_reset(1, 0);
       fork
         begin
           bit acked;
@@ -1879,7 +2177,7 @@ module pmu_tb;
         end
         begin
           #((10.0 + 9.0 * k) * period);
-          pulse_reset(0, 1, 12.0 * period);
+          pulse_reset(0, 1);
         end
       join
       rd_loose(counter_addr(k, CYCLE_COUNTER), data);
@@ -1892,14 +2190,15 @@ module pmu_tb;
   endtask
 
   task automatic both_resets(int order, real gap);
+    if (gap >= reset_length()) gap = 0.5 * reset_length();
     off_edge();
     case (order)
-      0: pulse_reset(1, 1, 12.0 * period);
+      0: pulse_reset(1, 1);
       1: begin
         assert_reset(1, 0);
         #(gap);
         assert_reset(0, 1);
-        #(12.0 * period - gap);
+        #(reset_length() - gap);
         release_reset(1, 0);
         #(gap);
         release_reset(0, 1);
@@ -1908,15 +2207,15 @@ module pmu_tb;
         assert_reset(0, 1);
         #(gap);
         assert_reset(1, 0);
-        #(12.0 * period - gap);
+        #(reset_length() - gap);
         release_reset(0, 1);
         #(gap);
         release_reset(1, 0);
       end
       default: begin
-        pulse_reset(0, 1, 12.0 * period);
+        pulse_reset(0, 1);
         #(gap);
-        pulse_reset(1, 0, 12.0 * period);
+        pulse_reset(1, 0);
       end
     endcase
   endtask
@@ -1928,7 +2227,7 @@ module pmu_tb;
       after_core_reset();
     end
     profile_busy();
-    for (int offset = 0; offset < 52; offset += 2) begin
+    for (int offset = 0; offset < transfer_span(); offset += 2) begin
       int t;
       int i;
       set_enable(8'(rng.next()));
@@ -1937,6 +2236,7 @@ module pmu_tb;
       reset_in_transfer(1, 1, offset, offset % 6 == 4, offset % 3 == 0, counter_addr(t, i), rng.next());
       after_core_reset();
     end
+    check_sweep("the sweep of both resets", transfer_span() - 2);
   endtask
 
   // RANDOM MIX
@@ -1976,7 +2276,7 @@ module pmu_tb;
           occ_style = rng.below(3);
         end
         default: if (rng.chance(15)) begin
-          reset_in_transfer(0, 1, rng.below(48), 0, 1'b0, counter_addr(t, i), '0);
+          reset_in_transfer(0, 1, rng.below(transfer_span() - 4), 0, 1'b0, counter_addr(t, i), '0);
           check_read(counter_addr(t, CYCLE_COUNTER));
         end else check_read(control_addr(t, 0));
       endcase
@@ -2012,7 +2312,7 @@ module pmu_tb;
     hold_pins = '0;
     occ_style = 0;
     off_edge();
-    pulse_reset(1, 1, 20.0 * period);
+    pulse_reset(1, 1);
     check_read(STATUS_ADDR);
   endtask
 
@@ -2032,6 +2332,7 @@ module pmu_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("timeout_ns=%f", timeout_ns));
     verbose = $test$plusargs("verbose");
+    reset_short = $test$plusargs("reset_short");
     model = new();
     rng = new(seed);
     for (int t = 0; t < 8; t++)

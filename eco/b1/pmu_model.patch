@@ -37,7 +37,7 @@
        end
      endfunction
  
-@@ -177,6 +184,16 @@
+@@ -178,6 +185,16 @@
      longint enable_at[$];
      bit [7:0] enable_value[$];
  
@@ -54,7 +54,7 @@
      // EVSEL and the counters that each code feeds
      bit [6:0] evsel [THREADS][COUNTERS];
      byte code_list [THREADS][CODES][EVENT_COUNTERS];
-@@ -242,6 +259,14 @@
+@@ -243,6 +260,14 @@
        enable_written = 0;
        enable_at.delete();
        enable_value.delete();
@@ -69,7 +69,7 @@
        route = ROUTE_RESET;
        route_before = ROUTE_RESET;
        route_unsure = 0;
-@@ -318,19 +343,19 @@
+@@ -319,19 +344,19 @@
          for (int j = 0; j < LANES; j++) begin
            int cat = category(pins.slot_valid[8*s + j], pins.slot_status[64*s + 8*j +: 8]);
            int t = charged_thread(pins, s, j);
@@ -92,7 +92,7 @@
              for (int k = 0; k < code_size[t][code]; k++) begin
                add(t, int'(code_list[t][code][k]), 1, n);
                counted_events++;
-@@ -340,8 +365,9 @@
+@@ -341,8 +366,9 @@
        end
      endfunction
  
@@ -104,7 +104,7 @@
      function void step(longint n, pin_cycle_t pins);
        last_cycle = n;
        while (enable_at.size() > 0 && enable_at[0] <= n) begin
-@@ -349,6 +375,8 @@
+@@ -350,6 +376,8 @@
          void'(enable_at.pop_front());
          void'(enable_value.pop_front());
        end
@@ -113,7 +113,7 @@
        foreach (active[k])
          if (active[k].e0 == n && active[k].kind != KIND_COUNTER) sample_control(active[k], n);
        count_cycle(pins, n);
-@@ -366,6 +394,67 @@
+@@ -367,6 +395,67 @@
        envelope(n);
      endfunction
  
@@ -181,7 +181,7 @@
      function void settle_flags(longint n);
        for (int t = 0; t < THREADS; t++) begin
          if (ovf_live[t] > 0)
-@@ -450,6 +539,10 @@
+@@ -451,6 +540,10 @@
            route = a.wdata[23:0];
            route_unsure = 1;
          end
@@ -192,7 +192,7 @@
          default: ;
        endcase
      endfunction
-@@ -653,6 +746,11 @@
+@@ -651,6 +744,11 @@
          REG_ENABLE: expect_value = {56'h0, enable_written};
          REG_ROUTE: expect_value = {40'h0, route};
          REG_STATUS: expect_value = 64'h1;
@@ -204,7 +204,7 @@
          default: ;
        endcase
        if (((rdata ^ expect_value) & ~dont_care) != 0)
-@@ -745,6 +843,11 @@
+@@ -743,6 +841,11 @@
        return enable_written;
      endfunction
  

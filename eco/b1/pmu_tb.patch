@@ -1,6 +1,6 @@
 --- a/tb/pmu_tb.sv
 +++ b/tb/pmu_tb.sv
-@@ -359,6 +359,7 @@
+@@ -476,6 +476,7 @@
    localparam bit [11:0] ENABLE_ADDR = 12'h8f0;
    localparam bit [11:0] ROUTE_ADDR = 12'h8f1;
    localparam bit [11:0] STATUS_ADDR = 12'h8f2;
@@ -8,7 +8,7 @@
    localparam int QUIET_GAP = 4;     // idle reg_clk cycles before an exactly timed request
  
    // transfer options
-@@ -1639,6 +1640,7 @@
+@@ -1921,6 +1922,7 @@
      check_read(ENABLE_ADDR);
      check_read(ROUTE_ADDR);
      check_read(STATUS_ADDR);
@@ -16,7 +16,7 @@
    endtask
  
    function automatic bit [11:0] unmapped_addr();
-@@ -1652,7 +1654,7 @@
+@@ -1934,7 +1936,7 @@
          t = 1 + rng.below(7);
          return control_addr(t, 'hf0 + rng.below(16));
        end
@@ -25,7 +25,7 @@
      endcase
    endfunction
  
-@@ -1984,6 +1986,641 @@
+@@ -2284,6 +2286,644 @@
      for (int t = 0; t < 8; t++) check_read(control_addr(t, 0));
    endtask
  
@@ -133,7 +133,10 @@
 +      longint first;
 +      bit [63:0] enable_word = {56'h0, model.enable_latest() ^ 8'(1 << t)};
 +      bit [63:0] freeze_word = {48'h0, 8'h00, frozen_latest() ^ 8'(1 << t)};
-+      if (k % 4 == 0) slip_reg_clk(1 + k / 4);
++      if (k % 4 == 0) begin
++        reg_slip = longint'(1 + k / 4) * period_units;
++        repeat (2) @(posedge reg_clk);
++      end
 +      if (k % 2 == 0) begin
 +        wr_loose(ENABLE_ADDR, enable_word);
 +        first = last_e0;
@@ -419,10 +422,10 @@
 +
 +    // the register reset leaves FREEZE and the frozen threads
 +    off_edge();
-+    pulse_reset(0, 1, 12.0 * period);
++    pulse_reset(0, 1);
 +    check_read(FREEZE_ADDR);
 +    read_cycles(8'hff);
-+    for (int offset = 0; offset < 44; offset += 3) begin
++    for (int offset = 0; offset < transfer_span() - 8; offset += 3) begin
 +      reset_in_transfer(0, 1, offset, 0, 1'b0, FREEZE_ADDR, '0);
 +      check_read(FREEZE_ADDR);
 +    end
@@ -436,7 +439,7 @@
 +    set_freeze(8'h0b, 8'hf4);
 +    check_read(FREEZE_ADDR);
 +    off_edge();
-+    pulse_reset(1, 0, 12.0 * period);
++    pulse_reset(1, 0);
 +    check_read(FREEZE_ADDR);
 +    after_core_reset();
 +    map_all_threads(1, 0, 8);
@@ -667,7 +670,7 @@
    task automatic run_test(string name);
      case (name)
        "workload": test_workload();
-@@ -1999,6 +2636,14 @@
+@@ -2299,6 +2939,14 @@
        "random": test_random();
        "irq_enable": test_irq_enable();
        "flag_bound": test_flag_bound();
