@@ -62,7 +62,7 @@
       "+test=regs,freeze_regs +seed=7",
       "+test=core_reset,freeze_reset +seed=8",
       "+test=reg_reset,freeze_writes +seed=9",
-      "+test=both_reset +seed=10",
+      "+test=both_reset,freeze_shared +seed=10",
       "+test=random,freeze_irq +seed=11",
       "+test=random,freeze_skid +seed=12"
     ],

@@ -328,6 +328,8 @@ module pmu_tb;
   realtime core_reset_at = -1000.0;
   pmu_access serving = null;        // access started and not yet finished
   realtime serving_e0_time = 0;
+  int port_stage = 0;               // 0 idle, 1 raised, 2 past edge r + 1, 3 acknowledged
+  int reset_met = -1;               // where the last register reset met a transfer, as below
   realtime reg_reset_at = -1000.0;
   realtime quiet_at = 0;
   bit checking = 0;
@@ -374,6 +376,8 @@ module pmu_tb;
       // A write whose E0 is still ahead may or may not be sampled.
       if (serving != null && serving.write && rst_n === 1'b1 && (!serving.exact || $realtime < serving_e0_time))
         model.mark_maybe(serving);
+      // 0 before edge r + 1, 1 from r + 1 to E0, 2 from E0, 3 after reg_ack or with the port idle
+      reset_met = port_stage == 1 ? 0 : port_stage == 2 ? ($realtime < serving_e0_time ? 1 : 2) : 3;
     end
     reset_epoch++;
   endtask
@@ -641,6 +645,7 @@ module pmu_tb;
     reg_we = write;
     reg_wdata = wdata;
     reg_req = 1'b1;
+    port_stage = 1;
     if (verbose) $display("START %0d %s at pin cycle %0d%s", a.id, a.describe(), cyc, exact ? "" : ", port not quiet");
     last_req_rise = $realtime;
     rise_cycle = cyc;
@@ -661,6 +666,7 @@ module pmu_tb;
       started = 1;
       serving = a;
       serving_e0_time = e0_time;
+      port_stage = 2;
       last_e0 = a.e0;
       if (aim > 0 && a.e0 != aim) mismatch($sformatf("test error: E0 %0d aimed, %0d reached", aim, a.e0));
       if (locked && phase_of(addr, a.e0) != 1'(phase_want))
@@ -747,6 +753,7 @@ module pmu_tb;
                  a.exact ? "" : " or later", latency, rdata);
       error = model.finish(a, rdata, latest_e0);
       serving = null;
+      port_stage = 3;
       if (error != "") mismatch(error);
     end
 
@@ -773,6 +780,7 @@ module pmu_tb;
       if (requests.size() > 0 && port_ready(requests[0])) begin
         request = requests.pop_front();
         serve(request);
+        port_stage = 0;
         request.done = 1;
       end
     end
@@ -1892,6 +1900,25 @@ module pmu_tb;
       wr(control_addr(t, 8), 64'h3);
       check_read(control_addr(t, 8));
     end
+
+    // every bank of every partition: all ones and all zeros stored and read
+    // back clean, then each check bit inverted alone
+    for (int t = 0; t < 8; t++)
+      for (int bank = 0; bank < 2; bank++) begin
+        int i = BANK_WORDS * bank + rng.below(BANK_WORDS);
+        write_counter(t, i, {16'h0, COUNT_MASK});
+        check_read(counter_addr(t, i));
+        write_counter(t, i, 64'h0);
+        check_read(counter_addr(t, i));
+        check_read(control_addr(t, 8));
+        for (int b = 48; b < 55; b++) begin
+          wr(control_addr(t, 9), {1'b1, 6'h0, 1'(bank), 1'b0, one_bit(b)});
+          write_counter(t, i, {16'h0, random_count()});
+          check_read(counter_addr(t, i));
+          check_read(control_addr(t, 8));
+          wr(control_addr(t, 8), 64'h3);
+        end
+      end
 
     // every bit position of the stored word, once in each bank of thread 0
     for (int bank = 0; bank < 2; bank++) begin

@@ -37,7 +37,7 @@
        end
      endfunction
  
-@@ -178,6 +185,16 @@
+@@ -178,6 +185,19 @@
      longint enable_at[$];
      bit [7:0] enable_value[$];
  
@@ -50,16 +50,20 @@
 +    bit [7:0] irq_seen [8];
 +    bit [7:0] freeze_history [8];
 +    longint freeze_edge;
++    int irq_freezes;                  // FRZ bits that interrupts have set
++    bit freeze_either;                // a register reset met a FREEZE write, which may or may not land
++    bit [15:0] freeze_other;
 +
      // EVSEL and the counters that each code feeds
      bit [6:0] evsel [THREADS][COUNTERS];
      byte code_list [THREADS][CODES][EVENT_COUNTERS];
-@@ -243,6 +260,14 @@
+@@ -243,6 +263,15 @@
        enable_written = 0;
        enable_at.delete();
        enable_value.delete();
 +      freeze = 0;
 +      frozen = 0;
++      freeze_either = 0;
 +      freeze_at.delete();
 +      freeze_value.delete();
 +      for (int k = 0; k < 8; k++) begin
@@ -69,7 +73,7 @@
        route = ROUTE_RESET;
        route_before = ROUTE_RESET;
        route_unsure = 0;
-@@ -319,19 +344,19 @@
+@@ -319,19 +348,19 @@
          for (int j = 0; j < LANES; j++) begin
            int cat = category(pins.slot_valid[8*s + j], pins.slot_status[64*s + 8*j +: 8]);
            int t = charged_thread(pins, s, j);
@@ -92,7 +96,7 @@
              for (int k = 0; k < code_size[t][code]; k++) begin
                add(t, int'(code_list[t][code][k]), 1, n);
                counted_events++;
-@@ -341,8 +366,9 @@
+@@ -341,8 +370,9 @@
        end
      endfunction
  
@@ -104,7 +108,7 @@
      function void step(longint n, pin_cycle_t pins);
        last_cycle = n;
        while (enable_at.size() > 0 && enable_at[0] <= n) begin
-@@ -350,6 +376,8 @@
+@@ -350,6 +380,8 @@
          void'(enable_at.pop_front());
          void'(enable_value.pop_front());
        end
@@ -113,7 +117,7 @@
        foreach (active[k])
          if (active[k].e0 == n && active[k].kind != KIND_COUNTER) sample_control(active[k], n);
        count_cycle(pins, n);
-@@ -367,6 +395,67 @@
+@@ -367,6 +399,68 @@
        envelope(n);
      endfunction
  
@@ -129,6 +133,7 @@
 +        void'(freeze_value.pop_front());
 +      end
 +      armed = freeze[15:8];
++      irq_freezes += $countones(armed & irq_seen[int'((m + 9 - longint'(FREEZE_LAG)) % 8)] & ~freeze[7:0]);
 +      freeze[7:0] |= armed & irq_seen[int'((m + 9 - longint'(FREEZE_LAG)) % 8)];
 +      freeze_history[int'(m % 8)] = freeze[7:0];
 +      foreach (active[k]) begin
@@ -181,7 +186,20 @@
      function void settle_flags(longint n);
        for (int t = 0; t < THREADS; t++) begin
          if (ovf_live[t] > 0)
-@@ -451,6 +540,10 @@
+@@ -400,6 +494,12 @@
+       int t = a.thread;
+       if (!a.write) return;
+       a.applied = 1;
++      if (a.maybe && a.register == REG_FREEZE) begin
++        // the next read of FREEZE tells which
++        freeze_either = 1;
++        freeze_other = a.wdata[15:0];
++        return;
++      end
+       if (a.maybe) begin
+         $display("MODEL WARNING control %s may have been dropped by a reset; applied", a.describe());
+       end
+@@ -451,6 +551,10 @@
            route = a.wdata[23:0];
            route_unsure = 1;
          end
@@ -192,7 +210,7 @@
          default: ;
        endcase
      endfunction
-@@ -651,6 +744,11 @@
+@@ -651,6 +755,22 @@
          REG_ENABLE: expect_value = {56'h0, enable_written};
          REG_ROUTE: expect_value = {40'h0, route};
          REG_STATUS: expect_value = 64'h1;
@@ -200,11 +218,22 @@
 +          expect_value = a.top_value;
 +          dont_care = a.top_dont_care;
 +          if (!a.top_sampled) dont_care = 64'hffff;
++          if (freeze_either) begin
++            freeze_either = 0;
++            if (rdata[63:16] == 0 && ((rdata[15:0] ^ freeze_other) & ~dont_care[15:0]) == 0) begin
++              freeze = freeze_other;
++              for (int k = 0; k < 8; k++) freeze_history[k] = freeze_other[7:0];
++              return "";
++            end
++            if (((rdata ^ expect_value) & ~dont_care) != 0)
++              return $sformatf("%s returned 0x%016h, expected 0x%04h or 0x%04h after a register reset met a FREEZE write",
++                               a.describe(), rdata, expect_value[15:0], freeze_other);
++          end
 +        end
          default: ;
        endcase
        if (((rdata ^ expect_value) & ~dont_care) != 0)
-@@ -743,6 +841,11 @@
+@@ -743,6 +863,11 @@
        return enable_written;
      endfunction
  

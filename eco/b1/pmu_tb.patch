@@ -1,6 +1,6 @@
 --- a/tb/pmu_tb.sv
 +++ b/tb/pmu_tb.sv
-@@ -476,6 +476,7 @@
+@@ -480,6 +480,7 @@
    localparam bit [11:0] ENABLE_ADDR = 12'h8f0;
    localparam bit [11:0] ROUTE_ADDR = 12'h8f1;
    localparam bit [11:0] STATUS_ADDR = 12'h8f2;
@@ -8,7 +8,7 @@
    localparam int QUIET_GAP = 4;     // idle reg_clk cycles before an exactly timed request
  
    // transfer options
-@@ -1921,6 +1922,7 @@
+@@ -1948,6 +1949,7 @@
      check_read(ENABLE_ADDR);
      check_read(ROUTE_ADDR);
      check_read(STATUS_ADDR);
@@ -16,7 +16,7 @@
    endtask
  
    function automatic bit [11:0] unmapped_addr();
-@@ -1934,7 +1936,7 @@
+@@ -1961,7 +1963,7 @@
          t = 1 + rng.below(7);
          return control_addr(t, 'hf0 + rng.below(16));
        end
@@ -25,10 +25,59 @@
      endcase
    endfunction
  
-@@ -2284,6 +2286,644 @@
-     for (int t = 0; t < 8; t++) check_read(control_addr(t, 0));
+@@ -2267,6 +2269,9 @@
    endtask
  
+   // RANDOM MIX
++  int armed_writes = 0;
++  int freeze_writes = 0;
++
+   task automatic test_random();
+     profile_busy();
+     map_all_threads(5, 3, 64);
+@@ -2274,7 +2279,7 @@
+     repeat (240) begin
+       int t = rng.below(8);
+       int i = rng.below(COUNTERS);
+-      case (rng.below(16))
++      case (rng.below(18))
+         0, 1, 2, 3: check_read(counter_addr(t, i));
+         4: begin
+           bit [63:0] data;
+@@ -2292,7 +2297,8 @@
+           preset(t, i, rng.below(40));
+         end
+         9: clear_ovf(t, i);
+-        10: if (rng.chance(30)) set_route(24'(rng.next())); else check_read(ROUTE_ADDR);
++        10: if (rng.chance(30) && armed_latest() == 0) set_route(rng.chance(50) ? 24'(rng.next()) : permuted_route());
++            else check_read(ROUTE_ADDR);
+         11: check_read(control_addr(t, rng.below(10)));
+         12: check_read(control_addr(t, 'h10 + rng.below(24)));
+         13: if (rng.chance(20)) inject_case(t, i, one_bit(rng.below(55)), 0);
+@@ -2302,6 +2308,15 @@
+           if (rng.chance(50)) profile_dense(8'(rng.next()) | 8'h10);
+           occ_style = rng.below(3);
+         end
++        16: begin
++          bit [7:0] armed = 8'(rng.next()) & alone_threads();
++          if (rng.chance(50)) armed = 8'h00;
++          set_freeze(8'(rng.next()) & 8'(rng.next()), armed);
++          if (armed != 0) armed_writes++;
++          else freeze_writes++;
++        end
++        17: if (rng.chance(50)) set_freeze(8'h00, armed_latest() & 8'(rng.next()));
++            else check_read(FREEZE_ADDR);
+         default: if (rng.chance(15)) begin
+           reset_in_transfer(0, 1, rng.below(transfer_span() - 4), 0, 1'b0, counter_addr(t, i), '0);
+           check_read(counter_addr(t, CYCLE_COUNTER));
+@@ -2309,6 +2324,781 @@
+       endcase
+     end
+     for (int t = 0; t < 8; t++) check_read(control_addr(t, 0));
++    $display("NOTE random: %0d FREEZE writes with FRZ_ON_IRQ bits, %0d without, %0d threads frozen by their interrupts",
++             armed_writes, freeze_writes, model.irq_freezes);
++  endtask
++
 +  // FREEZE
 +
 +  // Each thread's interrupt, as the irq lines show it, goes to the model's
@@ -92,6 +141,35 @@
 +    set_irqen(t, CYCLE_COUNTER, 1'b0);
 +    cycles(IRQ_LAG + 2);
 +  endtask
++
++  // Threads that share their irq line with no other. Only these are armed in
++  // the random test, which writes no route while any thread is armed, so
++  // that each armed thread's line shows its own interrupt.
++  function automatic bit [7:0] alone_threads();
++    bit [7:0] alone = 0;
++    if (model.route_unsure) return 0;
++    for (int t = 0; t < 8; t++) begin
++      alone[t] = 1;
++      for (int u = 0; u < 8; u++)
++        if (u != t && model.route[3*u +: 3] == model.route[3*t +: 3]) alone[t] = 0;
++    end
++    return alone;
++  endfunction
++
++  // A line for each thread, in random order
++  function automatic bit [23:0] permuted_route();
++    int lines [8];
++    bit [23:0] route = 0;
++    for (int t = 0; t < 8; t++) lines[t] = t;
++    for (int t = 7; t > 0; t--) begin
++      int u = rng.below(t + 1);
++      int line = lines[t];
++      lines[t] = lines[u];
++      lines[u] = line;
++    end
++    for (int t = 0; t < 8; t++) route[3*t +: 3] = 3'(lines[t]);
++    return route;
++  endfunction
 +
 +  // SOFTWARE FREEZE
 +  task automatic test_freeze();
@@ -410,7 +488,112 @@
 +    set_irqen(t, i, 1'b0);
 +  endtask
 +
++  // TWO THREADS ON ONE LINE
++  // Threads 1 and 5 share line 1. A thread's own interrupt freezes it, and a
++  // wrap of the other thread only raises the line. Every case starts with
++  // the line low, so the rise shows the wrapping thread's interrupt.
++  task automatic shared_wrap(int t, int i, bit [7:0] threads);
++    longint wrap;
++    longint rise;
++    if (irq[line_of(t)] !== 1'b0) mismatch($sformatf("test error: irq line %0d high before a wrap", line_of(t)));
++    preset(t, i, 0);
++    wrap = cyc + 10 + rng.below(60);
++    event_wrap(t, i, wrap);
++    wait_rise(t, wrap, rise);
++    if (armed_latest()[t]) check_skid(t, wrap, rise);
++    cycles(rng.below(30));
++    check_read(FREEZE_ADDR);
++    read_cycles(threads);
++    check_read(counter_addr(t, i));
++    read_cycles(threads);
++  endtask
++
++  task automatic test_freeze_shared();
++    int a = 1;
++    int b = 5;
++    int i = FIRST_EVENT + 11;
++    bit [7:0] both = 8'(1 << a) | 8'(1 << b);
++    bit [23:0] lines = ROUTE_RESET;
++    profile_dense(8'hff);
++    map_all_threads(1, 0, 8);
++    set_enable(8'hff);
++    lines[3*b +: 3] = 3'(a);
++    set_route(lines);
++    set_evsel(a, i, 1'b1, 24 + a);
++    set_evsel(b, i, 1'b1, 24 + b);
++    set_irqen(a, i, 1'b1);
++    set_irqen(b, i, 1'b1);
++
++    // both armed: a wraps and a alone stops
++    set_freeze(8'h00, both);
++    shared_wrap(a, i, both);
++
++    // a's flag cleared and the line low again: b wraps and stops, a stays frozen
++    clear_ovf(a, i);
++    cycles(IRQ_LAG + 2);
++    shared_wrap(b, i, both);
++    clear_ovf(b, i);
++    cycles(IRQ_LAG + 2);
++    set_freeze(8'h00, 8'h00);
++    read_cycles(both);
++
++    // only b armed: a's wrap raises the shared line and stops neither
++    set_freeze(8'h00, 8'(1 << b));
++    shared_wrap(a, i, both);
++    cycles(60);
++    read_cycles(both);
++    clear_ovf(a, i);
++    cycles(IRQ_LAG + 2);
++
++    // only a armed: b's wrap stops neither
++    set_freeze(8'h00, 8'(1 << a));
++    shared_wrap(b, i, both);
++    clear_ovf(b, i);
++    set_freeze(8'h00, 8'h00);
++    set_irqen(a, i, 1'b0);
++    set_irqen(b, i, 1'b0);
++    set_route(ROUTE_RESET);
++    read_cycles(both);
++    if (irq_unsure_cycles > 0) mismatch($sformatf("test error: armed thread interrupt unknown in %0d cycles", irq_unsure_cycles));
++  endtask
++
 +  // RESETS WITH FREEZE SET AND ARMED
++  // A register reset in every core cycle of a FREEZE write. The write moves
++  // FRZ only for the disabled threads 4 to 7, and no interrupt is high, so
++  // FREEZE alone shows whether it landed: never before edge r + 1, always
++  // from E0, and either way between.
++  task automatic reset_meets_freeze_write();
++    int landed [4];
++    int kept [4];
++    int window [4];
++    string names [4] = '{"before edge r + 1", "from r + 1 to E0", "from E0", "after reg_ack"};
++    set_enable(8'h0f);
++    for (int k = 0; k < 4; k++) begin
++      landed[k] = 0;
++      kept[k] = 0;
++      window[k] = -1;
++    end
++    for (int offset = 0; offset < transfer_span(); offset++) begin
++      bit [15:0] old_value = model.freeze_latest();
++      bit [15:0] new_value = {8'(rng.next()), 4'(rng.next()), old_value[3:0]};
++      bit [63:0] data;
++      int where;
++      if (new_value == old_value) new_value[7] = ~new_value[7];
++      reset_in_transfer(0, 1, offset, 0, 1'b1, FREEZE_ADDR, {48'(rng.next()), new_value});
++      where = reset_met;
++      rd(FREEZE_ADDR, data);
++      if (data[15:0] == new_value) landed[where]++;
++      else kept[where]++;
++      if (window[where] < 0) window[where] = offset;
++      read_cycles(8'h0f);
++    end
++    for (int k = 0; k < 4; k++)
++      $display("NOTE register reset against a FREEZE write, %s (from offset %0d): landed %0d, dropped %0d",
++               names[k], window[k], landed[k], kept[k]);
++    set_freeze(8'h01, 8'h90);
++    set_enable(8'hff);
++  endtask
++
 +  task automatic test_freeze_reset();
 +    profile_dense(8'hff);
 +    map_all_threads(1, 0, 8);
@@ -433,6 +616,7 @@
 +    lower_interrupt(4);
 +    set_freeze(8'h01, 8'h90);
 +    read_cycles(8'hb1);
++    reset_meets_freeze_write();
 +
 +    // the core reset clears it, with an armed thread's interrupt high
 +    raise_interrupt(2);
@@ -665,12 +849,10 @@
 +    set_freeze(8'h00, 8'h00);
 +    set_enable(8'hff);
 +    read_cycles(8'hff);
-+  endtask
-+
+   endtask
+ 
    task automatic run_test(string name);
-     case (name)
-       "workload": test_workload();
-@@ -2299,6 +2939,14 @@
+@@ -2326,6 +3116,15 @@
        "random": test_random();
        "irq_enable": test_irq_enable();
        "flag_bound": test_flag_bound();
@@ -682,6 +864,7 @@
 +      "freeze_idle": test_freeze_idle();
 +      "freeze_holder": test_freeze_holder();
 +      "freeze_regs": test_freeze_regs();
++      "freeze_shared": test_freeze_shared();
        default: mismatch($sformatf("unknown test %s", name));
      endcase
    endtask
