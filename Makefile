@@ -267,7 +267,7 @@ clean-part:
 # illegal placement or a cell far from its tap.
 ci-part: place-part check-shift-part
 
-.PHONY: ci signoff-part signoff-top signoff-b1-bench early-part early-top clean-ci
+.PHONY: ci signoff-part signoff-top signoff-b1-bench bench-periods-b1 early-part early-top clean-ci
 
 CI_DIR := $(BUILD)/ci
 # The sign-off legs run alone in CI, so they may take most of the machine.
@@ -289,6 +289,10 @@ signoff-b1-bench: $(B1_SOURCES)
 signoff-top:
 	$(SIGNOFF) signoff/pmu_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_top
 
+# The B1 bench with the core clock at C0's 0.909 ns and reg_clk at 4.0 ns
+bench-periods-b1:
+	$(MAKE) --no-print-directory REVISION=b1 bench-periods BENCH_PERIODS=0.909
+
 early-part: $(PART_PLACE)
 	$(SIGNOFF) signoff/pmu_part.toml --early $(PART_DIR)/place.def --out $(CI_DIR)/early_part
 
@@ -297,8 +301,9 @@ early-top: views-part $(TOP_PLACE)
 
 # Every leg runs, whatever the legs before it gave. Each leg's output goes to
 # the console and to its own log, and the summary to legs.txt.
-CI_LEGS := signoff-part signoff-top signoff-b1-bench ci-part equiv-part early-part early-top \
-    check-floorplan test-check-floorplan slvt-share b0-outline test-compare-pins
+CI_LEGS := signoff-part signoff-top signoff-b1-bench bench-periods-b1 test-bench-faults ci-part \
+    equiv-part early-part early-top check-floorplan test-check-floorplan slvt-share b0-outline \
+    test-compare-pins
 
 ci:
 	@mkdir -p $(CI_DIR)

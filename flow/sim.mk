@@ -14,7 +14,7 @@ SIM_PART_CHAINS := $(PART_DIR)/scan_chains.txt
 SIM_TOP_CHAINS := $(TOP_DIR)/scan_chains.txt
 
 .PHONY: scan-shift-part scan-shift-top xprop-top xprop-top-rtl xprop-top-netlist test-xprop \
-    bench-periods clean-sim
+    bench-periods test-bench-faults prove-survivors clean-sim
 
 # CELL MODELS
 # The netlists use the kit's LVT cells, whose models are wrappers of the RVT
@@ -108,6 +108,34 @@ bench-periods: $(SIM_CELLS) $(SIM_RTL) $(SIM_SRAM) $(BENCH_FILES) $(BENCH_DESIGN
 	python3 scripts/bench_periods.py --design $(BENCH_DESIGN) --periods $(BENCH_PERIODS) \
 	    --jobs $(BENCH_JOBS) --out $(BENCH_PERIOD_DIR) \
 	    --simulate "$(call simulate,$(BENCH_PERIOD_DIR)/files.f,pmu_tb)"
+
+# BENCH FAULTS
+# Each case is a copy of the bench or model with one deliberate error, or a
+# plusarg that breaks a rule of the stimulus, and every case must fail.
+BENCH_FAULT_DIR := $(BUILD)/sim/bench_faults
+BENCH_FAULT_RTL := $(sort $(wildcard rtl/pmu_*.sv))
+
+test-bench-faults: THREADS := 1
+test-bench-faults: $(SIM_CELLS) $(BENCH_FAULT_RTL) $(B1_SOURCES) tb/pmu_tb.sv tb/pmu_model.sv \
+    tests/cases/bench_faults.txt scripts/bench_faults.py
+	python3 scripts/bench_faults.py --cases tests/cases/bench_faults.txt --cells $(SIM_CELLS) \
+	    --rtl $(BENCH_FAULT_RTL) --b1-rtl $(patsubst rtl/pmu_access.sv,$(B1_RTL),$(BENCH_FAULT_RTL)) \
+	    --bench tb --b1-bench $(B1_SOURCE_DIR)/tb --sram $(SIM_SRAM) --out $(BENCH_FAULT_DIR) \
+	    --simulate "$(call simulate,{files},pmu_tb)"
+
+# SURVIVING MUTANTS
+# The proofs behind the written reasons for the mutants that no bench run
+# catches (about 25 minutes, one thread). The early-request bench must pass
+# on the RTL and fail on the copy with mutant 9.
+MUTANT_PROOF_DIR := $(BUILD)/mutant_proofs
+
+prove-survivors: $(SIM_CELLS)
+	CELLS=$(SIM_CELLS) BUILD=$(BUILD) tests/mutants/run.sh
+	$(call run_checked,$(call simulate,$(MUTANT_PROOF_DIR)/sim/original/files.f,request_rise_tb),\
+	    $(MUTANT_PROOF_DIR)/sim/original/sim.log)
+	status=0; $(call simulate,$(MUTANT_PROOF_DIR)/sim/mutant9/files.f,request_rise_tb) \
+	    > $(MUTANT_PROOF_DIR)/sim/mutant9/sim.log 2>&1 || status=$$?; \
+	grep -Eq '^0 passed, 1 failed$$' $(MUTANT_PROOF_DIR)/sim/mutant9/sim.log
 
 # CLEAN
 clean: clean-sim
