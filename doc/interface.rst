@@ -333,8 +333,11 @@ initialization after a core reset runs, E0 waits for its end.
    * - top control register
      - E0 + 1
 
-``reg_ack`` then rises three to four ``reg_clk`` edges later, after the
-result crosses back through a synchronizer.
+``reg_ack`` and ``reg_rdata`` then rise at the third or fourth rising
+``reg_clk`` edge after the core edge that registers the result, once it has
+crossed back through a synchronizer. The read latency from E0 in core cycles
+therefore depends on both periods; with ``clk`` at 1.0 ns and ``reg_clk`` at
+4.0 ns a counter read is answered 17 core cycles after E0 in simulation.
 
 What a counter access covers
 ----------------------------
@@ -385,6 +388,11 @@ Requests that meet
    * - a register reset while ``FREEZE`` is set (B1)
      - ``FREEZE`` keeps its value and frozen threads stay frozen. A
        ``FREEZE`` write that the core domain has sampled takes effect
+   * - a register reset during a ``FREEZE`` write (B1)
+     - the write lands whole or not at all. Asserted before edge r + 1 of
+       the write, the reset drops it. Asserted at or after E0, the write
+       takes effect from pin cycle E0 + 2. In between, either outcome is
+       allowed
 
 Thread t's counters 0 to 47 lie in bank 0 and counters 48 to 95 in bank 1.
 
@@ -497,7 +505,8 @@ Freeze on interrupt
 
 While ``FRZ_ON_IRQ[t]`` and thread t's interrupt are both 1, ``FRZ[t]`` is set
 at the next ``clk`` edge. Thread t's interrupt is the OR of its enabled
-flags, taken before ``IRQ_ROUTE``. The set uses ``FRZ_ON_IRQ`` as a write in
+flags, taken before ``IRQ_ROUTE``, so a wrap can freeze only its own
+thread, whatever other threads share its ``irq`` line. The set uses ``FRZ_ON_IRQ`` as a write in
 the same cycle leaves it, so:
 
 - a write that clears ``FRZ_ON_IRQ[t]`` and ``FRZ[t]`` together unfreezes the
@@ -570,10 +579,14 @@ synchronizer. No transfer is accepted, and ``reg_ack`` stays low, while
 either reset is asserted or its release is being synchronized. If
 ``reg_req`` is high when the port leaves reset, it starts a new transfer.
 
-Each reset must be held low for at least 3 ``reg_clk`` periods and 8
-``clk`` periods, 12 ns at the specified clocks. This covers both
-synchronizers, the reset's pipeline into the partitions, the clock-gate
-latch and two gated edges. The resets may overlap or come in either order.
+Each reset must be held low for at least the longer of 3 ``reg_clk``
+periods and 8 ``clk`` periods. The ``reg_clk`` term covers the register
+side's synchronizer and the clear of ``reg_ack``, and the ``clk`` term covers
+the core side's synchronizer, the reset's pipeline into the partitions, the
+clock-gate latch and two gated edges. The ``reg_clk`` term is the longer one
+whenever ``reg_clk`` is slower than 8/3 of the ``clk`` period, so the minimum
+is 12 ns at the specified clocks and with ``clk`` at 0.909 or 0.833 ns and
+``reg_clk`` at 4.0 ns. The resets may overlap or come in either order.
 
 Interrupt and output values after reset
 ---------------------------------------

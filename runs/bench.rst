@@ -114,18 +114,8 @@ In the second pass the clear now lands an odd number of cycles from the set
 meet of a clear and a set is reached in the first pass only, in 6 trials
 instead of 12.
 
-Survivors of the third run, each still a weakness of the bench:
-
-- ``pmu_regport.sv:60``, ``request`` stuck at 1 in ``request & request_pin``:
-  while ``reg_ack`` is high ``request`` is always 1, so this changes no
-  output that any input can reach. The prover could not show it.
-- ``pmu_part.sv:183`` in partition 7, the reset value of ``sum_valid`` stuck
-  at 1: a response pulse during reset, which the top masks with its own
-  select, so it never reaches a port.
-- ``pmu_part.sv:183`` in partition 2, the non-reset value of ``sum_valid``
-  stuck at 1, so the sum stage counts as valid from the first cycle after
-  reset. The second run's record grouped it with the one above as a reset
-  value, which it is not. Why no run sees it was not analysed in this round.
+Survivors of the third run (``pmu_regport.sv:60`` and ``pmu_part.sv:183``
+twice) are settled in "Surviving mutants" below.
 
 Revision B1
 -----------
@@ -322,10 +312,219 @@ carry most of the evidence for the B1 tests.
 Not covered
 ~~~~~~~~~~~
 
-- Freeze on interrupt with two threads on one ``irq`` line. The model would
-  then fall back on the flags, which are not exact inside their bound, so the
-  tests route every armed thread to a line of its own.
-- A register reset that meets a ``FREEZE`` write. The model applies any write
-  that the core domain may have sampled, so only reads of ``FREEZE`` meet the
-  reset.
-- The random test writes no ``FREEZE``.
+The three cases that this section listed (two threads on one ``irq`` line, a
+register reset meeting a ``FREEZE`` write, ``FREEZE`` in the random test) are
+tested since the bench change below.
+
+Register clock at its own period
+--------------------------------
+
+Revision C0 runs the core clock at 0.909 ns while the register port keeps
+its 4.0 ns clock, and its bench is this bench, held unchanged. The released
+bench could not serve it. It derived ``reg_clk`` as four core periods, aimed
+E0 and chose the bank phase by slipping ``reg_clk`` by whole core periods,
+covered the fold offsets only at a 4:1 ratio, held every reset for 12 core
+periods, and at 1 ps precision its 454.5 ps half period drifted the clocks
+into each other. We rewrote those parts from the interface note, so that the
+bench runs at any core period from 0.8 to 1.0 ns with ``reg_clk`` at its own
+period (``+reg_period_ns``, 4.0 ns by default).
+
+- Time runs on a 100 fs grid. Every ``clk`` edge falls on a whole half
+  picosecond and every ``reg_clk`` edge 0.3 ps past one, so the two clocks
+  never meet for periods given in whole picoseconds, and reset edges fall on
+  a third track. The bench fails if two edges ever meet.
+- Every reset pulse is at the minimum of "Reset behaviour", the longer of 3
+  ``reg_clk`` and 8 ``clk`` periods, and the release of each reset checks
+  how long it was held. Delays of the register side count ``reg_clk``
+  periods.
+- An aimed request computes, from the measured edge times, the stretch of
+  one ``reg_clk`` low phase that puts edge r + 1 0.3 of a core period past
+  ``clk`` edge E0 - 3, and checks that E0 was reached.
+- The bank phase of an access is the parity of its E0 against the takes of
+  its partition, which a wrap shows on ``irq``. The race and overflow tests
+  measure a take in each partition that they use and then raise every
+  counter access in the wanted phase, checking each one.
+- The fold-offset sweep keeps a take grid per bank (one word every other
+  cycle, two cycles later after each counter access), measured from a wrap
+  before each sweep and checked against another wrap after it. Each access
+  is aimed at an E0 and addresses the word that many words past the pointer,
+  so all 48 offsets are met in both phases, by reads and writes (DR-1) and by
+  edge reads with a burst in pin cycles E0 - 2 to E0 + 1 (DR-7).
+- The reset sweeps run over 13 ``reg_clk`` periods of core cycles from the
+  ``reg_req`` rise and must outlast the longest transfer seen.
+- The read latency is counted in core cycles from E0 to the edge that
+  raises ``reg_ack`` and loads ``reg_rdata``, and every access is held to
+  the interface note's rule: ``reg_ack`` at the third or fourth ``reg_clk``
+  edge after the core edge that registers the result (E0 + 7 or 8, E0 + 3,
+  E0 + 1). ``FIGURE read_latency_max`` keeps its name and now gives those
+  core cycles.
+
+Two faults of the released bench showed on the way. It counted one
+``reg_clk`` edge too many in its latency, because the serving process read
+the edge counter before the edge's own process had moved it, so its
+"8 ``reg_clk`` edges" was 7, and the new count shows every exact counter
+read answered 17 core cycles after E0 at 1.0 ns, in both bank phases. And it
+told the model that a register reset might drop a write only at the next
+falling ``reg_clk`` edge, which at 0.833 ns came after E0, so the model had
+already applied a write that the RTL dropped (``test=reg_reset`` at 0.833 ns
+failed on it). The model is now told at the reset.
+
+The new timing moved the random stream of every run, and two mutants of the
+released draw that the ``ecc`` run had caught by chance survived the first
+sign-off run of the new bench (bit 41 of a check-bit generator in partition 4,
+the check-bit error test of a decoder in partition 7). The ``ecc`` test now
+stores all ones and all zeros in every bank of every partition and inverts
+each check bit alone there, and both mutants fail at once::
+
+    MISMATCH ecc ... read 0xc08 (REG_ECC_STATUS[0] of thread 4) returned 0x0000000000000001, expected 0x0000000000000000
+    MISMATCH ecc ... read 0xf08 (REG_ECC_STATUS[0] of thread 7) returned 0x0000000000000002, expected 0x0000000000000001
+
+B1 adds three tests to its patch.
+
+- ``freeze_shared`` (joined to ``both_reset``): threads 1 and 5 share
+  ``irq`` line 1. With both armed, a wrap of thread 1 freezes thread 1 alone;
+  with its flag cleared, a wrap of thread 5 freezes thread 5 and thread 1
+  stays frozen; with one thread armed, a wrap of the other freezes neither.
+  Each case starts with the line low, so the rise is the wrapping thread's
+  interrupt, and the cycle counters of both threads are read exactly.
+- A register reset in every core cycle of a ``FREEZE`` write, in
+  ``freeze_reset``. The write moves ``FRZ`` only for disabled threads and no
+  interrupt is high, so ``FREEZE`` read back shows the outcome, which the
+  bench holds to the window that the reset hit: dropped before edge r + 1,
+  landed from E0, either between (the model keeps both until the read). At
+  1.0 ns the reset dropped the write at offsets 0 to 8 and landed it from
+  offset 9, the three trials between r + 1 and E0 all dropped.
+- ``FREEZE`` writes in the random test, half of them with ``FRZ_ON_IRQ``
+  bits. Only threads that share their line with no other are armed, and no
+  route is written while any thread is armed (half of the route writes are
+  permutations), so each armed thread's line shows its own interrupt.
+  Seeds 11 and 12 made 10 and 4 writes with ``FRZ_ON_IRQ``, 11 and 8
+  without, and 6 and 13 threads were frozen by their interrupts.
+
+Every case that breaks a new rule fails (``make test-bench-faults``, which
+CI runs; ``tests/cases/bench_faults.txt`` holds the copies):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - first mismatch
+   * - ``reg_clk`` phase moved onto a ``clk`` edge
+     - ``workload`` at 1.0 ns
+     - a ``reg_clk`` edge meets a ``clk`` edge
+   * - every reset one ``reg_clk`` period short
+     - ``core_reset`` at 0.909 ns
+     - ``rst_n`` held for 8.0000 ns, under its minimum of 12.0000 ns
+   * - no slip for the bank phase
+     - ``race`` at 0.909 ns
+     - read of counter 48 of thread 6 at E0 27056 missed bank phase 0
+   * - take grid not moved by accesses
+     - ``race`` at 0.909 ns
+     - thread 3 bank 0 took counter 0 at 9625, the grid gives 9623
+   * - model: ``ENABLE`` one cycle early
+     - ``enable`` at 0.833 ns
+     - counter 51 of thread 4 returned 67, expected 68
+   * - model: freeze one cycle late
+     - ``both_reset,freeze_shared`` at 0.909 ns
+     - counter 51 of thread 1 returned 557, expected 558
+   * - model: every armed thread on a high line frozen
+     - ``both_reset,freeze_shared`` at 0.909 ns
+     - ``FREEZE`` returned 0x2202, expected 0x2222
+   * - model: a reset that keeps the write
+     - ``core_reset,freeze_reset`` at 0.909 ns
+     - ``FREEZE`` returned 0x9001, expected 0xbd81
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The three survivors of the released draw change no output under the
+conditions below, which ``make prove-survivors`` shows by equivalence miters
+of the RTL against a mutated copy (``tests/mutants``), from a zero start as
+sign-off assumes, with SymbiYosys on the register port and ABC's property
+engine on the partition. Each miter also fails on a mutant that does change
+an output.
+
+- ``pmu_regport.sv:60``, ``request`` stuck at 1 in ``request & request_pin``.
+  The two differ only with ``reg_ack`` high, ``request`` low and ``reg_req``
+  high, that is, when the master raises ``reg_req`` again before ``reg_ack``
+  has fallen, which "Register port protocol" forbids. The miter of
+  ``pmu_regport`` with every input free but that rule holds. Without the
+  rule it fails at step 5, and a simulation of ``pmu_top``
+  (``tests/mutants/request_rise_tb.sv``) shows the mutant holding ``reg_ack``
+  high and never answering the early request. The bench keeps the protocol,
+  so no test of it was added.
+- ``pmu_part.sv:183`` in partition 7, drawn as ``sum_valid`` forced to 1 in
+  and out of reset (its description names only the reset value, and both
+  were proved), and ``pmu_part.sv:183`` in partition 2, ``sum_valid`` loaded
+  with 1 instead of ``add_valid``. The miter of ``pmu_part`` (SRAMs and
+  accumulators cut open and shared by both copies, which the miter checks)
+  holds for both under two rules that ``pmu_access`` enforces and that were
+  read from its RTL, not proved: no select while the memory initialization
+  runs, and one access at a time. The mutants differ only during
+  initialization, when the memory port is forced, and in two writes at its
+  end to words 60 and 62, which hold no counter and which the next
+  initialization clears. ``sum_valid`` stuck at 0 fails the same miter at
+  core cycle 69.
+
+Results
+~~~~~~~
+
+The figures after the change come from ``signoff run signoff/pmu_top.toml
+--only lock,design,bench,coverage,mutants -j 5``, the same for
+``pmu_top_b1.toml``, and ``signoff run signoff/pmu_part.toml --only
+lock,design,bench -j 3``, all on commit 25266bd (the bench, model and B1
+patches as released in this change). The periods run is ``make bench-periods``
+and ``make REVISION=b1 bench-periods`` on the same commit, in four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - this bench
+   * - ``pmu_top`` bench
+     - 12 of 12, 630,522 pin cycles
+     - 12 of 12, 719,714 pin cycles, 32.6 s of simulator wall time on a
+       loaded machine (release record: 25.8 s)
+   * - ``pmu_part`` bench
+     - 12 of 12
+     - 12 of 12
+   * - ``pmu_top_b1`` bench
+     - 12 of 12, 754,147 pin cycles
+     - 12 of 12, 861,819 pin cycles, 41.1 s (release record: 40.9 s), over
+       the 40 s that sign-off asks for
+   * - ``FIGURE slots_per_cycle``, ``events_per_cycle``
+     - 24.000 and 16.000
+     - 24.000 and 16.000
+   * - ``FIGURE read_latency_max``
+     - 8 ``reg_clk`` edges from ``reg_req`` to ``reg_ack`` (one edge
+       miscounted)
+     - 17 core cycles from E0 to the read register, at 1.0 ns; 19 at
+       0.909 ns and 21 at 0.833 ns
+   * - ``FIGURE freeze_skid_worst`` (B1)
+     - 109
+     - 109
+   * - coverage, ``pmu_top``
+     - lines 476 of 476, branches 163 of 163
+     - lines 476 of 476, branches 163 of 163
+   * - coverage, ``pmu_top_b1``
+     - lines 485 of 485, branches 168 of 168
+     - lines 485 of 485, branches 168 of 168
+   * - mutants, ``pmu_top`` and ``pmu_top_b1``
+     - 28 of 30, 19 of 20 in control logic
+     - 28 of 30, 19 of 20, the same three survivors
+   * - runs at 0.909 and 0.833 ns with ``reg_clk`` at 4.0 ns
+     - not possible
+     - 24 of 24 on the released RTL, 24 of 24 on the B1 RTL
+
+The first sign-off run of the new bench (commit 4c9893e, before the ``ecc``
+change) caught 26 of 30; the two that it lost are the ECC mutants above. With
+``BENCH_PERIODS="0.8 0.877 0.95 0.999"`` the periods target passed 48 of 48
+on the released RTL and 48 of 48 on the B1 RTL on the final bench.
+
+The bench does not reach the freeze and flag bounds at any period, as
+before. The grid of takes rests on the rule that each counter access of a
+bank delays its later takes by two cycles and control accesses none; the
+check after every sweep holds it, and a grid that ignores the accesses fails
+it (table above).

@@ -56,6 +56,15 @@ final DEFs, netlists and timing views of the three tops and the B1 ECO
 report equal the release run's, and the flat-timing and ECO-report cases
 fail for their reasons again.
 
+The bench, coverage and mutant figures come from the bench of commit
+25266bd, which runs `reg_clk` at its own period at any core period from 0.8
+to 1.0 ns ([runs/bench.rst](runs/bench.rst), "Register clock at its own
+period"). It changes no pass or fail of release 1.1 and only one figure:
+`bench_read_latency_max` now counts core cycles from E0 to the read register
+(17 at 1.0 ns), where the release counted `reg_clk` edges (8, one edge too
+many). The five levels' record rows were written again by `--record` runs of
+the bench group on that commit.
+
 | target | specification | A0 | B0 | B1 |
 |---|---|---|---|---|
 | outline | B0: A0 width, at most 0.94 of the A0 height | die 445.284 x 197.640 um; partition 100.872 x 83.700 um | die 445.284 x 185.760 um (94.0%); partition 102.060 x 77.760 um | as B0 (the sign-off `frozen` check holds outline, pins and pin order) |
@@ -66,7 +75,7 @@ fail for their reasons again.
 | scan shift | 100 MHz, full scan | 36 chains each return their pattern; flat shift slack +645 ps setup, +1.0 ps hold | same 36 chains; +656.6 ps setup, +8.4 ps hold | 36 chains, chain 34 with 435 flops; +650.0 ps setup, +8.4 ps hold |
 | port budgets | slot 450, event 500, occupancy 550 ps in; register port 1.6 ns; irq 500 ps | held from the mean clock arrival; port skew 6.2 ps at the top | port skew 7.6 ps at the top | port skew 6.2 ps at the top |
 | throughput | 24 slots and 16 events a cycle | 24.000 and 16.000 | same netlist | 24.000 and 16.000, nothing frozen |
-| counter read | at most 8 core cycles | 7 or 8 by the bank phase (RTL assertion) | same netlist | same |
+| counter read | at most 8 core cycles | 7 or 8 by the bank phase (RTL assertion); `reg_ack` 17 core cycles after E0 (bench) | same netlist | same |
 | power, for the record | at TT on the workload, SRAM at 0.5 mW each | partition 20.9 mW, top 178.5 mW | partition 20.9 mW, top 178.9 mW | top 179.0 mW |
 | static IR drop | 1.5% a level, 3% in all | partition 0.67%, top 1.35% | partition 0.67%, top 1.39% | top 1.39% |
 | channels | at most 10 um | 5.83 um | 4.21 um | 4.21 um |
@@ -75,7 +84,8 @@ fail for their reasons again.
 | SLVT share | at most 25% | 0% | 0% | 0% |
 | size | estimate about 170,000 placed cells and 32 SRAMs | 194,834 placed before the clock tree (8 x 22,685 + 13,354, without taps), 222,765 in the final layouts (8 x 25,315 + 20,245), 176,277 synthesized; 32 SRAMs | 195,130 placed before the clock tree (8 x 22,710 + 13,450, without taps), 223,481 in the final layouts (8 x 25,342 + 20,745); 32 SRAMs | 223,578 in the final layouts (8 x 25,342 + 20,842) |
 | ECO | B1: no B0 cell moved or removed, at most twice the plan's 80 cells added | | | 97 added (80 and 17 scan hold buffers), 0 moved, 0 removed |
-| mutants | caught | 28 of 30, 19 of 20 in control logic | same bench | 28 of 30, 19 of 20 on the patched RTL |
+| mutants | caught | 28 of 30, 19 of 20 in control logic; the three survivors proved harmless under stated rules | same bench | 28 of 30, 19 of 20 on the patched RTL |
+| bench at other core periods | C0: every run at 0.909 and 0.833 ns, `reg_clk` at 4.0 ns | 24 of 24 (`make bench-periods`) | same RTL | 24 of 24 (`make REVISION=b1 bench-periods`) |
 
 The size estimate of the requirements was corrected to the measured size in
 the plan (its Sizing section gives the cells each programmable counter takes);
@@ -134,10 +144,18 @@ Known limitations:
   +5.9 ps). B0's repairs keep the A0 logic, so the holder search keeps its
   synthesized form.
 - Only the functional and shift modes are timed; a scan capture cycle is not.
-- Three mutants survive the bench at every level (listed with their reasons
-  in [runs/bench.rst](runs/bench.rst)); one of the 30 mutants of the B1 run
-  lies in the freeze logic, so the wrong-model runs of that record carry most
-  of the evidence for the B1 tests.
+- Three mutants survive the bench at every level. `make prove-survivors`
+  proves that they change no output, mutant 9 only for a master that keeps
+  the handshake and mutants 16 and 92 only under two rules of `pmu_access`
+  that were read from its RTL, not proved ([runs/bench.rst](runs/bench.rst)).
+  One of the 30 mutants of the B1 run lies in the freeze logic, so the
+  wrong-model runs of that record carry most of the evidence for the B1
+  tests.
+- The B1 bench takes 41 s of simulator time for its twelve runs on a loaded
+  machine, over the 40 s that sign-off asks for.
+- In the B1 random test, only threads alone on their `irq` line are armed,
+  and no route is written while a thread is armed, so that the model knows
+  each armed thread's interrupt exactly.
 - The freeze bound of W + 119 and the flag bound of W + 116 count seven
   counter accesses in one take interval, which the register port cannot
   bring about; the bench reaches W + 109 and checks the rule from the `irq`
@@ -168,6 +186,9 @@ under `$FLOW_HOME`, Verilator, KLayout and OpenROAD.
 | `make handoff`, `make handoff-b0`, `make handoff-b1` | the hand-off views of one revision under `build/handoff/a0`, `b0` or `b1` |
 | `make handoff-sdc-check` | the stand-alone hand-off SDC read in a fresh session against the sign-off slack |
 | `make doc-pictures` | the pictures in `doc/images` from the final DEFs |
+| `make bench-periods`, `make REVISION=b1 bench-periods` | every sign-off bench run with `clk` at each of `BENCH_PERIODS` (0.909 and 0.833 ns) and `reg_clk` at 4.0 ns |
+| `make test-bench-faults` | the bench and model copies with one deliberate error each, which must all fail |
+| `make prove-survivors` | the equivalence proofs behind the reasons for the surviving mutants (about 25 minutes) |
 
 The hand-off of each level holds its GDS (the top's with the partitions
 merged), LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, an SDC per
@@ -175,7 +196,8 @@ mode that stands alone, and the pin order (edge, order, coordinates, layer and
 size of every signal pin).
 
 CI runs the sign-off bench at both levels with coverage and mutants at the
-top, and the B1 bench with coverage and mutants on the patched RTL; the partition's flow through placement, which fails on an unconstrained
+top, and the B1 bench with coverage and mutants on the patched RTL; the B1
+bench with `clk` at 0.909 ns and the bench fault cases; the partition's flow through placement, which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an open
 supply; the equivalence of that placed netlist with the RTL; the early
 sign-off of both levels; the floorplan, SLVT and B0 outline checks; and the
