@@ -1,6 +1,6 @@
 name,figure,value
 pmu_part,bench_events_per_cycle,16
-pmu_part,bench_read_latency_max,8
+pmu_part,bench_read_latency_max,17
 pmu_part,bench_slots_per_cycle,24
 pmu_part,cell_area_um2,3534.69
 pmu_part,core_area_um2,8244.82
@@ -15,7 +15,7 @@ pmu_part,synth_cells,21270
 pmu_part,timed_endpoints,14124
 pmu_part,wire_length_um,144831
 pmu_part_b0,bench_events_per_cycle,16
-pmu_part_b0,bench_read_latency_max,8
+pmu_part_b0,bench_read_latency_max,17
 pmu_part_b0,bench_slots_per_cycle,24
 pmu_part_b0,cell_area_um2,3533.1
 pmu_part_b0,core_area_um2,7743.15
@@ -30,7 +30,7 @@ pmu_part_b0,synth_cells,21270
 pmu_part_b0,timed_endpoints,14124
 pmu_part_b0,wire_length_um,152420
 pmu_top,bench_events_per_cycle,16
-pmu_top,bench_read_latency_max,8
+pmu_top,bench_read_latency_max,17
 pmu_top,bench_slots_per_cycle,24
 pmu_top,cell_area_um2,2226.86
 pmu_top,core_area_um2,86621.9
@@ -46,7 +46,7 @@ pmu_top,synth_cells,6163
 pmu_top,timed_endpoints,13290
 pmu_top,wire_length_um,422506
 pmu_top_b0,bench_events_per_cycle,16
-pmu_top_b0,bench_read_latency_max,8
+pmu_top_b0,bench_read_latency_max,17
 pmu_top_b0,bench_slots_per_cycle,24
 pmu_top_b0,cell_area_um2,2247.8
 pmu_top_b0,core_area_um2,81357.6
@@ -63,7 +63,7 @@ pmu_top_b0,timed_endpoints,13290
 pmu_top_b0,wire_length_um,431018
 pmu_top_b1,bench_events_per_cycle,16
 pmu_top_b1,bench_freeze_skid_worst,109
-pmu_top_b1,bench_read_latency_max,8
+pmu_top_b1,bench_read_latency_max,17
 pmu_top_b1,bench_slots_per_cycle,24
 pmu_top_b1,cell_area_um2,2261.3
 pmu_top_b1,core_area_um2,81357.6
