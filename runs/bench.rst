@@ -304,8 +304,8 @@ The draw is the released one. Three of its 30 mutants lie in the patched
 ``pmu_access.sv``, and all three are caught, the one in the freeze logic
 (bit 3 of ``~freeze`` stuck at 0 in ``thread_enable & ~freeze``) by
 ``enable,freeze``. The survivors are the three of the released record
-(``pmu_regport.sv:60`` and ``pmu_part.sv:183`` twice), with the reasons given
-there, and the second ``pmu_part.sv:183`` mutant is still not analysed. The
+(``pmu_regport.sv:60`` and ``pmu_part.sv:183`` twice), whose reasons are in
+"Surviving mutants" below. The
 draw puts a single mutant in the B1 freeze logic, so the wrong models above
 carry most of the evidence for the B1 tests.
 
