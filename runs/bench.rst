@@ -467,7 +467,7 @@ an output.
   initialization clears. ``sum_valid`` stuck at 0 fails the same miter at
   core cycle 69.
 
-``make prove-survivors`` on commit 375d818 (one thread, under load) proved
+``make prove-survivors`` on commit 02995f2 (one thread, under load) proved
 mutant 9 in under a second and mutants 16 (as described), 92 and 16 (as
 drawn) in 351, 474 and 454 s, found the counterexamples of the free-master
 run, of the opposite stuck value and of ``sum_valid`` stuck at 0, and the

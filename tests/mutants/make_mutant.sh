@@ -31,6 +31,15 @@ case $name in
     module=pmu_part
     edit="200d; 191s/phase <= !phase;/phase <= !phase; sum_valid <= 1'b0;/"
     edits=2 ;;
+  mutant2)
+    module=pmu_part
+    edit="123s/enable_q <= thread_enable;/enable_q <= 1'b1;/" ;;
+  mutant8)
+    module=pmu_part
+    edit="153s/.scan_en(scan_en),/.scan_en(1'b1),/" ;;
+  gate_low)
+    module=pmu_part
+    edit="148s/assign gate_enable = .*;/assign gate_enable = 1'b0;/" ;;
   *)
     echo "make_mutant.sh: unknown mutant $name" >&2
     exit 2 ;;

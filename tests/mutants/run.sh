@@ -5,11 +5,11 @@ set -u
 BUILD=${BUILD:-build}
 OUT=$BUILD/mutant_proofs
 LIMIT=${LIMIT:-3000}  # seconds for each partition proof
-TASKS=${*:-"lists mutant9 mutant9_free request_low mutant16 mutant92 mutant16_drawn fill_low"}
+TASKS=${*:-"lists mutant9 mutant9_free request_low mutant16 mutant92 mutant16_drawn fill_low mutant2 mutant8 gate_low"}
 failed=0
 
 # MUTATED COPIES
-for name in mutant9 request_low mutant16 mutant92 mutant16_drawn fill_low; do
+for name in mutant9 request_low mutant16 mutant92 mutant16_drawn fill_low mutant2 mutant8 gate_low; do
   tests/mutants/make_mutant.sh $name $OUT/mutated/$name > /dev/null || exit 1
 done
 
@@ -52,7 +52,7 @@ done
 # two copies share. The property engine then works on an abstraction that it
 # refines, which is what lets the longer windows of mutants 92 and 16 as
 # drawn close.
-for task in mutant16 mutant92 mutant16_drawn fill_low; do
+for task in mutant16 mutant92 mutant16_drawn fill_low mutant2 mutant8 gate_low; do
   case " $TASKS " in *" $task "*) ;; *) continue ;; esac
   dir=$OUT/part_$task
   mkdir -p $dir
@@ -94,8 +94,11 @@ for task in mutant16 mutant92 mutant16_drawn fill_low; do
     verdict=UNDECIDED
   fi
   echo "$task: $seconds s, $(grep -h 'Property proved\|was asserted' $dir/proof.log | head -n 1)"
+  # Mutants 2 and 8 of the partition's own draw keep the gated clock running
+  # while the thread is idle, which moves the answer of a later read between
+  # the two latencies that the bank phase gives, so the miter fails on them.
   case $task in
-    fill_low) judge $task FAIL $verdict ;;
+    fill_low|gate_low|mutant2|mutant8) judge $task FAIL $verdict ;;
     *) judge $task PASS $verdict ;;
   esac
 done
