@@ -467,6 +467,20 @@ an output.
   initialization clears. ``sum_valid`` stuck at 0 fails the same miter at
   core cycle 69.
 
+The partition's own draw (``signoff/pmu_part.toml``) keeps two survivors of
+its own, unchanged since release 1.0: ``pmu_part.sv:117`` (``enable_q``
+loaded with 1) and ``pmu_clock_gate.sv:9`` (the clock gate's test enable held
+at 1). Both keep the gated clock running while the thread is disabled and
+idle. No count changes, because the top clears every slot, event and cycle of
+a disabled thread, but the bank phase and the fold pointer keep moving, so a
+read that reaches a partition whose gate had been closed for an odd number
+of cycles is answered one cycle earlier or later. The partition miter fails
+on both at frame 65 (``tests/mutants/run.sh mutant2 mutant8``, 217 and 224 s).
+The change stays between the two latencies that the interface note allows
+(E0 + 7 or E0 + 8 by the bank phase, without saying which phase gives
+which), so no test written from the note can catch it. This is the reason we
+record; it is not a proof, and the two stay survivors.
+
 ``make prove-survivors`` on commit 02995f2 (one thread, under load) proved
 mutant 9 in under a second and mutants 16 (as described), 92 and 16 (as
 drawn) in 351, 474 and 454 s, found the counterexamples of the free-master
