@@ -144,10 +144,13 @@ Known limitations:
   +5.9 ps). B0's repairs keep the A0 logic, so the holder search keeps its
   synthesized form.
 - Only the functional and shift modes are timed; a scan capture cycle is not.
-- Three mutants survive the bench at every level. `make prove-survivors`
+- Three mutants of the top's draw survive the bench. `make prove-survivors`
   proves that they change no output, mutant 9 only for a master that keeps
   the handshake and mutants 16 and 92 only under two rules of `pmu_access`
-  that were read from its RTL, not proved ([runs/bench.rst](runs/bench.rst)).
+  that were read from its RTL, not proved. Two mutants of the partition's
+  draw survive too: they move a read's answer between the two latencies that
+  the interface note allows, which no test of the note can catch, and the
+  miter fails on them ([runs/bench.rst](runs/bench.rst)).
   One of the 30 mutants of the B1 run lies in the freeze logic, so the
   wrong-model runs of that record carry most of the evidence for the B1
   tests.
