@@ -63,7 +63,9 @@ period"). It changes no pass or fail of release 1.1 and only one figure:
 `bench_read_latency_max` now counts core cycles from E0 to the read register
 (17 at 1.0 ns), where the release counted `reg_clk` edges (8, one edge too
 many). The five levels' record rows were written again by `--record` runs of
-the bench group on that commit.
+the bench group on that commit. CI from a clean checkout of d422ca3 (the
+record commit), with no `HOME`: 14 of 14 legs in 20 min, with a partition
+sign-off run sharing the machine.
 
 | target | specification | A0 | B0 | B1 |
 |---|---|---|---|---|
