@@ -510,6 +510,11 @@ and ``make REVISION=b1 bench-periods`` on the same commit, in four states.
    * - ``pmu_part`` bench
      - 12 of 12
      - 12 of 12
+   * - ``pmu_part`` coverage and mutants (its own draw)
+     - lines 277 of 277, branches 89 of 89; 28 of 30, 20 of 20
+     - the same, with the same two survivors (``signoff run
+       signoff/pmu_part.toml --only lock,design,bench,coverage,mutants -j 3``
+       on d422ca3)
    * - ``pmu_top_b1`` bench
      - 12 of 12, 754,147 pin cycles
      - 12 of 12, 861,819 pin cycles, 41.1 s (release record: 40.9 s), over
