@@ -184,14 +184,12 @@ module pmu_tb;
 
   // PIN CYCLES
   localparam int EDGE_RING = 32;
-  longint reg_edge_at [EDGE_RING];  // time of rising reg_clk edge k, in units
-  longint reg_edge_cycle [EDGE_RING];
+  longint reg_edge_cycle [EDGE_RING];  // rising clk edges before rising reg_clk edge k
   longint clk_edge_at = 0;
 
   always @(posedge reg_clk) begin
     reg_edges++;
     cyc_at_reg_edge = cyc;
-    reg_edge_at[reg_edges % EDGE_RING] = now_units();
     reg_edge_cycle[reg_edges % EDGE_RING] = cyc;
     req_at_reg_edge = reg_req;
     ack_allowed = expect_ack && expect_epoch == reset_epoch && !in_reset();
@@ -574,14 +572,17 @@ module pmu_tb;
   // Raised at this falling reg_clk edge, with the low phase stretched by
   // slip units, a request is sampled by edge r + 1 one reg_clk period after
   // the next rising edge, and E0 is the third rising clk edge after that.
+  function automatic longint edge_r1_time(longint slip);
+    return now_units() + reg_period_units - reg_period_units / 2 + slip + reg_period_units;
+  endfunction
+
   function automatic longint e0_if_raised(longint slip);
-    return cycle_at(now_units() + reg_period_units - reg_period_units / 2 + slip + reg_period_units) + 3;
+    return cycle_at(edge_r1_time(slip)) + 3;
   endfunction
 
   // The slip that puts edge r + 1 0.3 of a core period past clk edge e0 - 3.
   function automatic longint aim_slip(longint e0);
-    longint target = edge_time(e0 - 3) + 3 * period_units / 50 * 5 + 3;
-    return target - (now_units() + reg_period_units - reg_period_units / 2 + reg_period_units);
+    return edge_time(e0 - 3) + 3 * period_units / 50 * 5 + 3 - edge_r1_time(0);
   endfunction
 
   function automatic bit port_ready(pmu_request request);
@@ -594,7 +595,6 @@ module pmu_tb;
                              input int options, input longint aim_e0,
                              output bit [63:0] rdata, output bit acked);
     pmu_request request = new(write, addr, wdata, options);
-    if (aim_e0 > 0 && phase_locked(addr) && phase_of(addr, aim_e0) != 1'(phase_want)) aim_e0++;
     request.aim_e0 = aim_e0;
     requests.push_back(request);
     while (!request.done) @(posedge reg_clk);
@@ -734,7 +734,7 @@ module pmu_tb;
     begin
       int low, high;
       int latency = int'(cyc_at_reg_edge - a.e0);
-      longint latest_e0 = reg_edge_cycle[(reg_edges - 2) % EDGE_RING] - 7;
+      longint latest_e0;
       string error;
       rdata = reg_rdata;
       acked = 1;
@@ -742,6 +742,7 @@ module pmu_tb;
       request.acked = 1;
       reg_req = 1'b0;
       result_edges(a, low, high);
+      latest_e0 = reg_edge_cycle[(reg_edges - 2) % EDGE_RING] - longint'(low);
       if (reg_edges_after(a.e0 + low) < 3 || (a.exact && reg_edges_after(a.e0 + high) > 4))
         mismatch($sformatf("%s: reg_ack %0d core cycles after E0 %0d, %0d reg_clk edges after E0 + %0d and %0d after E0 + %0d, expected 3 or 4",
                            a.describe(), latency, a.e0, reg_edges_after(a.e0 + low), low,
@@ -984,7 +985,8 @@ module pmu_tb;
   // background update takes next after its E0, over all offsets in turn.
   // style 0 alternates reads and writes and swaps them after a bank's worth,
   // so that both meet every offset, and style 1 makes every access an edge
-  // read. The grid is measured before and checked after.
+  // read. The grid is measured twice before, since a first measurement that
+  // is not aimed may fall next to its own preset, and checked after.
   int offsets_met [2][2][BANK_WORDS];
 
   task automatic offset_sweep(int t, int bank, int count, int style);

@@ -1,6 +1,6 @@
 --- a/tb/pmu_tb.sv
 +++ b/tb/pmu_tb.sv
-@@ -480,6 +480,7 @@
+@@ -478,6 +478,7 @@
    localparam bit [11:0] ENABLE_ADDR = 12'h8f0;
    localparam bit [11:0] ROUTE_ADDR = 12'h8f1;
    localparam bit [11:0] STATUS_ADDR = 12'h8f2;
@@ -8,7 +8,7 @@
    localparam int QUIET_GAP = 4;     // idle reg_clk cycles before an exactly timed request
  
    // transfer options
-@@ -1948,6 +1949,7 @@
+@@ -1950,6 +1951,7 @@
      check_read(ENABLE_ADDR);
      check_read(ROUTE_ADDR);
      check_read(STATUS_ADDR);
@@ -16,7 +16,7 @@
    endtask
  
    function automatic bit [11:0] unmapped_addr();
-@@ -1961,7 +1963,7 @@
+@@ -1963,7 +1965,7 @@
          t = 1 + rng.below(7);
          return control_addr(t, 'hf0 + rng.below(16));
        end
@@ -25,7 +25,7 @@
      endcase
    endfunction
  
-@@ -2267,6 +2269,9 @@
+@@ -2269,6 +2271,9 @@
    endtask
  
    // RANDOM MIX
@@ -35,7 +35,7 @@
    task automatic test_random();
      profile_busy();
      map_all_threads(5, 3, 64);
-@@ -2274,7 +2279,7 @@
+@@ -2276,7 +2281,7 @@
      repeat (240) begin
        int t = rng.below(8);
        int i = rng.below(COUNTERS);
@@ -44,7 +44,7 @@
          0, 1, 2, 3: check_read(counter_addr(t, i));
          4: begin
            bit [63:0] data;
-@@ -2292,7 +2297,8 @@
+@@ -2294,7 +2299,8 @@
            preset(t, i, rng.below(40));
          end
          9: clear_ovf(t, i);
@@ -54,7 +54,7 @@
          11: check_read(control_addr(t, rng.below(10)));
          12: check_read(control_addr(t, 'h10 + rng.below(24)));
          13: if (rng.chance(20)) inject_case(t, i, one_bit(rng.below(55)), 0);
-@@ -2302,6 +2308,15 @@
+@@ -2304,6 +2310,15 @@
            if (rng.chance(50)) profile_dense(8'(rng.next()) | 8'h10);
            occ_style = rng.below(3);
          end
@@ -70,7 +70,7 @@
          default: if (rng.chance(15)) begin
            reset_in_transfer(0, 1, rng.below(transfer_span() - 4), 0, 1'b0, counter_addr(t, i), '0);
            check_read(counter_addr(t, CYCLE_COUNTER));
-@@ -2309,6 +2324,781 @@
+@@ -2311,6 +2326,781 @@
        endcase
      end
      for (int t = 0; t < 8; t++) check_read(control_addr(t, 0));
@@ -852,7 +852,7 @@
    endtask
  
    task automatic run_test(string name);
-@@ -2326,6 +3116,15 @@
+@@ -2328,6 +3118,15 @@
        "random": test_random();
        "irq_enable": test_irq_enable();
        "flag_bound": test_flag_bound();
