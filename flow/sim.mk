@@ -4,10 +4,9 @@ include tools/sim.mk
 SIM_DIR := $(BUILD)/sim$(LEVEL_SUFFIX)
 SIM_CELLS := $(SIM_DIR)/cells/cells.f
 SIM_SRAM := models/fakeram7_64x28.sv
-SIM_RTL := $(sort $(wildcard rtl/pmu_*.sv))
-ifeq ($(REVISION),b1)
-SIM_RTL := $(patsubst rtl/pmu_access.sv,$(B1_RTL),$(SIM_RTL))
-endif
+RELEASED_RTL := $(sort $(wildcard rtl/pmu_*.sv))
+B1_SIM_RTL := $(patsubst rtl/pmu_access.sv,$(B1_RTL),$(RELEASED_RTL))
+SIM_RTL := $(if $(filter b1,$(REVISION)),$(B1_SIM_RTL),$(RELEASED_RTL))
 SIM_PART_NETLIST := $(PART_DIR)/final.v
 SIM_TOP_NETLIST := $(TOP_DIR)/final.v
 SIM_PART_CHAINS := $(PART_DIR)/scan_chains.txt
@@ -113,13 +112,12 @@ bench-periods: $(SIM_CELLS) $(SIM_RTL) $(SIM_SRAM) $(BENCH_FILES) $(BENCH_DESIGN
 # Each case is a copy of the bench or model with one deliberate error, or a
 # plusarg that breaks a rule of the stimulus, and every case must fail.
 BENCH_FAULT_DIR := $(BUILD)/sim/bench_faults
-BENCH_FAULT_RTL := $(sort $(wildcard rtl/pmu_*.sv))
 
 test-bench-faults: THREADS := 1
-test-bench-faults: $(SIM_CELLS) $(BENCH_FAULT_RTL) $(B1_SOURCES) tb/pmu_tb.sv tb/pmu_model.sv \
+test-bench-faults: $(SIM_CELLS) $(RELEASED_RTL) $(B1_SOURCES) tb/pmu_tb.sv tb/pmu_model.sv \
     tests/cases/bench_faults.txt scripts/bench_faults.py
 	python3 scripts/bench_faults.py --cases tests/cases/bench_faults.txt --cells $(SIM_CELLS) \
-	    --rtl $(BENCH_FAULT_RTL) --b1-rtl $(patsubst rtl/pmu_access.sv,$(B1_RTL),$(BENCH_FAULT_RTL)) \
+	    --rtl $(RELEASED_RTL) --b1-rtl $(B1_SIM_RTL) \
 	    --bench tb --b1-bench $(B1_SOURCE_DIR)/tb --sram $(SIM_SRAM) --out $(BENCH_FAULT_DIR) \
 	    --simulate "$(call simulate,{files},pmu_tb)"
 

@@ -52,9 +52,8 @@ def main():
             result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                     text=True, timeout=args.timeout)
             log, status = result.stdout, result.returncode
-        except subprocess.TimeoutExpired as error:
-            log, status = (error.stdout or b"").decode() if isinstance(error.stdout, bytes) else (error.stdout or ""), -1
-            log += f"\ntime-out after {args.timeout} s\n"
+        except subprocess.TimeoutExpired:
+            log, status = f"time-out after {args.timeout} s\n", -1
         log_path.write_text(" ".join(shlex.quote(word) for word in command) + "\n" + log)
         return period, plusargs, judge(log, status)
 
