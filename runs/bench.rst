@@ -493,9 +493,12 @@ Results
 The figures after the change come from ``signoff run signoff/pmu_top.toml
 --only lock,design,bench,coverage,mutants -j 5``, the same for
 ``pmu_top_b1.toml``, and ``signoff run signoff/pmu_part.toml --only
-lock,design,bench -j 3``, all on commit 25266bd (the bench, model and B1
-patches as released in this change). The periods run is ``make bench-periods``
-and ``make REVISION=b1 bench-periods`` on the same commit, in four states.
+lock,design,bench -j 3``, all on the bench of commit 25266bd, and from the
+``--record`` runs of the bench group at all five levels; their result lines
+are in `signoff-bench-25266bd <signoff-bench-25266bd.txt>`_. The periods
+runs are ``make bench-periods`` and ``make REVISION=b1 bench-periods`` on
+commit e725be7, in four states; its bench only tidies 25266bd's and prints
+the same lines in every run at 1.0, 0.909 and 0.833 ns.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +549,7 @@ and ``make REVISION=b1 bench-periods`` on the same commit, in four states.
 The first sign-off run of the new bench (commit 4c9893e, before the ``ecc``
 change) caught 26 of 30; the two that it lost are the ECC mutants above. With
 ``BENCH_PERIODS="0.8 0.877 0.95 0.999"`` the periods target passed 48 of 48
-on the released RTL and 48 of 48 on the B1 RTL on the final bench.
+on the released RTL and 48 of 48 on the B1 RTL, on the bench of 25266bd.
 
 The bench does not reach the freeze and flag bounds at any period, as
 before. The grid of takes rests on the rule that each counter access of a

@@ -211,3 +211,12 @@ power figure are estimates.
      - 0
      - 0 beyond stock markers
      - 116 min from an empty build folder
+   * - `bench, register clock at its own period <bench.rst>`_
+     - bench of 25266bd at all five levels
+     - bench, coverage and mutants groups
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 at every level; mutants 28/30 and 19/20; 24 of 24 at 0.909 and 0.833 ns on each RTL; result lines in `signoff-bench-25266bd <signoff-bench-25266bd.txt>`_

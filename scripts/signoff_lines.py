@@ -8,6 +8,8 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--title", required=True, help="first line of the output")
+    parser.add_argument("--partial", action="store_true",
+                        help="runs of some groups only: a PARTIAL verdict passes if no check failed")
     parser.add_argument("reports", nargs="+", help="report.json of each sign-off run")
     args = parser.parse_args()
 
@@ -33,7 +35,8 @@ def main():
             if status == "N/A" and check.get("notes"):
                 detail = check["notes"][0]
             print(f"{status:<5} {name:<12} {detail}".rstrip())
-        if verdict != "PASS":
+        failed = any(check.get("status") == "fail" for check in checks.values())
+        if failed or (verdict != "PASS" and not (args.partial and verdict == "PARTIAL")):
             return 1
     return 0
 

@@ -63,7 +63,8 @@ period"). It changes no pass or fail of release 1.1 and only one figure:
 `bench_read_latency_max` now counts core cycles from E0 to the read register
 (17 at 1.0 ns), where the release counted `reg_clk` edges (8, one edge too
 many). The five levels' record rows were written again by `--record` runs of
-the bench group on that commit. CI from a clean checkout of d422ca3 (the
+the bench group on that commit (result lines in
+[runs/signoff-bench-25266bd.txt](runs/signoff-bench-25266bd.txt)). CI from a clean checkout of d422ca3 (the
 record commit), with no `HOME`: 14 of 14 legs in 20 min, with a partition
 sign-off run sharing the machine.
 
@@ -87,7 +88,7 @@ sign-off run sharing the machine.
 | size | estimate about 170,000 placed cells and 32 SRAMs | 194,834 placed before the clock tree (8 x 22,685 + 13,354, without taps), 222,765 in the final layouts (8 x 25,315 + 20,245), 176,277 synthesized; 32 SRAMs | 195,130 placed before the clock tree (8 x 22,710 + 13,450, without taps), 223,481 in the final layouts (8 x 25,342 + 20,745); 32 SRAMs | 223,578 in the final layouts (8 x 25,342 + 20,842) |
 | ECO | B1: no B0 cell moved or removed, at most twice the plan's 80 cells added | | | 97 added (80 and 17 scan hold buffers), 0 moved, 0 removed |
 | mutants | caught | 28 of 30, 19 of 20 in control logic; the three survivors proved harmless under stated rules | same bench | 28 of 30, 19 of 20 on the patched RTL |
-| bench at other core periods | C0: every run at 0.909 and 0.833 ns, `reg_clk` at 4.0 ns | 24 of 24 (`make bench-periods`) | same RTL | 24 of 24 (`make REVISION=b1 bench-periods`) |
+| bench at other core periods | C0: every run at 0.909 and 0.833 ns, `reg_clk` at 4.0 ns | 24 of 24 (`make bench-periods` on e725be7) | same RTL | 24 of 24 (`make REVISION=b1 bench-periods` on e725be7) |
 
 The size estimate of the requirements was corrected to the measured size in
 the plan (its Sizing section gives the cells each programmable counter takes);
