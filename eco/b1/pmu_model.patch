@@ -124,7 +124,7 @@
 +    // FREEZE as it stands after core edge m. A write sampled at E0 lands at
 +    // edge E0 + 1, and the set term takes the armed bits after that write.
 +    function void freeze_step(longint m);
-+      bit [7:0] armed;
++      bit [7:0] raised;
 +      if (m <= freeze_edge) return;
 +      freeze_edge = m;
 +      while (freeze_at.size() > 0 && freeze_at[0] <= m) begin
@@ -132,9 +132,9 @@
 +        void'(freeze_at.pop_front());
 +        void'(freeze_value.pop_front());
 +      end
-+      armed = freeze[15:8];
-+      irq_freezes += $countones(armed & irq_seen[int'((m + 9 - longint'(FREEZE_LAG)) % 8)] & ~freeze[7:0]);
-+      freeze[7:0] |= armed & irq_seen[int'((m + 9 - longint'(FREEZE_LAG)) % 8)];
++      raised = freeze[15:8] & irq_seen[int'((m + 9 - longint'(FREEZE_LAG)) % 8)];
++      irq_freezes += $countones(raised & ~freeze[7:0]);
++      freeze[7:0] |= raised;
 +      freeze_history[int'(m % 8)] = freeze[7:0];
 +      foreach (active[k]) begin
 +        pmu_access a = active[k];
