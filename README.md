@@ -57,16 +57,15 @@ report equal the release run's, and the flat-timing and ECO-report cases
 fail for their reasons again.
 
 The bench, coverage and mutant figures come from the bench of commit
-25266bd, which runs `reg_clk` at its own period at any core period from 0.8
+25266bd (tidied since, every run printing the same lines), which runs `reg_clk` at its own period at any core period from 0.8
 to 1.0 ns ([runs/bench.rst](runs/bench.rst), "Register clock at its own
 period"). It changes no pass or fail of release 1.1 and only one figure:
 `bench_read_latency_max` now counts core cycles from E0 to the read register
 (17 at 1.0 ns), where the release counted `reg_clk` edges (8, one edge too
 many). The five levels' record rows were written again by `--record` runs of
 the bench group on that commit (result lines in
-[runs/signoff-bench-25266bd.txt](runs/signoff-bench-25266bd.txt)). CI from a clean checkout of d422ca3 (the
-record commit), with no `HOME`: 14 of 14 legs in 20 min, with a partition
-sign-off run sharing the machine.
+[runs/signoff-bench-25266bd.txt](runs/signoff-bench-25266bd.txt)). CI from a clean checkout of 0a2e2f0, with no
+`HOME`: 14 of 14 legs in 20 min.
 
 | target | specification | A0 | B0 | B1 |
 |---|---|---|---|---|
