@@ -12,7 +12,9 @@ export BUILD
 # revision has its own layout folders. A B0 target is the A0 target's name
 # with -b0 appended, which runs it again with REVISION=b0. B1 is an ECO of the
 # routed B0 top with the B0 partition unchanged, so its partition files are
-# B0's; its targets end in -b1.
+# B0's; its targets end in -b1. C0 is the B1 RTL synthesized and laid out
+# again at both levels for a 0.909 ns core clock in the B0 outline, with
+# constraints of its own; its targets end in -c0.
 REVISION ?= a0
 export REVISION
 ifeq ($(REVISION),a0)
@@ -24,9 +26,14 @@ PART_SUFFIX := _b0
 else ifeq ($(REVISION),b1)
 LEVEL_SUFFIX := _b1
 PART_SUFFIX := _b0
+else ifeq ($(REVISION),c0)
+LEVEL_SUFFIX := _c0
+PART_SUFFIX := _c0
 else
-$(error REVISION is a0, b0 or b1, not $(REVISION))
+$(error REVISION is a0, b0, b1 or c0, not $(REVISION))
 endif
+# C0 has its own synthesis and constraints; the others share A0's.
+C0_SUFFIX := $(if $(filter c0,$(REVISION)),_c0)
 
 include tools/tools.mk
 
@@ -53,7 +60,7 @@ endef
 $(foreach source,rtl/pmu_access.sv tb/pmu_model.sv tb/pmu_tb.sv,$(eval $(call b1_patch,$(source))))
 
 # PARTITION FILES
-PART_SYNTH_DIR := $(BUILD)/synth_pmu_part
+PART_SYNTH_DIR := $(BUILD)/synth_pmu_part$(C0_SUFFIX)
 PART_DIR := $(BUILD)/pmu_part$(PART_SUFFIX)
 # The top's synthesis reads the A0 partition's placed slow view in both
 # revisions, so that both lay out one top netlist.
@@ -72,8 +79,8 @@ PART_EQUIV := $(PART_DIR)/equiv.rpt
 
 PART_RTL := $(sort $(wildcard rtl/pmu_part*.sv rtl/pmu_fold_bank*.sv \
     rtl/pmu_secded_*.sv rtl/pmu_sram.sv rtl/pmu_clock_gate.sv))
-PART_FUNC_SDC := constraints/pmu_part.func.sdc
-PART_SDC := $(PART_FUNC_SDC) constraints/pmu_part.shift.sdc /opt/signoff/sdc.tcl
+PART_FUNC_SDC := constraints/pmu_part$(C0_SUFFIX).func.sdc
+PART_SDC := $(PART_FUNC_SDC) constraints/pmu_part$(C0_SUFFIX).shift.sdc /opt/signoff/sdc.tcl
 # Files that only one stage reads are listed with that stage.
 STAGE_TCL := flow/common/check_mode.tcl flow/common/pins.tcl flow/common/eco.tcl \
     flow/common/views.tcl
@@ -132,8 +139,9 @@ $(PART_FLOORPLAN): $(PART_FLOORPLAN).sum
 global-place-part: $(PART_GLOBAL)
 place-part: $(PART_PLACE)
 
+# B0 keeps the A0 chains; C0 stitches its own netlist afresh.
 PART_GLOBAL_INPUTS := $(PART_FLOORPLAN) $(PART_SETUP) flow/pmu_part/global_place.tcl \
-    $(if $(LEVEL_SUFFIX),$(BUILD)/pmu_part/scan_chains.txt)
+    $(if $(filter b0,$(REVISION)),$(BUILD)/pmu_part/scan_chains.txt)
 PART_GLOBAL_RUN := $(call layout,flow/pmu_part/global_place.tcl)
 
 $(PART_GLOBAL).sum: $(PART_GLOBAL_INPUTS) FORCE
@@ -229,6 +237,13 @@ B0_TOP_FROM_A0 := $(B0_PART_FROM_A0) $(BUILD)/pmu_top/floorplan.odb $(BUILD)/pmu
 %-b1: FORCE
 	$(MAKE) --no-print-directory b1-start-b0
 	$(MAKE) --no-print-directory REVISION=b1 $*
+
+# C0 takes its pins and outlines from the A0 floorplans as B0 does, and its
+# patched sources from B1.
+C0_FROM_A0 := $(BUILD)/pmu_part/floorplan.odb $(BUILD)/pmu_top/floorplan.odb
+%-c0: FORCE
+	$(MAKE) --no-print-directory REVISION=a0 $(C0_FROM_A0) $(B1_SOURCES)
+	$(MAKE) --no-print-directory REVISION=c0 $*
 endif
 
 # B1 STARTS FROM B0

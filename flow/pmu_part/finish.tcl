@@ -13,6 +13,7 @@ write_verilog $build_dir/final.v
 # break spacing to the wires. Both flavours are offered, so that a gap
 # between RVT cells is filled in their own implant.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+if {$kit_slvt} { lappend filler_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL }
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

@@ -18,9 +18,11 @@ set block [ord::get_db_block]
 # would give exactly the 48% allowed, which leaves nothing for the B0
 # placement's own repairs, so the core is 11 sites wider (47.7% at the A0
 # placed area) and the top's channels take up the difference.
+# C0 starts from the B0 outline.
 switch $revision {
     a0 { set core_sites 1848; set core_rows 306 }
     b0 { set core_sites 1870; set core_rows 284 }
+    c0 { set core_sites 1870; set core_rows 284 }
 }
 foreach library [[ord::get_db] getLibs] {
     set site [$library findSite $kit_site]

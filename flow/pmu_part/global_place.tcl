@@ -15,7 +15,7 @@ global_connect
 # A quick placement by wire length gives the flop locations for the chains.
 set density 0.6
 global_placement -density $density
-if {$revision eq "a0"} {
+if {$revision in {a0 c0}} {
     stitch_scan_chains $block $scan_cell $scan_chains scan_in scan_out $build_dir/scan_chains.txt
 } else {
     stitch_from_list $block $scan_cell $a0_build_dir/scan_chains.txt $build_dir/scan_chains.txt
@@ -25,7 +25,7 @@ if {$revision eq "a0"} {
 # B0 routes about 4% more wire than A0 in a core 6% smaller, and its global
 # routes overflowed at the edge of the middle M6 band, so its placement also
 # spreads cells out of the regions that the routes crowd.
-set routability [expr {$revision eq "b0" ? "-routability_driven" : ""}]
+set routability [expr {$revision in {b0 c0} ? "-routability_driven" : ""}]
 global_placement -timing_driven {*}$routability -skip_initial_place -density $density
 
 # CHECKS AND OUTPUT

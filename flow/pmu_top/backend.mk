@@ -87,7 +87,8 @@ gds-top: $(TOP_GDS)
 
 TOP_STREAM_LEFS := $(KIT_LEFS) $(TOP_PART_LEF)
 TOP_STREAM_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-    $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+    $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+    $(if $(filter c0,$(REVISION)),$(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds)
 TOP_GDS_INPUTS := $(TOP_FINAL) $(PART_FINAL_GDS) scripts/stream_gds.py $(KIT_DIR)/KLayout/asap7.lyt \
     $(TOP_STREAM_LEFS) $(TOP_STREAM_GDS)
 TOP_GDS_RUN := $(PYTHON_EXE) scripts/stream_gds.py --def $(TOP_DIR)/final.def \

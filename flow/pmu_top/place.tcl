@@ -59,6 +59,12 @@ keep_in_region $block occupancy \
     [list [$core xMin] $spine_bottom $occupancy_east [expr {$spine_bottom + $occupancy_band}]] \
     {u_input_stage.sampled_occupancy*}
 
+# C0 keeps the read register under the register port's pins.
+if {$revision eq "c0"} {
+    source flow/pmu_top/place_c0.tcl
+    c0_regions $block
+}
+
 # FIRST PLACEMENT
 # Rows are cut under the partitions and their halos and dropped in the
 # channels, so the top's cells go to the west column and the spine.
@@ -67,7 +73,7 @@ global_placement -density $density
 
 # SCAN STITCH
 source flow/pmu_top/scan.tcl
-if {$revision eq "a0"} {
+if {$revision in {a0 c0}} {
     stitch_top_chains $block $scan_cell {32 clk 33 clk 34 clk 35 reg_clk} $build_dir/scan_chains.txt
 } else {
     stitch_from_list $block $scan_cell $a0_build_dir/scan_chains.txt $build_dir/scan_chains.txt
@@ -79,6 +85,9 @@ global_connect
 estimate_parasitics -placement
 report_timing_summary $build_dir global_place
 write_stage $build_dir global_place
+
+# C0 places the cones into the read and request registers by rule.
+if {$revision eq "c0"} { c0_place_by_rule $block }
 
 # REPAIR AND LEGALIZATION
 repair_design
@@ -100,6 +109,7 @@ estimate_parasitics -placement
 report_cell_counts $block
 report_design_area
 report_timing_summary $build_dir place
+if {$revision eq "c0"} { report_c0_groups $build_dir place ss }
 
 # OUTPUT
 write_stage $build_dir place

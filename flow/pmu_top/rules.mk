@@ -1,7 +1,8 @@
 # TOP FILES
 # B1 synthesizes its patched RTL with the same settings, as the reference of
-# its equivalence; its layout is the ECO of the B0 top.
-TOP_SYNTH_DIR := $(BUILD)/synth_pmu_top$(if $(filter b1,$(REVISION)),_b1)
+# its equivalence; its layout is the ECO of the B0 top. C0 synthesizes the
+# same patched RTL for its own clock.
+TOP_SYNTH_DIR := $(BUILD)/synth_pmu_top$(if $(filter b1 c0,$(REVISION)),_$(REVISION))
 TOP_DIR := $(BUILD)/pmu_top$(LEVEL_SUFFIX)
 TOP_NETLIST := $(TOP_SYNTH_DIR)/pmu_top.v
 TOP_FLOORPLAN := $(TOP_DIR)/floorplan.odb
@@ -10,10 +11,10 @@ TOP_PLACE := $(TOP_DIR)/place.odb
 CHECK_DIR := $(BUILD)/checks$(LEVEL_SUFFIX)
 
 TOP_RTL := $(filter-out $(PART_RTL),$(sort $(wildcard rtl/pmu_*.sv)))
-ifeq ($(REVISION),b1)
+ifneq ($(filter b1 c0,$(REVISION)),)
 TOP_RTL := $(patsubst rtl/pmu_access.sv,$(B1_RTL),$(TOP_RTL))
 endif
-TOP_FUNC_SDC := constraints/pmu_top.func.sdc
+TOP_FUNC_SDC := constraints/pmu_top$(C0_SUFFIX).func.sdc
 TOP_SDC := $(TOP_FUNC_SDC) constraints/pmu_top.shift.sdc /opt/signoff/sdc.tcl
 
 # From the floorplan on, the top reads the routed partition's views. The
@@ -33,9 +34,11 @@ TOP_SETUP := $(COMMON_TCL) flow/pmu_top/setup.tcl $(TOP_SDC) $(TOP_PART_LEF) $(T
 # bars.
 synth-top: $(TOP_NETLIST)
 
-TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(A0_PART_LIB_SS) flow/common/kit.tcl tools/synth.tcl
+# C0 reads its own placed partition's slow view.
+TOP_SYNTH_PART_LIB := $(if $(filter c0,$(REVISION)),$(PART_LIB_SS),$(A0_PART_LIB_SS))
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_PART_LIB) flow/common/kit.tcl tools/synth.tcl
 TOP_SYNTH := $(call synthesize,pmu_top,$(TOP_SYNTH_DIR),$(TOP_FUNC_SDC),$(TOP_RTL),\
-    libs=$(A0_PART_LIB_SS) allow=DFFASRHQNx1_ASAP7_75t_L)
+    libs=$(TOP_SYNTH_PART_LIB) allow=DFFASRHQNx1_ASAP7_75t_L)
 
 $(TOP_NETLIST).sum: $(TOP_SYNTH_INPUTS) FORCE
 	$(call signature,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH))
@@ -47,8 +50,9 @@ $(TOP_NETLIST): $(TOP_NETLIST).sum
 floorplan-top: $(TOP_PDN)
 
 # B0 has a floorplan script of its own, which takes its pins from the A0
-# floorplan.
-TOP_FLOORPLAN_SCRIPT := flow/pmu_top/floorplan$(LEVEL_SUFFIX).tcl
+# floorplan. C0 runs it too, so that its outline and pins are B0's (and so
+# B1's) wherever its partition fits the B0 channels.
+TOP_FLOORPLAN_SCRIPT := flow/pmu_top/floorplan$(if $(LEVEL_SUFFIX),_b0).tcl
 TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SETUP) $(PART_PLACE) $(TOP_FLOORPLAN_SCRIPT) \
     flow/pmu_top/floorplan_procs.tcl flow/common/pins.tcl $(if $(LEVEL_SUFFIX),$(BUILD)/pmu_top/floorplan.def)
 TOP_FLOORPLAN_RUN := $(call layout,$(TOP_FLOORPLAN_SCRIPT))
@@ -72,7 +76,8 @@ $(TOP_PDN): $(TOP_PDN).sum
 place-top: $(TOP_PLACE)
 
 TOP_PLACE_INPUTS := $(TOP_PDN) $(TOP_SETUP) flow/pmu_top/place.tcl flow/pmu_top/scan.tcl \
-    $(if $(LEVEL_SUFFIX),$(BUILD)/pmu_top/scan_chains.txt)
+    $(if $(filter b0,$(REVISION)),$(BUILD)/pmu_top/scan_chains.txt) \
+    $(if $(filter c0,$(REVISION)),flow/pmu_top/place_c0.tcl flow/pmu_top/c0_groups.tcl)
 TOP_PLACE_RUN := $(call layout,flow/pmu_top/place.tcl)
 
 $(TOP_PLACE).sum: $(TOP_PLACE_INPUTS) FORCE
@@ -84,7 +89,9 @@ $(TOP_PLACE): $(TOP_PLACE).sum
 # FLOORPLAN CHECKS
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 KIT_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
-    $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF_DIR)/fakeram7_64x28.lef
+    $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(if $(filter c0,$(REVISION)),$(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef) \
+    $(KIT_LEF_DIR)/fakeram7_64x28.lef
 lef_words = $(foreach lef,$(1),--lef $(lef))
 
 # B1 places no cell anew, so its layout ahead of the fill stands for the

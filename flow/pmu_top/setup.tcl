@@ -5,8 +5,10 @@ source flow/common/report.tcl
 set design pmu_top
 set a0_build_dir $::env(BUILD)/pmu_top
 set build_dir $::env(BUILD)/pmu_top$level_suffix
-set netlist $::env(BUILD)/synth_pmu_top/pmu_top.v
-set func_sdc constraints/pmu_top.func.sdc
+# C0 has a synthesis and functional constraints of its own.
+set c0_suffix [expr {$revision eq "c0" ? "_c0" : ""}]
+set netlist $::env(BUILD)/synth_pmu_top$c0_suffix/pmu_top.v
+set func_sdc constraints/pmu_top$c0_suffix.func.sdc
 set partition_dir $::env(BUILD)/pmu_part$part_suffix
 file mkdir $build_dir
 
