@@ -150,7 +150,8 @@ $(PART_GLOBAL).sum: $(PART_GLOBAL_INPUTS) FORCE
 $(PART_GLOBAL): $(PART_GLOBAL).sum
 	$(PART_GLOBAL_RUN) 2>&1 | tee $(PART_DIR)/global_place.log
 
-PART_PLACE_INPUTS := $(PART_GLOBAL) $(PART_SETUP) flow/pmu_part/place.tcl
+PART_PLACE_INPUTS := $(PART_GLOBAL) $(PART_SETUP) flow/pmu_part/place.tcl \
+    $(if $(filter c0,$(REVISION)),flow/pmu_part/c0_groups.tcl)
 PART_PLACE_RUN := $(call layout,flow/pmu_part/place.tcl)
 
 $(PART_PLACE).sum: $(PART_PLACE_INPUTS) FORCE
@@ -308,17 +309,23 @@ signoff-top:
 bench-periods-b1:
 	$(MAKE) --no-print-directory REVISION=b1 bench-periods BENCH_PERIODS=0.909
 
+# C0 has configurations of its own.
 early-part: $(PART_PLACE)
-	$(SIGNOFF) signoff/pmu_part.toml --early $(PART_DIR)/place.def --out $(CI_DIR)/early_part
+	$(SIGNOFF) signoff/pmu_part$(C0_SUFFIX).toml --early $(PART_DIR)/place.def --out $(CI_DIR)/early_part$(C0_SUFFIX)
 
 early-top: views-part $(TOP_PLACE)
-	$(SIGNOFF) signoff/pmu_top.toml --early $(TOP_DIR)/place.def --out $(CI_DIR)/early_top
+	$(SIGNOFF) signoff/pmu_top$(C0_SUFFIX).toml --early $(TOP_DIR)/place.def --out $(CI_DIR)/early_top$(C0_SUFFIX)
 
 # Every leg runs, whatever the legs before it gave. Each leg's output goes to
-# the console and to its own log, and the summary to legs.txt.
+# the console and to its own log, and the summary to legs.txt. early-part-c0
+# synthesizes and places the C0 partition, and early-top-c0 takes it on to
+# its routed views, then synthesizes the C0 top from the patched RTL and
+# places it on them. Like every -c0 target, both first bring the A0
+# floorplans up to date in an A0 make, and the legs ahead of them have built
+# those, so the two add only the C0 work.
 CI_LEGS := signoff-part signoff-top signoff-b1-bench bench-periods-b1 test-bench-faults ci-part \
-    equiv-part early-part early-top check-floorplan test-check-floorplan slvt-share b0-outline \
-    test-compare-pins
+    equiv-part early-part early-top early-part-c0 early-top-c0 check-floorplan test-check-floorplan \
+    slvt-share b0-outline test-compare-pins
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -344,11 +351,11 @@ clean-ci:
 	rm -rf $(CI_DIR)
 
 # SIGN-OFF
-# Every level of both revisions from the sources to GDS, the sign-off command
+# Every level of every revision from the sources to GDS, the sign-off command
 # on each, the project's own checks on the routed layouts, and the hand-off
 # views. The work goes in phases, and inside a phase the layouts and sign-off
 # runs that do not depend on each other run side by side. Outside CI: a whole
-# run takes about two hours with the whole machine.
+# run of A0, B0 and B1 took about two hours with the whole machine.
 SIGNOFF_DIR := $(BUILD)/signoff
 PART_LEVEL := pmu_part$(PART_SUFFIX)
 TOP_LEVEL := pmu_top$(LEVEL_SUFFIX)
@@ -359,6 +366,10 @@ A0_CHECKS := test-flat-timing test-xprop test-check-floorplan b0-outline test-co
 B0_CHECKS := compare-pins
 # B1 shares the B0 partition, whose own chains the top's shift run covers.
 B1_CHECKS := $(filter-out scan-shift-part,$(OWN_CHECKS)) compare-pins eco-report test-eco-report
+# C0 repairs with SLVT cells after placement, so its final layouts are
+# counted too. Its hand-off SDC check needs its hand-off views and both
+# sign-off runs.
+C0_CHECKS := $(OWN_CHECKS) slvt-share-final compare-pins handoff-sdc-check
 
 .PHONY: signoff signoff-part-full signoff-top-full layout-part layout-top own-checks \
     part-signoff-top-layout
@@ -370,10 +381,13 @@ layout-top: gds-top $(if $(filter b1,$(REVISION)),$(TOP_NETLIST) $(B1_SOURCES))
 signoff-part-full: layout-part
 	$(SIGNOFF) signoff/$(PART_LEVEL).toml --out $(SIGNOFF_DIR)/$(PART_LEVEL)
 
-signoff-top-full: layout-top
+# C0's frozen check compares its pins with the routed B1 top, which a C0
+# make cannot build.
+signoff-top-full: layout-top $(if $(filter c0,$(REVISION)),$(BUILD)/pmu_top_b1/final.def)
 	$(SIGNOFF) signoff/$(TOP_LEVEL).toml --out $(SIGNOFF_DIR)/$(TOP_LEVEL)
 
-own-checks: $(if $(filter b1,$(REVISION)),$(B1_CHECKS),$(OWN_CHECKS) $(if $(LEVEL_SUFFIX),$(B0_CHECKS),$(A0_CHECKS)))
+own-checks: $(if $(filter c0,$(REVISION)),$(C0_CHECKS),$(if $(filter b1,$(REVISION)),$(B1_CHECKS),\
+    $(OWN_CHECKS) $(if $(LEVEL_SUFFIX),$(B0_CHECKS),$(A0_CHECKS))))
 
 # The partition's sign-off beside the top's layout, in one make, since both
 # read the partition's views.
@@ -382,20 +396,32 @@ part-signoff-top-layout: signoff-part-full layout-top
 # A b0- target here runs its B0 target in a make of its own and skips the A0
 # step of the -b0 rule, because an earlier phase has built what it reads from
 # A0.
-# B1 follows once the B0 top is laid out.
+# B1 follows once the B0 top is laid out. The C0 partition follows the A0
+# partition's floorplan, the C0 top the A0 top's, and C0's sign-off the
+# routed B1 top. A phase runs one job for each of its targets, at most two of
+# them sign-off runs.
+# The B1 sources are patched in the first phase, because the B1 and C0 tops
+# read them side by side.
+# The hand-offs and C0's own checks run one after the other, since a
+# revision's hand-off and its SDC check build the same files.
 b0_run = $(MAKE) --no-print-directory REVISION=b0 $(1)
 b1_run = $(MAKE) --no-print-directory REVISION=b1 $(1)
+c0_run = $(MAKE) --no-print-directory REVISION=c0 $(1)
 signoff:
-	$(MAKE) --no-print-directory layout-part
+	$(MAKE) --no-print-directory layout-part b1-sources
 	$(MAKE) --no-print-directory -k -j 3 signoff-part-full layout-top b0-layout-part
-	$(MAKE) --no-print-directory -k -j 3 signoff-top-full b0-part-signoff-top-layout
-	$(MAKE) --no-print-directory -k -j 3 b0-signoff-top-full own-checks b1-layout-top
-	$(MAKE) --no-print-directory -k -j 2 b1-signoff-top-full b0-own-checks
-	$(MAKE) --no-print-directory -k b1-own-checks handoff b0-handoff b1-handoff handoff-sdc-check \
-	    b0-handoff-sdc-check b1-handoff-sdc-check
+	$(MAKE) --no-print-directory -k -j 3 signoff-top-full b0-part-signoff-top-layout c0-layout-part
+	$(MAKE) --no-print-directory -k -j 4 b0-signoff-top-full own-checks b1-layout-top c0-layout-top
+	$(MAKE) --no-print-directory -k -j 3 b1-signoff-top-full b0-own-checks c0-signoff-part-full
+	$(MAKE) --no-print-directory -k -j 2 c0-signoff-top-full b1-own-checks
+	$(MAKE) --no-print-directory -k handoff b0-handoff b1-handoff handoff-sdc-check \
+	    b0-handoff-sdc-check b1-handoff-sdc-check c0-handoff c0-own-checks
 
 b0-%: FORCE
 	$(call b0_run,$*)
 
 b1-%: FORCE
 	$(call b1_run,$*)
+
+c0-%: FORCE
+	$(call c0_run,$*)

@@ -33,6 +33,10 @@ estimate_parasitics -placement
 report_cell_counts $block
 report_utilization $block $utilization_target
 report_timing_summary $build_dir place
+if {$revision eq "c0"} {
+    source flow/pmu_part/c0_groups.tcl
+    report_c0_groups $build_dir place
+}
 
 # OUTPUT
 write_stage $build_dir place

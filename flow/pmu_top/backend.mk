@@ -16,7 +16,8 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
 # CLOCK TREE
 cts-top: $(TOP_CTS)
 
-TOP_CTS_INPUTS := $(TOP_PLACE) $(TOP_SETUP) flow/pmu_top/cts.tcl
+TOP_CTS_INPUTS := $(TOP_PLACE) $(TOP_SETUP) flow/pmu_top/cts.tcl \
+    $(if $(filter c0,$(REVISION)),flow/pmu_top/place_c0.tcl flow/pmu_top/c0_groups.tcl)
 TOP_CTS_RUN := $(call layout,flow/pmu_top/cts.tcl)
 
 $(TOP_CTS).sum: $(TOP_CTS_INPUTS) FORCE
@@ -60,6 +61,13 @@ TOP_ECO_INPUTS := $(B1_START_DIR)/eco.odb $(B1_START_DIR)/eco.spef $(B1_START_DI
 TOP_ECO_RUN := $(call layout,eco/b1/eco.tcl)
 
 $(TOP_DIR)/scan_chains.txt: $(TOP_ECO) ;
+endif
+
+# C0 adds a pass in shift mode after the functional one, for the hold of
+# the scan inputs into the partitions.
+ifeq ($(REVISION),c0)
+TOP_ECO_INPUTS += flow/pmu_top/eco_shift.tcl constraints/pmu_top.shift.sdc
+TOP_ECO_RUN := { $(TOP_ECO_RUN) && $(call layout,flow/pmu_top/eco_shift.tcl); }
 endif
 
 $(TOP_ECO).sum: $(TOP_ECO_INPUTS) FORCE

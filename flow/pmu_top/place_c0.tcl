@@ -136,4 +136,78 @@ proc c0_place_by_rule {block} {
     set cells [lsort -unique [concat $read_cone $request_cone]]
     puts "cones by rule: read register [llength $read_cone] cells, request registers [llength $request_cone]"
     c0_relax $block $cells $max_fanout 20
+    c0_place_occupancy $block
+    c0_hold_occupancy_nets $block
+}
+
+# OCCUPANCY INPUTS
+# Each occupancy pin on the south edge reaches its register in the spine's
+# south rows straight north, over the south partition on M7, with no buffer
+# on the way: a buffer cannot stand over a partition, and one legalized
+# into the west column or a channel drags the net aside. The register and
+# the gate ahead of it go above the pin, and the pin's net is kept from the
+# repairs. From the clock tree on, the net runs from the pin to the port's
+# own buffer, which stands above the pin in the spine.
+proc c0_occupancy_ports {block} {
+    set ports [lmap bterm [$block getBTerms] {
+        expr {[string match occ_* [$bterm getName]] ? $bterm : [continue]}
+    }]
+    if {![llength $ports]} { error "no occupancy ports" }
+    return $ports
+}
+
+proc c0_pin_x {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+proc c0_hold_occupancy_nets {block} {
+    set nets [lmap bterm [c0_occupancy_ports $block] { get_full_name [get_nets -of_objects [get_ports [$bterm getName]]] }]
+    set_dont_touch [get_nets $nets]
+    puts "occupancy: [llength $nets] pin nets kept from the repairs"
+}
+
+proc c0_release_occupancy_nets {block} {
+    set nets [lmap bterm [c0_occupancy_ports $block] { get_full_name [get_nets -of_objects [get_ports [$bterm getName]]] }]
+    unset_dont_touch [get_nets $nets]
+}
+
+proc c0_place_occupancy {block} {
+    lassign [c0_spine $block] bottom top
+    set moved 0
+    foreach bterm [c0_occupancy_ports $block] {
+        set x [c0_pin_x $bterm]
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $bottom
+            incr moved
+            if {[c0_is_register $inst]} continue
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach load [[$output getNet] getITerms] {
+                    set register [$load getInst]
+                    if {![c0_is_register $register]} continue
+                    $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $bottom
+                    incr moved
+                }
+            }
+        }
+    }
+    puts "occupancy: $moved cells placed above their pins"
+}
+
+# After the port buffers: each occupancy port's buffer goes above its pin,
+# and the net from the pin to it is kept from later repairs.
+proc c0_occupancy_port_buffers {block} {
+    lassign [c0_spine $block] bottom top
+    set count 0
+    foreach bterm [c0_occupancy_ports $block] {
+        set loads [[$bterm getNet] getITerms]
+        if {[llength $loads] != 1} { error "[$bterm getName] drives [llength $loads] pins, not its port buffer" }
+        set buffer [[lindex $loads 0] getInst]
+        $buffer setLocation [expr {[c0_pin_x $bterm] - [[$buffer getMaster] getWidth] / 2}] $bottom
+        incr count
+    }
+    c0_hold_occupancy_nets $block
+    puts "occupancy: $count port buffers above their pins"
 }
