@@ -29,6 +29,22 @@ pmu_part_b0,setup_slack_ns,0.091252
 pmu_part_b0,synth_cells,21270
 pmu_part_b0,timed_endpoints,14124
 pmu_part_b0,wire_length_um,152420
+pmu_part_c0,bench_events_per_cycle,16
+pmu_part_c0,bench_freeze_skid_worst,109
+pmu_part_c0,bench_read_latency_max,19
+pmu_part_c0,bench_slots_per_cycle,24
+pmu_part_c0,cell_area_um2,3528.91
+pmu_part_c0,core_area_um2,7743.15
+pmu_part_c0,die_area_um2,7936.19
+pmu_part_c0,excepted_endpoints,0
+pmu_part_c0,exceptions,2
+pmu_part_c0,hold_slack_ns,0.007131
+pmu_part_c0,period_ns,0.909
+pmu_part_c0,power_mw,22.4882
+pmu_part_c0,setup_slack_ns,0.030922
+pmu_part_c0,synth_cells,21167
+pmu_part_c0,timed_endpoints,14124
+pmu_part_c0,wire_length_um,141685
 pmu_top,bench_events_per_cycle,16
 pmu_top,bench_read_latency_max,17
 pmu_top,bench_slots_per_cycle,24
