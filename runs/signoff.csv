@@ -94,3 +94,20 @@ pmu_top_b1,setup_slack_ns,0.002313
 pmu_top_b1,synth_cells,6261
 pmu_top_b1,timed_endpoints,13354
 pmu_top_b1,wire_length_um,432421
+pmu_top_c0,bench_events_per_cycle,16
+pmu_top_c0,bench_freeze_skid_worst,109
+pmu_top_c0,bench_read_latency_max,19
+pmu_top_c0,bench_slots_per_cycle,24
+pmu_top_c0,cell_area_um2,2270.3
+pmu_top_c0,core_area_um2,81357.6
+pmu_top_c0,die_area_um2,82716
+pmu_top_c0,excepted_endpoints,3662
+pmu_top_c0,exceptions,20
+pmu_top_c0,hold_slack_ns,0.011702
+pmu_top_c0,max_delays_ns,5.727
+pmu_top_c0,period_ns,0.909
+pmu_top_c0,power_mw,192.787
+pmu_top_c0,setup_slack_ns,0.056613
+pmu_top_c0,synth_cells,6382
+pmu_top_c0,timed_endpoints,13354
+pmu_top_c0,wire_length_um,410353
