@@ -366,7 +366,7 @@ A0_CHECKS := test-flat-timing test-xprop test-check-floorplan b0-outline test-co
 B0_CHECKS := compare-pins
 # B1 shares the B0 partition, whose own chains the top's shift run covers.
 B1_CHECKS := $(filter-out scan-shift-part,$(OWN_CHECKS)) compare-pins eco-report test-eco-report
-# C0 repairs with SLVT cells after placement, so its final layouts are
+# The stages after placement may add SLVT cells, so C0's final layouts are
 # counted too. Its hand-off SDC check needs its hand-off views and both
 # sign-off runs.
 C0_CHECKS := $(OWN_CHECKS) slvt-share-final compare-pins handoff-sdc-check

@@ -36,9 +36,14 @@ $(TOP_SPEFS): $(PARASITICS_DIR)/pmu_top.%.spef: $(PARASITICS_DIR)/pmu_top.%.spef
 # SESSIONS
 # Settings go to the scripts by environment. A later assignment on the same
 # command line wins, which the cases below use to swap in a bad input.
-LEVEL_INPUTS := scripts/levels.tcl flow/common/setup.tcl flow/common/kit.tcl \
-    constraints/pmu_top.func.sdc constraints/pmu_top.shift.sdc \
-    constraints/pmu_part.func.sdc constraints/pmu_part.shift.sdc /opt/signoff/sdc.tcl
+# C0 has constraints of its own, except the top's shift mode, as
+# level_constraints in scripts/levels.tcl picks them.
+level_sdc.pmu_top.func := $(TOP_FUNC_SDC)
+level_sdc.pmu_top.shift := constraints/pmu_top.shift.sdc
+level_sdc.pmu_part.func := $(PART_FUNC_SDC)
+level_sdc.pmu_part.shift := constraints/pmu_part$(C0_SUFFIX).shift.sdc
+LEVEL_SDCS := $(foreach level,pmu_top pmu_part,$(foreach mode,func shift,$(level_sdc.$(level).$(mode))))
+LEVEL_INPUTS := scripts/levels.tcl flow/common/setup.tcl flow/common/kit.tcl $(LEVEL_SDCS) /opt/signoff/sdc.tcl
 level_env = TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call top_spef,$(1)) \
     PART_NETLIST=$(FLAT_PART_NETLIST) PART_SPEF=$(call part_spef,$(1)) \
     PART_LEF=$(FLAT_PART_VIEWS)/pmu_part.lef PART_VIEW=$(FLAT_PART_VIEWS)/pmu_part_$(2).lib
@@ -76,6 +81,7 @@ flat-timing: $(FLAT_INPUTS)
 # CLOCKS
 # Each level in each mode at every corner. A port register farther than
 # 30 ps from the mean arrival, or a clock pin slower than 60 ps at TT, fails.
+# The slew at the pins of the tree's buffers and gates is reported beside it.
 CLOCK_LEVELS := part top flat
 CLOCK_MODES := func shift
 CLOCK_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST) $(LEVEL_INPUTS) scripts/clock_report.tcl \
@@ -125,8 +131,21 @@ test-flat-timing: $(FLAT_INPUTS) $(CLOCK_INPUTS) tests/cases/flat_timing_cases.p
 	@$(call expect_failure,clock_cut_clocks,unclocked,$(CLOCK_CUT_CLOCKS))
 	@! grep -q '^WRONG' $(FLAT_CASES)/outcomes.txt
 
+# SLVT IN THE FINAL LAYOUTS
+# The stages after placement may add SLVT cells too, so C0 counts its share
+# again in the final DEF of each level. Both levels are counted whatever the
+# first gives.
+.PHONY: slvt-share-final
+
+slvt-share-final: $(PART_DIR)/final.def $(TOP_DIR)/final.def scripts/slvt_share.py
+	status=0; \
+	python3 scripts/slvt_share.py $(PART_DIR)/final.def --report $(CHECKS_DIR)/slvt_final_pmu_part.txt || status=1; \
+	python3 scripts/slvt_share.py $(TOP_DIR)/final.def --report $(CHECKS_DIR)/slvt_final_pmu_top.txt || status=1; \
+	exit $$status
+
 # CLEAN
 clean: clean-checks
 
 clean-checks:
 	rm -rf $(FLAT_DIR) $(CLOCK_DIR) $(PARASITICS_DIR) $(FLAT_CASES)
+	rm -f $(CHECKS_DIR)/slvt_final_pmu_*.txt

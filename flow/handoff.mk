@@ -228,16 +228,17 @@ $(foreach level,pmu_part pmu_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corne
     $(eval $(call references_rules,$(level),$(mode),$(corner))))))
 
 # HAND-OFF SDC
-# The sign-off SDC with the helper's source line dropped and each reference
-# written out: one pin where every corner picks the same register, else a
-# pin for each corner, chosen by the variable corner. Where the references
-# opened a clock gate, the SDC sets its test enable to 0 itself, so that a
-# plain session times the registers behind it.
+# The sign-off SDC of each level and mode (level_sdc of flow/checks.mk) with
+# the helper's source line dropped and each reference written out: one pin
+# where every corner picks the same register, else a pin for each corner,
+# chosen by the variable corner. Where the references opened a clock gate,
+# the SDC sets its test enable to 0 itself, so that a plain session times the
+# registers behind it.
 # $(call handoff_sdc,LEVEL,MODE)
 handoff_sdc = $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc
-handoff_sdc_inputs = constraints/$(1).$(2).sdc scripts/write_handoff_sdc.py \
+handoff_sdc_inputs = $(level_sdc.$(1).$(2)) scripts/write_handoff_sdc.py \
     $(foreach corner,$(HANDOFF_CORNERS),$(call references_file,$(1),$(2),$(corner)))
-handoff_sdc_run = python3 scripts/write_handoff_sdc.py --sdc constraints/$(1).$(2).sdc --revision $(REVISION) \
+handoff_sdc_run = python3 scripts/write_handoff_sdc.py --sdc $(level_sdc.$(1).$(2)) --revision $(REVISION) \
     $(foreach corner,$(HANDOFF_CORNERS),--$(corner) $(call references_file,$(1),$(2),$(corner))) \
     --out $(call handoff_sdc,$(1),$(2))
 

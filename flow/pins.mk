@@ -10,11 +10,17 @@ PIN_CASES := $(BUILD)/checks/pin_cases
 
 .PHONY: compare-pins test-compare-pins clean-pins
 
-# B1 is an ECO in the B0 outline, so every pin must stay as B0 has it.
+# B1 is an ECO in the B0 outline, so every pin must stay as B0 has it. C0
+# takes the place of B1 in the same outline, so every pin must stay as B1
+# has it.
 ifeq ($(REVISION),b1)
 compare-pins:
 	python3 scripts/compare_pins.py --same B0 B1 --a0 $(PINS_B0_DEF) --b0 $(BUILD)/pmu_top_b1/final.def \
 	    --report $(BUILD)/checks_b1/pins_pmu_top.txt
+else ifeq ($(REVISION),c0)
+compare-pins:
+	python3 scripts/compare_pins.py --same B1 C0 --a0 $(BUILD)/pmu_top_b1/final.def \
+	    --b0 $(BUILD)/pmu_top_c0/final.def --report $(BUILD)/checks_c0/pins_pmu_top.txt
 else
 compare-pins:
 	python3 scripts/compare_pins.py --a0 $(PINS_A0_DEF) --b0 $(PINS_B0_DEF) --report $(PINS_REPORT)

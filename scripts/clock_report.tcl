@@ -72,6 +72,7 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     set other {}
     set slew_pin ""
     set slew 0.0
+    set sinks {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         if {![string match *_ASAP7_75t_* [get_property [$pin instance] ref_name]]} {
             lappend other [arrival $pin]
@@ -80,6 +81,25 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         if {$pin_slew > $slew} {
             set slew $pin_slew
             set slew_pin [get_full_name $pin]
+        }
+        dict set sinks [get_full_name $pin] 1
+    }
+
+    # TREE PINS
+    # The pins between the clock's source and its register clock pins, at the
+    # tree's buffers and clock gates. Their slew is reported, not judged: the
+    # limit was set for the register clock pins, and the A0 top, which meets
+    # it there, exceeds it at the input of its reg_clk root buffer.
+    set tree_pins 0
+    set tree_pin ""
+    set tree_slew 0.0
+    foreach pin [get_fanout -from [get_property [get_clocks $clock] sources] -flat] {
+        if {[dict exists $sinks [get_full_name $pin]] || [get_property $pin is_port]} continue
+        incr tree_pins
+        set pin_slew [get_property $pin slew_max]
+        if {$pin_slew > $tree_slew} {
+            set tree_slew $pin_slew
+            set tree_pin [get_full_name $pin]
         }
     }
 
@@ -98,16 +118,18 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         lappend faults [format "%s: clock-pin slew %.1f ps at %s, limit %.0f" $clock $slew $slew_pin $slew_limit]
     }
 
-    lappend rows [format "%-4s  %-5s  %-6s  %-7s  %6d  %7.1f  %7.1f  %7.1f  %6.1f  %5d  %+6.1f  %+6.1f  %6.1f" \
+    lappend rows [format "%-4s  %-5s  %-6s  %-7s  %6d  %7.1f  %7.1f  %7.1f  %6.1f  %5d  %+6.1f  %+6.1f  %6.1f  %6.1f" \
         $level $mode $corner $clock [llength $times] $earliest $mean $latest [expr {$latest - $earliest}] \
-        [llength $port_times] $port_low $port_high $slew]
+        [llength $port_times] $port_low $port_high $slew $tree_slew]
     lappend lines "" "$clock" \
         [format "  registers %d, arrival %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
             [llength $times] $earliest $latest $mean [expr {$latest - $earliest}]] \
         [format "  port registers %d, from %+.1f to %+.1f ps of the mean (limit %.0f)" \
             [llength $port_times] $port_low $port_high $port_limit] \
         [format "  clock-pin slew at most %.1f ps at %s%s" $slew $slew_pin \
-            [expr {$corner eq $slew_corner ? " (limit [format %.0f $slew_limit])" : " (judged at TT)"}]]
+            [expr {$corner eq $slew_corner ? " (limit [format %.0f $slew_limit])" : " (judged at TT)"}]] \
+        [format "  clock-tree slew at most %.1f ps at %s, over %d pins of buffers and gates (reported only)" \
+            $tree_slew [expr {$tree_pins ? $tree_pin : "no pin"}] $tree_pins]
     dict for {partition values} $inside {
         lassign [span $values] inside_early inside_late
         lappend lines [format "  %s registers %d, arrival %.1f to %.1f ps, mean %.1f ps" $partition \
@@ -120,8 +142,8 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     }
 }
 
-set header [format "%-4s  %-5s  %-6s  %-7s  %6s  %7s  %7s  %7s  %6s  %5s  %6s  %6s  %6s" \
-    level mode corner clock regs min mean max skew ports low high slew]
+set header [format "%-4s  %-5s  %-6s  %-7s  %6s  %7s  %7s  %7s  %6s  %5s  %6s  %6s  %6s  %6s" \
+    level mode corner clock regs min mean max skew ports low high slew tree]
 set result [expr {[llength $faults] ? "FAIL" : "PASS"}]
 set text [concat [list "clock report, $level level, $mode mode, $corner corner, times in ps" "" $header] \
     $rows $lines [list "" "untimed endpoints: $untimed, listed in [file rootname $report].clocks.untimed.rpt" \

@@ -128,12 +128,21 @@ proc check_annotation {} {
 }
 
 # CONSTRAINTS
+# C0 has constraints of its own, except the top's shift mode, which keeps
+# the released file.
+proc level_constraints {design mode} {
+    if {$::revision eq "c0" && "$design.$mode" ne "pmu_top.shift"} {
+        return constraints/${design}_c0.$mode.sdc
+    }
+    return constraints/$design.$mode.sdc
+}
+
 # The SDC measures the clock arrival at the registers once the tree is
 # built, so the parasitics must be read first.
 proc read_mode {level mode} {
     set design [expr {$level eq "part" ? "pmu_part" : "pmu_top"}]
     set ::clock_tree_built 1
-    read_constraints constraints/$design.$mode.sdc
+    read_constraints [level_constraints $design $mode]
     set_propagated_clock [all_clocks]
 
     # The top's constraints know no SRAM, so the partition's derate on its

@@ -25,7 +25,7 @@ check_annotation
 # The functional constraints without their driving cells, read once the
 # parasitics are in, because the port budgets measure the clock arrival.
 set ::clock_tree_built 1
-read_view_constraints constraints/$design.func.sdc [file rootname $liberty].view.sdc
+read_view_constraints [level_constraints $design func] [file rootname $liberty].view.sdc
 set_propagated_clock [all_clocks]
 
 report_checks -path_delay max -format slack_only
