@@ -303,3 +303,113 @@ ECO script was written, with the same method.
        ``FRZ_ON_IRQ`` set.
      - ``test=freeze_writes`` (the four write cases against the model)
 
+
+Revision C0
+-----------
+
+The plan of revision C0, the B1 block laid out again at both levels for a
+0.909 ns core clock, was reviewed with the same method. Where the layouts
+then took another course than the fix, the row says so.
+
+.. list-table:: Review of revision C0
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C0-1
+     - The bench derived ``reg_clk`` as four core periods, so at 0.909 ns it
+       would run the register port at 3.636 ns instead of its own 4.0 ns.
+     - serious
+     - The bench runs ``reg_clk`` at its own period at any core period from
+       0.8 to 1.0 ns. It was changed before C0 and is held unchanged for it.
+     - run "bench, register clock at its own period" (sign-off bench of A0,
+       B0 and B1 at 1.0 ns, 12 of 12 each; ``make bench-periods`` 24 of 24
+       at 0.909 and 0.833 ns on each RTL); ``make test-bench-faults``, every
+       case failing; the sign-off bench of ``pmu_part_c0`` and
+       ``pmu_top_c0`` at 0.909 ns (runs/c0-part.rst, runs/c0-top.rst)
+   * - C0-2
+     - The fallback acted only below -5% of the period at placement, while
+       the B0 top lost 43.6 ps from placement to extraction.
+     - serious
+     - Escalate when the top's placed slack is under +50 ps. c0-top-1
+       placed at +49.6 ps on its occupancy inputs, a step of the plan not yet
+       done; with it done c0-top-2 placed at +85.6 ps, so no escalation was
+       taken.
+     - runs/c0-top.rst: c0-top-1 to c0-top-3 with their placed, routed and
+       sign-off figures; the final top lost 29 ps from placement (+85.6 ps)
+       to sign-off (+56.6 ps)
+   * - C0-3
+     - Cutting the partition's output delays gave the partition more of the
+       cycle without asking what the top's response hop needs.
+     - serious
+     - Budgets per port group from the top's placed arrivals, with the
+       partition's clock insertion counted. The first values (fan-out 0.76,
+       control and request 0.50, outputs 0.52 ns) were changed, because the
+       partition failed by -10.7 ps at global route with three hold buffers
+       on each fan-out input, and the placed top needs its responses earlier
+       and delivers ``rst_n`` later. The budgets are fan-out 0.68, control
+       0.70, request 0.50, outputs 0.58 and ``init_busy`` 0.63 ns, every
+       minimum 0.
+     - runs/c0-budgets.rst; ``make REVISION=c0 flat-timing``: func +42.0 ps
+       setup at SS and +13.2 ps hold at FF, shift +13.2 ps hold, all four
+       runs passing; sign-off of ``pmu_part_c0`` (+30.9 ps, +7.1 ps)
+   * - C0-4
+     - The B0 partition at 47.7% left 24 um2 below 48% for the repairs
+       that 0.909 ns asks for.
+     - serious
+     - SLVT before upsizing, nothing duplicated, widening into the channels
+       only if the partition passes 48%. Not needed: the C0 partition
+       places at 47.6% in the B0 outline.
+     - ``make REVISION=c0 check-floorplan`` (partition 7 of 7 rules at
+       47.6%, top 8 of 8); ``make compare-pins-c0`` (9 of 9 rules, every
+       pin as in B1); sign-off ``frozen`` of ``pmu_top_c0`` (pins, pin
+       order and outline as the routed B1 top)
+   * - C0-5
+     - In the B0 top at 0.909 ns the occupancy inputs took 241 um of route
+       for 90 um into an early capture clock, and the classifier behind
+       them failed.
+     - serious
+     - Straight M7 nets: the registers above their pins, the pins' nets kept
+       from the repairs, the port buffers above the pins. The registers are
+       not clocked at the early edge: the classifier group met with
+       +85.6 ps placed, and the early edge would take the inputs' time. No
+       hold buffers were needed beside them.
+     - ``make REVISION=c0 clock-report`` (port registers within 3.6 ps of
+       the mean at every corner); sign-off ``clocks`` of ``pmu_top_c0``
+       (16 of 16); flat timing, hold at FF +13.2 ps at worst over the whole
+       top, the occupancy inputs included
+   * - C0-6
+     - Duplicating the classifier's output registers, as a fallback, only
+       moves the long wire ahead of the registers.
+     - moderate
+     - Dropped. The fallback is to mirror the east-half partitions, then
+       RTL changes that keep every port cycle.
+     - no fallback was taken (runs/c0-top.rst); the RTL of C0 is B1's
+   * - C0-7
+     - The plan allowed SLVT without saying where it goes first.
+     - minor
+     - SLVT where paths are short of time: synthesis prices it 4% larger,
+       the placement's repairs choose it by slack, and from the clock tree
+       on the repairs add LVT buffers only (in c0-top-2 their SLVT buffers
+       had taken the top to 24.4%).
+     - ``make REVISION=c0 slvt-share slvt-share-final``: partition 1.6%
+       placed and 3.5% final, top 6.2% and 2.6%
+   * - C0-8
+     - The IR estimate left out SLVT leakage, about six times LVT's at SS
+       100 C.
+     - minor
+     - The split of 1.0% to the partition and 2.0% to the top is kept; with
+       about 3% SLVT cells the leakage adds little.
+     - sign-off ``ir``: 0.72% in ``pmu_part_c0``, 1.49% in ``pmu_top_c0``
+   * - C0-9
+     - The request registers' group had no step of its own.
+     - minor
+     - Joined to the response step. The cones from ``rsp_valid`` and
+       ``init_busy`` into the request registers are placed by rule with the
+       read register's.
+     - request registers +112.5 ps placed (c0-top-3); sign-off ``slack`` of
+       ``pmu_top_c0`` 42 of 42 items, setup +56.6 ps

@@ -883,6 +883,68 @@ place and the partitions are the B0 partition unchanged.
 partition files are made again from the B0 partition and equal B0's but for
 the header lines.
 
+From B1 to C0
+-------------
+
+C0 is the 1.1 GHz grade of B1: the same function, counter freeze included,
+synthesized and laid out again at both levels for a core clock of 0.909 ns,
+so that it drops into the place of B1 in the core's floorplan. Nothing
+changes at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - C0 against B1
+     - what integration redoes
+   * - outline, pins, M7 straps
+     - identical (sign-off's ``frozen`` check and ``make compare-pins-c0``
+       hold every pin to B1's)
+     - nothing
+   * - clocks
+     - ``clk`` at 0.909 ns; ``reg_clk`` at 4.0 ns and the scan clocks at
+       10 ns as before; the same uncertainty, derates and corners
+     - the block's clock at the core's faster grade
+   * - port budgets
+     - the same absolute budgets on every port (slot 450, event 500 and
+       occupancy 550 ps in, ``irq`` 500 ps out, 1.6 ns on the register port),
+       counted from the mean clock arrival as before
+     - nothing, if the neighbours' wires and flops stay as they are
+   * - registers and latencies
+     - B1's, cycle for cycle: a counter read is 7 or 8 core cycles from E0,
+       24 slots and 16 events a cycle
+     - nothing
+   * - partitions
+     - eight C0 partitions: a new netlist and layout in the B0 outline with
+       the B0 pins, and new views
+     - nothing (inside the block)
+   * - netlist and cells
+     - new at both levels, with SLVT cells for the logic and buffers that
+       synthesis and the placement's repairs chose (about 3% of each
+       level's cells); flops, latches and clock gates stay LVT
+     - read the kit's SLVT Liberty as well, for simulation and timing of
+       the C0 netlists; the GDS holds the SLVT cells' layouts
+   * - scan chains
+     - stitched afresh: chains 32 to 35 of the top hold 423, 423, 425 and
+       146 flops (B1: 418, 418, 435, 146), and each partition chain 856 in a
+       new order
+     - new patterns
+   * - constraints
+     - the C0 functional SDC at 0.909 ns; the shift SDC as before; the C0
+       hand-off SDC names the C0 layout's reference registers
+     - take the C0 hand-off SDC
+   * - timing views and parasitics
+     - made from the C0 layouts
+     - read the C0 views
+   * - power and drop
+     - about 8% more power on the workload at TT, from the faster clock
+       (measured figures in the README); the static drop is split 1.0% to
+       the partition and 2.0% to the top, 3% in all as before
+     - the supply that the faster grade draws at the M7 straps
+
+``make handoff-c0`` builds the C0 hand-off under ``build/handoff/c0/``, with
+the same files as the other revisions.
+
 Which revision is built and signed off stands in the README.
 
 What is not checked

@@ -530,3 +530,230 @@ typical-only view) into the raw register; SEC-DED correction; the 48-bit add
 with the second mux level; the classifier; the fan-out across up to 400 um;
 the response hop from the partition's sum register through the masked
 column OR to the top's read register.
+
+Revision C0
+-----------
+
+C0 is the B1 block, counter freeze included, built again at both levels
+(``pmu_part_c0``, ``pmu_top_c0``) for a 1.1 GHz core clock, 0.909 ns at SS
+0.63 V 100 C, in the B0 outline with B1's pins. ``reg_clk`` stays at
+4.0 ns. Ports, registers, latencies, pipeline and throughput are those of
+B1, cycle for cycle. The top's port budgets (slot 450, event 500 and
+occupancy 550 ps in, ``irq`` 500 ps out, 1.6 ns on the register port) keep
+their absolute values, because they are the neighbours' wires and flops,
+which do not get faster with our clock. SLVT cells may be used, at most 25%
+of the cells of each level. Both levels are synthesized again from the
+patched B1 RTL with the SLVT views read by the flow, and the holder search
+may be restructured, since C0 does not keep the A0 logic.
+
+Timed at 0.909 ns, the B0 partition (b0-part-3) had +0.3 ps, the A0 top
+(top-route) -53.4 ps and the B0 top (b0-top-3) -88.8 ps with 212 failing
+endpoints. None of these layouts used SLVT. In the B0 top the masked column
+OR into the read register lay 212 um off the straight route. The classifier
+had 30 cells of holder search and select, 182 um of transport and 60 ps of
+skew from launch to capture. The occupancy inputs took 241 um of route for
+90 um, because no buffer can sit over ``u_part0``, into an early capture
+clock. The fan-out to ``u_part3`` and ``u_part7`` ran 411 um through 17
+buffers, and the request registers failed too.
+
+Partition port budgets in C0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port group gets a budget between what the placed top needs at the
+partition pins and what the partition needs inside, and the two shares add
+up to the 909 ps period. Both count from the mean clock arrival at their
+own registers. The top's figures come from the C0 trial placement, with
+ideal clocks and the partition's placed views, and the partition's from its
+clock tree stage at the first budgets, so its clock insertion (180.7 ps in
+its view) is in neither share. For an input the top's share is the latest
+arrival at the pin, and the partition's need is the period less the first
+budget and its worst slack from the group. For an output the top's share is
+the period less the latest departure that the top allows at the pin, and
+the partition's need is the time from its mean clock arrival to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - top's share (ps)
+     - partition's need (ps)
+     - budget (ps)
+     - margin, top (ps)
+     - margin, partition (ps)
+   * - fan-out
+     - ``slot_*``, ``event_*``, ``cycle_count*``
+     - 608.3 at ``event_*`` (``slot_*`` 589.7, ``cycle_count`` 436.7)
+     - 149.0
+     - 680
+     - 71.7
+     - 80.0
+   * - control
+     - ``rst_n``, ``thread_*``
+     - 676.1 at ``rst_n`` (``thread_enable`` 504.7)
+     - 189.4
+     - 700
+     - 23.9
+     - 19.6
+   * - request
+     - ``req_*``
+     - 395.6
+     - 322.0
+     - 500
+     - 104.4
+     - 87.0
+   * - outputs
+     - ``rsp_valid``, ``rsp_data``, ``irq``
+     - 575.0 at ``rsp_valid`` (``rsp_data`` 561.1, ``irq`` 376.4)
+     - 304.1 at ``rsp_data`` (``rsp_valid`` 162.1, ``irq`` 157.9)
+     - 580
+     - 5.0
+     - 24.9
+   * - initialization
+     - ``init_busy``
+     - 616.3
+     - 256.8
+     - 630
+     - 13.7
+     - 22.2
+
+Every minimum delay is 0, as the specification's limits hold it, and the
+scan ports take the request and output budgets, all held in the partition's
+sign-off configuration and SDC. Each level's own check takes the 30 ps setup
+uncertainty off its share, so the margins above are before it on either
+side. Flat timing of the C0 top with its eight partitions is the check that
+the two shares agree. In the routed C0 top the partitions' clock pins stand
+187 ps ahead of the top's registers at SS, for an insertion of 180.7 ps in
+the partition's view.
+
+The first values were 0.76 ns for the fan-out, 0.50 ns for the request and
+control inputs and 0.52 ns for the outputs. At a minimum input delay of 0,
+hold at FF needs about 34 ps from pin to input register, because the
+reference register is clocked early and the capture register late by the
+derates, with 8 ps of uncertainty and 7 ps of hold time on top. The three
+hold buffers that this puts on each fan-out input did not fit in what 0.76
+ns left. The partition placed at +28.1 ps, had 0.0 ps on the fan-out at the
+clock tree stage and failed by -10.7 ps at global route (TNS -1023 ps, hold
+TNS -1556 ps). The placed top needs its responses earlier than 0.52 ns
+allows and delivers ``rst_n`` later than 0.50 ns. ``init_busy`` has a budget
+of its own because the top needs it earliest, to start an access.
+
+Partition area and SLVT
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition keeps the B0 core of 100.98 x 76.68 um and may fill 48% of it
+before the clock tree. To gain speed it takes SLVT before upsizing and
+duplicates nothing, and it widens into the 4.21 um channels only if it
+passes 48%. At the first budgets it placed 3,338.5 um2 of cells and
+351.1 um2 of SRAMs, 47.7%, and reached 49.8% after the tree. With the
+budgets above (run c0-part-1) it placed at 47.7% again, so the outline
+stays as in B0.
+
+SLVT was to go first to the long buffer chains and the classifier. In the
+flow the choice is made by slack. Synthesis prices an SLVT cell 4% larger
+than its LVT twin and took 848 in the partition (of 21,171 cells) and 199
+at the top (of 6,390), 4.0% and 3.1%. The placement's repairs swap a cell's threshold where its paths are
+short of slack. From the clock tree on, the top's repairs may add only LVT
+buffers and inverters: when they could choose SLVT ones (c0-top-2), the
+rebuffers and slew buffers of long wires took the top from 6.2% SLVT
+placed to 24.4% final, next to the 25% limit, for little time per cell.
+The final layouts hold 3.5% (partition) and 2.6% (top) SLVT
+(``make REVISION=c0 slvt-share-final``).
+
+Top floorplan and placement in C0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps the B0 floorplan and B1's pins. Three groups are placed by
+rule:
+
+- The 64 bits of the read register stand in the eight middle rows of the
+  spine under the register port's pins, from x = 186.2 to 256.1 um.
+- The combinational cells between the partitions' response pins
+  (``rsp_data``, ``rsp_valid``, ``init_busy``) and the read and request
+  registers are placed on the straight lines between their pins after the
+  timing-driven placement and before any repair. Each cell goes to the mean
+  place of the pins on its nets of at most eight loads, so that a select or
+  start net does not pull it, and legalization follows.
+- The occupancy registers keep to a band of the spine's south rows over the
+  whole width, each above its own pin. Their nets run straight north on M7,
+  about 80 um over the south partitions, which stop at M6, and no buffer
+  stands in a channel.
+
+The occupancy registers and the gates ahead of them stand above their pins,
+and each pin's net is kept from the repairs, so that no buffer is
+legalized into the west column or a channel. From the clock tree on the net
+ends at the port's buffer, placed above the pin in the spine. In c0-top-1,
+before this rule, the nets of the pins under ``u_part0`` were buffered
+through the west column, and the occupancy group placed at +49.6 ps; with
+it (c0-top-2) the group placed at +171.4 ps.
+
+The holder search and the classifier were to be placed as one group between
+the occupancy registers and the slot input stage. The layout sets no region
+for them: its repairs may rebuild the holder search in C0, and the
+classifier group placed at +85.6 ps (c0-top-2) without one.
+
+The occupancy registers were to be clocked at the early edge of the port
+registers' 30 ps window, with hold buffers beside them. The early clock was
+not applied: the classifier group, which it would serve, placed at
++85.6 ps and routed with the rest of the top at +46.9 ps, and the early
+edge would take its time from the occupancy inputs. The port registers of
+the final top stay within 3.6 ps of the mean at every corner (``make
+REVISION=c0 clock-report``), and flat timing reads hold at FF of +13.2 ps
+at worst over the whole top, the occupancy inputs included.
+
+The C0 layouts, at SS for setup and FF for hold (records in runs/c0-part.rst
+and runs/c0-top.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placed
+     - routed
+     - sign-off
+   * - c0-part-1
+     - +64.9 ps, 47.6%
+     - +28.2 ps setup, +9.2 ps hold after extraction
+     - +30.9 ps setup, +7.1 ps hold
+   * - c0-top-1
+     - +49.6 ps
+     - +43.7 ps setup, +10.1 ps hold
+     - hold in shift mode -6.0 ps
+   * - c0-top-2
+     - +85.6 ps
+     - +53.4 ps setup, +11.1 ps hold
+     - not run (24.4% SLVT)
+   * - c0-top-3
+     - +85.6 ps
+     - +46.9 ps setup, +12.9 ps hold
+     - +56.6 ps setup, +11.7 ps hold; flat +42.0 ps setup, +13.2 ps hold
+
+Escalation
+~~~~~~~~~~
+
+When a C0 top places with less than +50 ps of slack, we escalate, because
+the B0 top lost 43.6 ps between placement and extraction (+48.7 to +5.1 ps,
+b0-top-3). The first measure is to mirror the east-half partitions, the
+second an RTL change that keeps every port cycle, as a patch that make
+applies to a copy. Duplicated classifier output registers are not a measure,
+since they only move the long wire ahead of them. c0-top-1 placed at
++49.6 ps, under the mark, but its worst group was the occupancy inputs, of
+a step of this plan not yet carried out (the straight occupancy nets), and
+neither measure of the escalation acts on them. With that step in place
+c0-top-2 placed at +85.6 ps, so no escalation was taken, and no RTL
+changed. From placement to sign-off the final top lost 29 ps (+85.6 to
++56.6 ps; the flow's own extraction read +46.9 ps).
+
+Power and bench in C0
+~~~~~~~~~~~~~~~~~~~~~
+
+The 3% static drop of each rail is split 1.0% to the partition and 2.0% to
+the top, where A0 and B0 gave 1.5% to each. At SS 100 C an SLVT cell leaks
+about six times as much as its LVT twin; with about 3% of the cells SLVT
+that adds little. Sign-off read 0.72% in the partition and 1.49% at the top.
+
+The bench was brought to run ``reg_clk`` at its own period before C0, and
+C0 uses it unchanged (run "bench, register clock at its own period": 24 of
+24 at 0.909 and 0.833 ns on the released and on the B1 RTL). The C0
+sign-off runs its twelve B1 runs at 0.909 ns at both levels, all passing,
+with ``bench_read_latency_max`` 19 core cycles from E0 to ``reg_ack``.

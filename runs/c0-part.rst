@@ -34,10 +34,10 @@ Synthesis
 ---------
 
 Synthesis for 0.909 ns prices each SLVT cell 4% larger than its LVT twin,
-so it takes SLVT only where time is short. The netlist has 21,171 cells and
-3,424 flops (A0's 21,274); its own estimate, with wires by fan-out and no
-buffers yet, missed by up to 168 ps on ``req_sel`` (77 loads unbuffered) and
-122 ps on the fold sum.
+so it takes SLVT only where time is short. The netlist has 21,171 cells,
+848 of them SLVT, and 3,424 flops (A0's 21,274 cells). Its own estimate,
+with wires by fan-out and no buffers yet, missed by up to 149 ps on
+``req_sel`` (77 loads unbuffered); placement met every path.
 
 Timing groups at placement
 --------------------------

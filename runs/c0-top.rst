@@ -47,11 +47,12 @@ hold, unless a line names the sign-off run.
 Synthesis
 ---------
 
-Synthesis for 0.909 ns, with SLVT priced 4% larger than LVT, gave 6,472
-cells and 1,425 flops (B1's: 6,269), 382 of them SLVT. It reads the placed
-C0 partition's slow view. Its own estimate, before buffers, missed by up to
-112 ps on ``u_access.req_index`` into the ``IRQ_ROUTE`` register (fan-out
-only; placement met it).
+Synthesis for 0.909 ns, with SLVT priced 4% larger than LVT, reads the
+placed C0 partition's slow view. On the view of c0-part-1 it gave 6,390
+cells and 1,425 flops (B1's: 6,269), 199 of them SLVT; on that of the first
+budgets it had given 6,472 cells. Its own estimate, before buffers, missed
+by up to 133 ps from ``u_access.req_index`` into the ``FREEZE`` register
+(wires by fan-out only; placement met it).
 
 Timing groups at placement
 --------------------------
