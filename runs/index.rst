@@ -220,3 +220,48 @@ power figure are estimates.
      - 
      - 
      - 12 of 12 at every level; mutants 28/30 and 19/20; 24 of 24 at 0.909 and 0.833 ns on each RTL; result lines in `signoff-bench-25266bd <signoff-bench-25266bd.txt>`_
+   * - `c0-part-0 <c0-part.rst>`_
+     - pmu_part_c0, first budgets (fan-out 0.76 ns)
+     - global route
+     - -10.7 (global)
+     - -1,023
+     - TNS -1,556
+     - 0
+     - not run
+     - 47.7% placed; stopped at the 1% gate (`c0-budgets <c0-budgets.rst>`_)
+   * - `c0-part-1 <c0-part.rst>`_
+     - pmu_part_c0, budgets from the measured shares
+     - sign-off
+     - +30.9
+     - 0
+     - +7.1
+     - 0
+     - 0 beyond stock markers
+     - 25,042 cells, 47.6% placed, 3.5% SLVT, IR 0.72%
+   * - `c0-top-1 <c0-top.rst>`_
+     - pmu_top_c0, read register and response cones by rule
+     - sign-off (stopped)
+     - +43.7 (flow)
+     - 0
+     - -6.0 in shift mode
+     - 0
+     - not run
+     - placed +49.6 on the occupancy inputs
+   * - `c0-top-2 <c0-top.rst>`_
+     - pmu_top_c0, straight occupancy nets, shift-mode ECO
+     - ECO and GDS
+     - +53.4 (flow)
+     - 0
+     - +11.1
+     - 0
+     - not run
+     - placed +85.6; 24.4% SLVT final
+   * - `c0-top-3 <c0-top.rst>`_
+     - pmu_top_c0, LVT buffers from the clock tree on
+     - sign-off
+     - +56.6
+     - 0
+     - +11.7
+     - 0
+     - 0 beyond stock markers
+     - 19,449 cells, 2.6% SLVT, IR 1.49%; flat +42.0 setup, +13.2 hold
