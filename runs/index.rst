@@ -265,3 +265,12 @@ power figure are estimates.
      - 0
      - 0 beyond stock markers
      - 19,449 cells, 2.6% SLVT, IR 1.49%; flat +42.0 setup, +13.2 hold
+   * - `release-1.2 <release-1.2.rst>`_
+     - all seven levels, clean checkout of 50a8f6a
+     - SIGNOFF PASS with --release, all own checks
+     - A0 +37.6, B0 +2.2, B1 +2.3, C0 +56.6 (tops)
+     - 0
+     - A0 +4.2, B0 +8.6, B1 +8.8, C0 +11.7 (tops)
+     - 0
+     - 0 beyond stock markers
+     - 152 min from an empty build folder
