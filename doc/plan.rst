@@ -546,9 +546,12 @@ of the cells of each level. Both levels are synthesized again from the
 patched B1 RTL with the SLVT views read by the flow, and the holder search
 may be restructured, since C0 does not keep the A0 logic.
 
-Timed at 0.909 ns, the B0 partition (b0-part-3) had +0.3 ps, the A0 top
-(top-route) -53.4 ps and the B0 top (b0-top-3) -88.8 ps with 212 failing
-endpoints. None of these layouts used SLVT. In the B0 top the masked column
+The plan for C0 started from the released layouts timed at 0.909 ns with
+the sign-off SDC and extraction, where every path between registers of one
+clock loses exactly 91 ps (figures of that plan, not timed again here): the
+B0 partition (b0-part-3) had +0.3 ps, the A0 top (top-route) -53.4 ps and
+the B0 top (b0-top-3) -88.8 ps with 212 failing endpoints. None of these
+layouts used SLVT. In the B0 top the masked column
 OR into the read register lay 212 um off the straight route. The classifier
 had 30 cells of holder search and select, 182 um of transport and 60 ps of
 skew from launch to capture. The occupancy inputs took 241 um of route for
@@ -646,7 +649,7 @@ before the clock tree. To gain speed it takes SLVT before upsizing and
 duplicates nothing, and it widens into the 4.21 um channels only if it
 passes 48%. At the first budgets it placed 3,338.5 um2 of cells and
 351.1 um2 of SRAMs, 47.7%, and reached 49.8% after the tree. With the
-budgets above (run c0-part-1) it placed at 47.7% again, so the outline
+budgets above (run c0-part-1) it placed at 47.6%, so the outline
 stays as in B0.
 
 SLVT was to go first to the long buffer chains and the classifier. In the
