@@ -7,10 +7,7 @@ source $kit_dir/setRC.tcl
 set_layers
 set block [ord::get_db_block]
 keep_revision_logic
-
-# C0 keeps SLVT for the cells that synthesis and the placement's repairs
-# chose; the buffers and inverters of the tree and of later repairs are LVT.
-if {$revision eq "c0"} { set_dont_use [get_lib_cells {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}] }
+keep_repair_buffers_lvt
 
 # CLOCK WIRES
 # The platform prices clock wires at 51 ohm/um, far above what the tree gets

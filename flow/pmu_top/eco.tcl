@@ -13,10 +13,7 @@ set_layers
 foreach corner {ss ff} { read_spef -corner $corner $build_dir/route.spef }
 set block [ord::get_db_block]
 keep_revision_logic
-
-# C0 keeps SLVT for the cells that synthesis and the placement's repairs
-# chose; the buffers and inverters of the tree and of later repairs are LVT.
-if {$revision eq "c0"} { set_dont_use [get_lib_cells {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}] }
+keep_repair_buffers_lvt
 
 # HOLD MARGIN
 # Sign-off reads hold at the occupancy inputs about 5 ps below this flow's

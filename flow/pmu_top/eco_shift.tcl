@@ -20,7 +20,7 @@ set_layers
 foreach corner {ss ff} { read_spef -corner $corner $build_dir/eco.spef }
 set block [ord::get_db_block]
 keep_revision_logic
-set_dont_use [get_lib_cells {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}]
+keep_repair_buffers_lvt
 
 set hold_margin [eco_hold_margin 5]
 set before [eco_report $build_dir eco.shift.before]

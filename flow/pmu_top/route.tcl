@@ -9,10 +9,7 @@ read_constraints $func_sdc
 set_layers
 set block [ord::get_db_block]
 keep_revision_logic
-
-# C0 keeps SLVT for the cells that synthesis and the placement's repairs
-# chose; the buffers and inverters of the tree and of later repairs are LVT.
-if {$revision eq "c0"} { set_dont_use [get_lib_cells {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}] }
+keep_repair_buffers_lvt
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion.rpt -verbose

@@ -30,6 +30,13 @@ set strap_spacing 0.384
 set strap_pitch 8.64
 set strap_offset 2.16
 
+# SLVT IN REPAIRS
+# C0 keeps SLVT for the cells that synthesis and the placement's repairs
+# chose; the stages from the clock tree on add LVT buffers and inverters.
+proc keep_repair_buffers_lvt {} {
+    if {$::revision eq "c0"} { set_dont_use [get_lib_cells {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}] }
+}
+
 # LIBRARIES
 # The partitions are read as their routed views, at each corner that a stage
 # times.
