@@ -930,8 +930,9 @@ changes at the pins.
        new order
      - new patterns
    * - constraints
-     - the C0 functional SDC at 0.909 ns; the shift SDC as before; the C0
-       hand-off SDC names the C0 layout's reference registers
+     - the C0 functional SDC at 0.909 ns, whose bounds on the crossings and
+       resets follow the clock (909 and 1,818 ps); the shift SDC as before;
+       the C0 hand-off SDC names the C0 layout's reference registers
      - take the C0 hand-off SDC
    * - timing views and parasitics
      - made from the C0 layouts

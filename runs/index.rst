@@ -249,7 +249,7 @@ power figure are estimates.
      - placed +49.6 on the occupancy inputs
    * - `c0-top-2 <c0-top.rst>`_
      - pmu_top_c0, straight occupancy nets, shift-mode ECO
-     - ECO and GDS
+     - sign-off (stopped, superseded by c0-top-3)
      - +53.4 (flow)
      - 0
      - +11.1

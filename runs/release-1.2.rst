@@ -185,3 +185,12 @@ took 139 and 192 s. From a clean checkout of 00a1348 (the commits after 50a8f6a
 change documents only), with no ``HOME``, on an idle machine: 16 of 16 legs
 in 1,432 s (24 min), of which the B1 bench leg took 471 s, the released
 top's 433 s and the two C0 early sign-off legs 76 and 99 s.
+
+After the release
+-----------------
+
+Commit fb47443 moves C0's rule for the repairs' buffers, written out in
+four top stages, into one procedure of the top's setup. Rebuilt from it in
+the working build, every top stage ran again from the floorplan, and the
+final DEFs of the A0, B0, B1 and C0 tops equal this run's (c8d63bace96b,
+9c8d61b41ee1, 3702e7e9a052, 143d1478e8ec).

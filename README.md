@@ -60,8 +60,10 @@ A0, B0 and B1 rebuilt in that run to the same final DEFs as release 1.1
 (commit 1e4b2af), so their figures are those of both releases; C0's final
 DEFs equal those of the working build that its records come from
 ([runs/c0-part.rst](runs/c0-part.rst), [runs/c0-top.rst](runs/c0-top.rst)).
-Flat timing and the other own checks ran on the same layouts. The commits
-after 50a8f6a change documents only.
+Flat timing and the other own checks ran on the same layouts. After
+50a8f6a, fb47443 moves C0's rule for the repairs' buffers into one
+procedure; rebuilt from it, the final DEFs of the four tops equal the
+release run's. The other commits since change documents only.
 
 The bench, coverage and mutant figures come from the bench of commit
 25266bd (tidied since, every run printing the same lines), which runs `reg_clk` at its own period at any core period from 0.8
@@ -95,7 +97,7 @@ CI: see Release 1.2.
 | size | estimate about 170,000 placed cells and 32 SRAMs | 194,834 placed before the clock tree (8 x 22,685 + 13,354, without taps), 222,765 in the final layouts (8 x 25,315 + 20,245), 176,277 synthesized; 32 SRAMs | 195,130 placed before the clock tree (8 x 22,710 + 13,450, without taps), 223,481 in the final layouts (8 x 25,342 + 20,745); 32 SRAMs | 223,578 in the final layouts (8 x 25,342 + 20,842) | 192,556 placed before the clock tree (8 x 22,545 + 12,196, without taps), 219,785 in the final layouts (8 x 25,042 + 19,449); 32 SRAMs |
 | ECO | B1: no B0 cell moved or removed, at most twice the plan's 80 cells added | | | 97 added (80 and 17 scan hold buffers), 0 moved, 0 removed | functional pass found nothing to repair; the shift-mode pass added 7 cells for the hold of the scan inputs |
 | mutants | caught | 28 of 30, 19 of 20 in control logic; the three survivors proved harmless under stated rules | same bench | 28 of 30, 19 of 20 on the patched RTL | 28 of 30, 19 of 20 on the B1 RTL at 0.909 ns |
-| bench at other core periods | C0: every run at 0.909 and 0.833 ns, `reg_clk` at 4.0 ns | 24 of 24 (`make bench-periods` on e725be7) | same RTL | 24 of 24 (`make REVISION=b1 bench-periods` on e725be7) | the sign-off bench runs at 0.909 ns |
+| bench at other core periods | C0: every run at 0.909 and 0.833 ns, `reg_clk` at 4.0 ns | 24 of 24 (`make bench-periods` on e725be7) | same RTL | 24 of 24 (`make REVISION=b1 bench-periods` on e725be7) | the B1 RTL's 24 of 24 (e725be7); the sign-off bench runs at 0.909 ns, 16 of 16 items at the top |
 
 The size estimate of the requirements was corrected to the measured size in
 the plan (its Sizing section gives the cells each programmable counter takes);
