@@ -193,4 +193,5 @@ Commit fb47443 moves C0's rule for the repairs' buffers, written out in
 four top stages, into one procedure of the top's setup. Rebuilt from it in
 the working build, every top stage ran again from the floorplan, and the
 final DEFs of the A0, B0, B1 and C0 tops equal this run's (c8d63bace96b,
-9c8d61b41ee1, 3702e7e9a052, 143d1478e8ec).
+9c8d61b41ee1, 3702e7e9a052, 143d1478e8ec). From a clean checkout of b56482d, after it, with no
+``HOME``, on an idle machine: 16 of 16 legs in 1,381 s (23 min).

@@ -120,9 +120,8 @@ gave `SIGNOFF PASS` with `--release` for every one of them, passed every own
 check of the four revisions and built their hand-off views, in 152 minutes
 on 15 cores, a CI run sharing the machine for the first 37
 ([runs/release-1.2.rst](runs/release-1.2.rst)). CI from a clean checkout of 50a8f6a, with no `HOME`, beside that run:
-16 of 16 legs; from a clean checkout of 00a1348 (documents only after
-50a8f6a) on an idle machine, 16 of 16 in 24 min, of which the two C0 early
-sign-off legs took 3 min.
+16 of 16 legs; from a clean checkout of b56482d on an idle machine,
+16 of 16 in 23 min, of which the two C0 early sign-off legs took 3 min.
 
 C0 is the B1 block for a 0.909 ns core clock at SS, in B1's place in the
 core floorplan: the plan's "Revision C0" ([doc/plan.rst](doc/plan.rst)),
