@@ -294,12 +294,20 @@ ignore writes. Bit 7 of every ``EVSEL`` byte reads 0.
      - 0
      - revision B1 only: bits 7:0 ``FRZ[t]``, bits 15:8 ``FRZ_ON_IRQ[t]``
        (see "Counter freeze")
+   * - 0xF4
+     - ``IRQ_CAUSE``
+     - read, write 1 to clear
+     - 0
+     - revision D1 only: bits 7:0 ``CAUSE[t]``, set while thread t's
+       interrupt is 1 (see "Interrupt cause")
 
 Offsets 0xF0 to 0xFF with bits 10:8 other than 0 are unmapped, as are all
 other offsets. In A0 and B0 offset 0xF3 is not a top register. The access is
 sent to partition 0 as thread control offset 0xF3, which holds no register,
 so it reads 0, ignores writes and is answered at E0 + 3 like a thread control
-register. ``irq[l]`` is the OR of the interrupts of every thread t whose
+register. Before D1 offset 0xF4 is not a top register either: it goes to
+partition 0 as thread control offset 0xF4, which holds no register, so it
+reads 0, ignores writes and is answered at E0 + 3. ``irq[l]`` is the OR of the interrupts of every thread t whose
 ``IRQ_ROUTE`` field is l. Thread t's interrupt is the OR over its counters of
 ``OVF`` and ``IRQEN``.
 
@@ -552,6 +560,63 @@ accesses to one bank between two takes. A transfer on the register port
 takes about 44 core cycles, so at most three fall into one interval, and the
 latest first uncounted pin cycle that the port can bring about is W + 105
 plus 2 for each access to the bank in that interval (W + 111 with three).
+
+Interrupt cause (revision D1)
+-----------------------------
+
+An ``irq`` line may carry the interrupts of several threads (``IRQ_ROUTE``).
+Revision D1 adds ``IRQ_CAUSE``, which tells software in one read which
+threads raised their interrupt. A0 to D0 do not have it. Nothing else
+changes in D1: pins, partitions, the other registers, access latencies,
+throughput and the counter freeze are as in D0.
+
+.. list-table:: ``IRQ_CAUSE`` (top control space, offset 0xF4, revision D1)
+   :header-rows: 1
+
+   * - bits
+     - name
+     - access
+     - function
+   * - 7:0
+     - ``CAUSE[t]``
+     - read, write 1 to clear
+     - thread t's interrupt has been 1 since the bit was last cleared
+   * - 63:8
+     -
+     -
+     - read 0, ignored on a write
+
+Thread t's interrupt is the one that ``irq`` and the freeze on interrupt
+use: the OR of thread t's enabled flags, taken before ``IRQ_ROUTE``. It does
+not depend on ``ENABLE`` or ``FREEZE``, and neither does ``CAUSE``.
+
+- Set: at every ``clk`` edge at which thread t's interrupt is 1, ``CAUSE[t]``
+  is set. It is sampled at the same edge as the ``irq`` output register, so
+  ``CAUSE[t]`` is 1 from the core edge Q at which ``irq`` first shows thread
+  t's interrupt (``irq`` rises at Q unless its line was already high), and
+  stays 1 after the interrupt falls.
+- Clear: a write to ``IRQ_CAUSE`` takes effect at core edge E0 + 1, as every
+  top register write does. Each ``CAUSE[t]`` whose written bit t is 1 is
+  cleared at that edge, unless thread t's interrupt is 1 at that edge: the
+  set wins, and the bit stays 1. Written bits of 0 leave their bits as they
+  are.
+- Read: a read returns ``CAUSE`` as it stands after edge E0, so it includes
+  every set up to and including edge E0, and is answered at E0 + 1 as the
+  other top registers are.
+- Reset: ``rst_n`` clears ``IRQ_CAUSE``, and ``reg_rst_n`` leaves it, as it
+  leaves the other top registers.
+
+A write to 0xF4 changes no other register: ``ENABLE``, ``IRQ_ROUTE`` and
+``FREEZE`` keep their values, and no partition sees the access. Offset 0xF4
+with address bits 10:8 other than 0 (thread control offset 0xF4 of threads
+1 to 7), and offsets 0xF5 to 0xFF of any thread, stay unmapped: they read 0,
+ignore writes, and are answered at E0 + 3 as thread control registers are.
+
+A handler for an ``irq`` line reads ``IRQ_CAUSE``. For each thread t on the
+line whose ``CAUSE[t]`` is 1, it clears the source first (the ``OVF`` bits
+by writing 1 to them, or the ``IRQEN`` bits), and then writes 1 to
+``CAUSE[t]``. Written in the other order, the clear meets the interrupt
+still at 1 and leaves the bit set.
 
 Reset behaviour
 ---------------
