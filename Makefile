@@ -15,7 +15,9 @@ export BUILD
 # B0's; its targets end in -b1. C0 is the B1 RTL synthesized and laid out
 # again at both levels for a 0.909 ns core clock in the B0 outline, with
 # constraints of its own; its targets end in -c0. D0 lays out C0's netlists
-# again at both levels with spare cells; its targets end in -d0.
+# again at both levels with spare cells; its targets end in -d0. D1 is a
+# metal-only ECO of the routed D0 top with D0's spare cells, on the D0
+# partition; its targets end in -d1.
 REVISION ?= a0
 export REVISION
 ifeq ($(REVISION),a0)
@@ -33,12 +35,15 @@ PART_SUFFIX := _c0
 else ifeq ($(REVISION),d0)
 LEVEL_SUFFIX := _d0
 PART_SUFFIX := _d0
+else ifeq ($(REVISION),d1)
+LEVEL_SUFFIX := _d1
+PART_SUFFIX := _d0
 else
-$(error REVISION is a0, b0, b1, c0 or d0, not $(REVISION))
+$(error REVISION is a0, b0, b1, c0, d0 or d1, not $(REVISION))
 endif
-# C0 has its own synthesis and constraints, which D0 reads; the others share
-# A0's. C0_LIKE is set for both, whose layouts share their rules.
-C0_LIKE := $(filter c0 d0,$(REVISION))
+# C0 has its own synthesis and constraints, which D0 and D1 read; the others
+# share A0's. C0_LIKE is set for all three, whose layouts share their rules.
+C0_LIKE := $(filter c0 d0 d1,$(REVISION))
 C0_SUFFIX := $(if $(C0_LIKE),_c0)
 
 include tools/tools.mk
@@ -65,6 +70,27 @@ $(B1_SOURCE_DIR)/$(1): $(1) eco/b1/$(basename $(notdir $(1))).patch
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 $(foreach source,rtl/pmu_access.sv tb/pmu_model.sv tb/pmu_tb.sv,$(eval $(call b1_patch,$(source))))
+
+# D1 SOURCES
+# D1's patches in eco/d1 apply to B1's copies, in the same way.
+D1_SOURCE_DIR := $(BUILD)/d1
+D1_RTL := $(D1_SOURCE_DIR)/rtl/pmu_access.sv
+D1_BENCH := $(D1_SOURCE_DIR)/tb/pmu_model.sv $(D1_SOURCE_DIR)/tb/pmu_tb.sv
+D1_SOURCES := $(D1_RTL) $(D1_BENCH)
+
+.PHONY: d1-sources
+d1-sources: $(D1_SOURCES)
+
+# $(call d1_patch,SOURCE)
+define d1_patch
+$(D1_SOURCE_DIR)/$(1): $(B1_SOURCE_DIR)/$(1) eco/d1/$(basename $(notdir $(1))).patch
+	@mkdir -p $$(@D)
+	new=$$@.new.$$$$$$$$; \
+	patch --quiet --fuzz=0 --no-backup-if-mismatch --reject-file=- -o - $(B1_SOURCE_DIR)/$(1) \
+	    eco/d1/$(basename $(notdir $(1))).patch > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
+endef
+$(foreach source,rtl/pmu_access.sv tb/pmu_model.sv tb/pmu_tb.sv,$(eval $(call d1_patch,$(source))))
 
 # PARTITION FILES
 PART_SYNTH_DIR := $(BUILD)/synth_pmu_part$(C0_SUFFIX)
@@ -115,8 +141,8 @@ all: abstract-part
 
 # B1 reads the B0 partition as built and has no rules that could build it,
 # so a stale B0 file stops a B1 make instead of being rebuilt with B1's
-# settings.
-ifneq ($(REVISION),b1)
+# settings. D1 reads the D0 partition the same way.
+ifeq ($(filter b1 d1,$(REVISION)),)
 
 # SYNTHESIS
 # D0 reads C0's netlist as built and has no rule that could build it.
@@ -270,6 +296,21 @@ D0_TOP_FROM_C0 := $(D0_PART_FROM_C0) $(BUILD)/synth_pmu_top_c0/pmu_top.v
 	$(MAKE) --no-print-directory REVISION=a0 $(C0_FROM_A0) $(B1_SOURCES)
 	$(MAKE) --no-print-directory REVISION=c0 $(if $(and $(findstring part,$*),$(if $(findstring top,$*),,1)),$(D0_PART_FROM_C0),$(D0_TOP_FROM_C0))
 	$(MAKE) --no-print-directory REVISION=d0 $*
+
+# A D1 target first builds the routed D0 top and partition that D1 reads,
+# with the files before them, and the D1 sources.
+%-d1: FORCE
+	$(MAKE) --no-print-directory d1-start-d0 $(D1_SOURCES)
+	$(MAKE) --no-print-directory REVISION=d1 $*
+endif
+
+# D1 STARTS FROM D0
+# The routed D0 top with its spare list and chains, the D0 partition's views
+# and stream, and the placed C0 partition's slow view, which D1's reference
+# synthesis reads as C0's did.
+ifeq ($(REVISION),d0)
+.PHONY: d1-start
+d1-start: $(BUILD)/pmu_top_d0/final.gds views-part gds-part $(BUILD)/pmu_part_c0/pmu_part_SS.lib
 endif
 
 # B1 STARTS FROM B0
@@ -331,8 +372,10 @@ D0_CHECKS := $(C0_CHECKS) check-spares test-check-spares
     part-signoff-top-layout
 
 layout-part: gds-part views-part
-# B1's sign-off also reads its reference netlist and its patched sources.
-layout-top: gds-top $(if $(filter b1,$(REVISION)),$(TOP_NETLIST) $(B1_SOURCES))
+# B1's and D1's sign-off also read their reference netlist and patched
+# sources.
+layout-top: gds-top $(if $(filter b1,$(REVISION)),$(TOP_NETLIST) $(B1_SOURCES)) \
+    $(if $(filter d1,$(REVISION)),$(TOP_NETLIST) $(D1_SOURCES))
 
 signoff-part-full: layout-part
 	$(SIGNOFF) signoff/$(PART_LEVEL).toml --out $(SIGNOFF_DIR)/$(PART_LEVEL)
@@ -340,7 +383,8 @@ signoff-part-full: layout-part
 # C0's frozen check compares its pins with the routed B1 top, which a C0
 # make cannot build.
 signoff-top-full: layout-top $(if $(filter c0,$(REVISION)),$(BUILD)/pmu_top_b1/final.def) \
-    $(if $(filter d0,$(REVISION)),$(BUILD)/pmu_top_c0/final.def)
+    $(if $(filter d0,$(REVISION)),$(BUILD)/pmu_top_c0/final.def) \
+    $(if $(filter d1,$(REVISION)),$(BUILD)/pmu_top_d0/final.def)
 	$(SIGNOFF) signoff/$(TOP_LEVEL).toml --out $(SIGNOFF_DIR)/$(TOP_LEVEL)
 
 own-checks: $(if $(filter d0,$(REVISION)),$(D0_CHECKS),$(if $(filter c0,$(REVISION)),$(C0_CHECKS),\
@@ -369,6 +413,7 @@ b0_run = $(MAKE) --no-print-directory REVISION=b0 $(1)
 b1_run = $(MAKE) --no-print-directory REVISION=b1 $(1)
 c0_run = $(MAKE) --no-print-directory REVISION=c0 $(1)
 d0_run = $(MAKE) --no-print-directory REVISION=d0 $(1)
+d1_run = $(MAKE) --no-print-directory REVISION=d1 $(1)
 signoff:
 	$(MAKE) --no-print-directory layout-part b1-sources
 	$(MAKE) --no-print-directory -k -j 3 signoff-part-full layout-top b0-layout-part
@@ -401,3 +446,6 @@ c0-%: FORCE
 
 d0-%: FORCE
 	$(call d0_run,$*)
+
+d1-%: FORCE
+	$(call d1_run,$*)

@@ -14,7 +14,7 @@ set cell_lefs [list \
 # the same footprints. Its flops, latches and clock gates stay barred, so
 # that every register keeps the LVT flop that the scan swap expects. The
 # other revisions read no SLVT view.
-set kit_slvt [expr {[info exists ::env(REVISION)] && $::env(REVISION) in {c0 d0}}]
+set kit_slvt [expr {[info exists ::env(REVISION)] && $::env(REVISION) in {c0 d0 d1}}]
 if {$kit_slvt} {
     lappend cell_lefs $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 }

@@ -3,7 +3,8 @@
 # netlists, and each keeps its layout in folders of its own. B1 is an ECO of
 # the B0 top on the B0 partition. C0 is the B1 function synthesized and laid
 # out again for a 0.909 ns core clock in the B0 outline. D0 lays out C0's
-# netlists again with spare cells.
+# netlists again with spare cells. D1 is a metal-only ECO of the D0 top on
+# the D0 partition.
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "a0"}]
 switch $revision {
     a0 { set level_suffix ""; set part_suffix "" }
@@ -11,7 +12,8 @@ switch $revision {
     b1 { set level_suffix _b1; set part_suffix _b0 }
     c0 { set level_suffix _c0; set part_suffix _c0 }
     d0 { set level_suffix _d0; set part_suffix _d0 }
-    default { error "REVISION is a0, b0, b1, c0 or d0, not $revision" }
+    d1 { set level_suffix _d1; set part_suffix _d0 }
+    default { error "REVISION is a0, b0, b1, c0, d0 or d1, not $revision" }
 }
 
 # B0 repairs only size and buffer, without pin swaps or rebuilt logic, so

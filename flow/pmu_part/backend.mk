@@ -13,7 +13,7 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: cts-part route-part eco-part finish-part gds-part views-part
 
-ifneq ($(REVISION),b1)
+ifeq ($(filter b1 d1,$(REVISION)),)
 
 # CLOCK TREE
 cts-part: $(PART_CTS)

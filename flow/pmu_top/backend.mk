@@ -82,6 +82,24 @@ finish-top: $(TOP_FINAL)
 TOP_FINAL_INPUTS := $(TOP_ECO) $(TOP_SETUP) flow/pmu_top/finish.tcl
 TOP_FINAL_RUN := $(call layout,flow/pmu_top/finish.tcl)
 
+# D1 is the metal-only ECO in eco/d1 on the final D0 top: the patch on D0's
+# spares, the changed nets routed with every other net held, their wires put
+# into the patched DEF, and the final database read from it. The chains are
+# D0's. The D0 files have no rule here, so they must be built first (the -d1
+# targets do that).
+ifeq ($(REVISION),d1)
+D1_START_DIR := $(BUILD)/pmu_top_d0
+TOP_FINAL_INPUTS := $(D1_START_DIR)/final.odb $(D1_START_DIR)/spares.tsv $(D1_START_DIR)/scan_chains.txt \
+    $(TOP_SETUP) flow/common/eco.tcl flow/common/spares.tcl flow/pmu_top/spares.txt eco/b1/queries.tcl \
+    $(sort $(wildcard eco/d1/*.tcl eco/d1/*.py))
+TOP_FINAL_RUN := { $(call layout,eco/d1/patch.tcl) && $(call layout,eco/d1/route.tcl) && \
+    python3 eco/d1/splice.py --patched $(TOP_DIR)/patch.def --routed $(TOP_DIR)/route.def \
+        --changed $(TOP_DIR)/changed_nets.txt --out $(TOP_DIR)/splice.def && \
+    $(call layout,eco/d1/finish.tcl) && cp $(D1_START_DIR)/scan_chains.txt $(TOP_DIR)/scan_chains.txt; }
+
+$(TOP_DIR)/scan_chains.txt: $(TOP_FINAL) ;
+endif
+
 $(TOP_FINAL).sum: $(TOP_FINAL_INPUTS) FORCE
 	$(call signature,$(TOP_FINAL_INPUTS),$(TOP_FINAL_RUN))
 

@@ -1,8 +1,10 @@
 # TOP FILES
 # B1 synthesizes its patched RTL with the same settings, as the reference of
 # its equivalence; its layout is the ECO of the B0 top. C0 synthesizes the
-# same patched RTL for its own clock, and D0 lays out C0's netlist.
-TOP_SYNTH_DIR := $(BUILD)/synth_pmu_top$(if $(filter b1,$(REVISION)),_b1)$(C0_SUFFIX)
+# same patched RTL for its own clock, and D0 lays out C0's netlist. D1
+# synthesizes its own patched RTL with C0's settings, as the reference of its
+# equivalence; its layout is the metal-only ECO of the D0 top.
+TOP_SYNTH_DIR := $(BUILD)/synth_pmu_top$(if $(filter b1,$(REVISION)),_b1)$(if $(filter d1,$(REVISION)),_d1,$(C0_SUFFIX))
 TOP_DIR := $(BUILD)/pmu_top$(LEVEL_SUFFIX)
 TOP_NETLIST := $(TOP_SYNTH_DIR)/pmu_top.v
 TOP_FLOORPLAN := $(TOP_DIR)/floorplan.odb
@@ -13,6 +15,9 @@ CHECK_DIR := $(BUILD)/checks$(LEVEL_SUFFIX)
 TOP_RTL := $(filter-out $(PART_RTL),$(sort $(wildcard rtl/pmu_*.sv)))
 ifneq ($(filter b1 c0 d0,$(REVISION)),)
 TOP_RTL := $(patsubst rtl/pmu_access.sv,$(B1_RTL),$(TOP_RTL))
+endif
+ifeq ($(REVISION),d1)
+TOP_RTL := $(patsubst rtl/pmu_access.sv,$(D1_RTL),$(filter-out $(PART_RTL),$(sort $(wildcard rtl/pmu_*.sv))))
 endif
 TOP_FUNC_SDC := constraints/pmu_top$(C0_SUFFIX).func.sdc
 TOP_SDC := $(TOP_FUNC_SDC) constraints/pmu_top.shift.sdc /opt/signoff/sdc.tcl
@@ -35,8 +40,9 @@ TOP_SETUP := $(COMMON_TCL) flow/pmu_top/setup.tcl $(TOP_SDC) $(TOP_PART_LEF) $(T
 synth-top: $(TOP_NETLIST)
 
 ifneq ($(REVISION),d0)
-# C0 reads its own placed partition's slow view.
-TOP_SYNTH_PART_LIB := $(if $(filter c0,$(REVISION)),$(PART_LIB_SS),$(A0_PART_LIB_SS))
+# C0 reads its own placed partition's slow view, and D1 reads C0's.
+C0_PART_LIB_SS := $(BUILD)/pmu_part_c0/pmu_part_SS.lib
+TOP_SYNTH_PART_LIB := $(if $(filter c0,$(REVISION)),$(PART_LIB_SS),$(if $(filter d1,$(REVISION)),$(C0_PART_LIB_SS),$(A0_PART_LIB_SS)))
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_PART_LIB) flow/common/kit.tcl tools/synth.tcl
 TOP_SYNTH := $(call synthesize,pmu_top,$(TOP_SYNTH_DIR),$(TOP_FUNC_SDC),$(TOP_RTL),\
     libs=$(TOP_SYNTH_PART_LIB) allow=DFFASRHQNx1_ASAP7_75t_L)

@@ -5,8 +5,9 @@ source flow/common/report.tcl
 set design pmu_top
 set a0_build_dir $::env(BUILD)/pmu_top
 set build_dir $::env(BUILD)/pmu_top$level_suffix
-# C0 has a synthesis and functional constraints of its own, which D0 reads too.
-set c0_suffix [expr {$revision in {c0 d0} ? "_c0" : ""}]
+# C0 has a synthesis and functional constraints of its own, which D0 and D1
+# read too.
+set c0_suffix [expr {$revision in {c0 d0 d1} ? "_c0" : ""}]
 set netlist $::env(BUILD)/synth_pmu_top$c0_suffix/pmu_top.v
 set func_sdc constraints/pmu_top$c0_suffix.func.sdc
 set partition_dir $::env(BUILD)/pmu_part$part_suffix
@@ -37,7 +38,7 @@ set strap_offset 2.16
 # repairs chose; the stages from the clock tree on add LVT buffers and
 # inverters.
 proc keep_repair_buffers_lvt {} {
-    if {$::revision in {c0 d0}} { set_dont_use [get_lib_cells {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}] }
+    if {$::revision in {c0 d0 d1}} { set_dont_use [get_lib_cells {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}] }
 }
 
 # LIBRARIES
