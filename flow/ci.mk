@@ -5,7 +5,7 @@
 # illegal placement or a cell far from its tap.
 ci-part: place-part check-shift-part
 
-.PHONY: ci ci-first signoff-part signoff-top signoff-b1-bench bench-periods-b1 \
+.PHONY: ci ci-first signoff-part signoff-top signoff-b1-bench signoff-d1-bench bench-periods-b1 \
     early-part early-top clean-ci
 
 CI_DIR := $(BUILD)/ci
@@ -23,6 +23,10 @@ signoff-part:
 # the patched pmu_access's.
 signoff-b1-bench: $(B1_SOURCES)
 	$(SIGNOFF) signoff/pmu_top_b1.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_top_b1
+
+# D1's design is the D1 patches on top of B1's, judged the same way.
+signoff-d1-bench: $(D1_SOURCES)
+	$(SIGNOFF) signoff/pmu_top_d1.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_top_d1
 
 # The top's design holds every module of both levels, so its coverage and
 # mutants stand for the partition's too.

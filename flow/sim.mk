@@ -118,12 +118,13 @@ bench-periods: $(SIM_CELLS) $(SIM_RTL) $(SIM_SRAM) $(BENCH_FILES) $(BENCH_DESIGN
 BENCH_FAULT_DIR := $(BUILD)/sim/bench_faults
 
 test-bench-faults: THREADS := 1
-test-bench-faults: $(SIM_CELLS) $(RELEASED_RTL) $(B1_SOURCES) tb/pmu_tb.sv tb/pmu_model.sv \
+test-bench-faults: $(SIM_CELLS) $(RELEASED_RTL) $(B1_SOURCES) $(D1_SOURCES) tb/pmu_tb.sv tb/pmu_model.sv \
     tests/cases/bench_faults.txt scripts/bench_faults.py
 	python3 scripts/bench_faults.py --cases tests/cases/bench_faults.txt --cells $(SIM_CELLS) \
 	    --rtl $(RELEASED_RTL) --b1-rtl $(B1_SIM_RTL) \
-	    --bench tb --b1-bench $(B1_SOURCE_DIR)/tb --sram $(SIM_SRAM) --out $(BENCH_FAULT_DIR) \
-	    --simulate "$(call simulate,{files},pmu_tb)"
+	    --d1-rtl $(patsubst rtl/pmu_access.sv,$(D1_RTL),$(RELEASED_RTL)) \
+	    --bench tb --b1-bench $(B1_SOURCE_DIR)/tb --d1-bench $(D1_SOURCE_DIR)/tb --sram $(SIM_SRAM) \
+	    --out $(BENCH_FAULT_DIR) --simulate "$(call simulate,{files},pmu_tb)"
 
 # SURVIVING MUTANTS
 # The proofs behind the written reasons for the mutants that no bench run

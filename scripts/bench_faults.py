@@ -24,19 +24,27 @@ def main():
     parser.add_argument("--cells", required=True)
     parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--b1-rtl", nargs="+", required=True)
+    parser.add_argument("--d1-rtl", nargs="+", required=True)
     parser.add_argument("--bench", required=True, help="folder of the released bench")
     parser.add_argument("--b1-bench", required=True, help="folder of the B1 bench")
+    parser.add_argument("--d1-bench", required=True, help="folder of the D1 bench")
     parser.add_argument("--sram", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    benches = {"b1": args.b1_bench, "d1": args.d1_bench}
+    rtls = {"b1": args.b1_rtl, "d1": args.d1_rtl}
     failures = 0
     lines = []
     for name, revision, file, text, replacement, plusargs in cases(args.cases):
         folder = Path(args.out) / name
         folder.mkdir(parents=True, exist_ok=True)
-        bench = Path(args.b1_bench if revision == "b1" else args.bench)
-        rtl = args.b1_rtl if revision == "b1" else args.rtl
+        if revision not in ("a0", "b1", "d1"):
+            lines.append(f"{name}: revision {revision} is not a0, b1 or d1")
+            failures += 1
+            continue
+        bench = Path(benches.get(revision, args.bench))
+        rtl = rtls.get(revision, args.rtl)
         for source in ("pmu_tb.sv", "pmu_model.sv"):
             content = (bench / source).read_text()
             if source == file:
