@@ -2,6 +2,7 @@
 import argparse
 import re
 import sys
+import textwrap
 from collections import Counter
 from pathlib import Path
 
@@ -19,6 +20,7 @@ TIE_MASTER = re.compile(r"TIELO")
 INVERTER = re.compile(r"(INV|CKINV)")
 LEVEL_CLASSES = {"CORE", "CORE TIEHIGH", "CORE TIELOW"}
 LIST_HEADER = ["group", "kind", "region", "cell", "master", "x_um", "y_um", "tie_net", "clock", "dont_touch"]
+USED_COLUMN = "cell"
 CHAIN_PORT = re.compile(r"scan_(in|out)\[(\d+)\]")
 
 
@@ -166,6 +168,7 @@ class Group:
         self.tie_net = None
         self.clocks = set()
         self.regions = []
+        self.used = []              # cells that a metal-only change has taken
 
     @property
     def tie(self):
@@ -173,7 +176,7 @@ class Group:
 
     @property
     def complete(self):
-        return not self.problems
+        return not self.problems and not self.used
 
 
 def find_groups(level, definitions):
@@ -240,6 +243,24 @@ def gate_cells(level, group):
     return [cell for cell in group.cells if cell != group.tie and cell not in group.flops]
 
 
+def unused(cells, group):
+    return [cell for cell in cells if cell not in group.used]
+
+
+def spare_word(used):
+    return "spare" if used is None else "unused spare"
+
+
+def not_counted(used, count, what):
+    return f" ({count} used {what} not counted)" if used is not None else ""
+
+
+def has_load(level, cell, pin):
+    net = level.pin_net.get((cell, pin))
+    return any(level.direction(instance, other) != "OUTPUT" for instance, other in level.design.nets.get(net, [])
+               if (instance, other) != (cell, pin))
+
+
 # SPARE LIST
 
 def read_spare_list(path):
@@ -272,6 +293,31 @@ def assign_regions(groups, rows, definitions):
         if len(names) == 1:
             regions = [definitions.region(name) for name in names.pop().split(",")]
             group.regions = regions if all(regions) else []
+
+
+# USED SPARES
+
+def read_used(path):
+    lines = Path(path).read_text().splitlines()
+    header = lines[0].split("\t") if lines else []
+    if USED_COLUMN not in header:
+        raise ValueError(f"{path} has no header line with a column '{USED_COLUMN}'")
+    column = header.index(USED_COLUMN)
+    cells, errors = [], []
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            errors.append(f"{path} line {number} has {len(fields)} fields, not {len(header)}")
+            continue
+        cells.append(fields[column])
+    return cells, errors
+
+
+def mark_used(groups, used):
+    for group in groups.values():
+        group.used = [cell for cell in group.cells if cell in used]
 
 
 # CHECKS
@@ -339,9 +385,56 @@ def check_groups(groups, strays, report):
                f"(at most {GROUP_SPAN_UM:g})" + (f"; {listed(problems)}" if problems else ""))
 
 
-def check_ties(level, groups, report):
-    problems, inputs, wrong = [], 0, 0
+def check_used(level, groups, rows, used, errors, path, report):
+    problems = list(errors)
+    cells = {cell: group for group in groups.values() for cell in group.cells}
+    in_list = {row["cell"] for row in rows}
+    seen = Counter(used)
+    problems += [f"{cell} is named {count} times" for cell, count in seen.items() if count > 1]
+    if not used:
+        problems.append(f"{path} names no cell")
+    gates = flops = 0
+    for cell in seen:
+        group = cells.get(cell)
+        if group is None:
+            problems.append(f"{cell} is not a spare of the DEF")
+            continue
+        if cell not in in_list:
+            problems.append(f"{cell} is not in the spare list")
+        if cell == group.tie:
+            problems.append(f"{cell} is the tie cell of {group.name}")
+            continue
+        if cell in group.flops:
+            flops += 1
+            inputs, loaded = ["D"], True
+        else:
+            gates += 1
+            inputs = level.pins_of(cell, "INPUT")
+            loaded = any(has_load(level, cell, pin) for pin in level.pins_of(cell, "OUTPUT"))
+        nets = {pin: level.pin_net.get((cell, pin)) for pin in inputs}
+        tied = [pin for pin, net in nets.items() if net is not None and net == group.tie_net]
+        open_inputs = [pin for pin, net in nets.items() if net is None]
+
+        # A flop is untouched while D stays tied, a gate while it is still tied with its output open.
+        if len(tied) == len(inputs) and (cell in group.flops or not loaded):
+            problems.append(f"{cell} is listed as used but untouched")
+            continue
+        problems += [f"{cell}/{pin} is still on the tie net {group.tie_net}" for pin in tied]
+        problems += [f"{cell}/{pin} is on no net" for pin in open_inputs]
+        if not loaded:
+            problems.append(f"{cell} drives no load")
+        problems += shared_pins(level, {cell}, True)
+    taken = sum(1 for group in groups.values() if group.used)
+    report.add("used_spares", not problems,
+               f"{len(seen)} cells named in {path}, {gates} gates and {flops} flops in {taken} groups, all listed "
+               "spares with their inputs off the tie net and the gate outputs loaded"
+               + (f"; {listed(problems)}" if problems else ""))
+
+
+def check_ties(level, groups, report, used=None):
+    problems, inputs, wrong, skipped = [], 0, 0, 0
     for group in groups.values():
+        skipped += sum(cell in group.used for cell in gate_cells(level, group))
         others = {group.tie} | set(group.flops)
         problems += shared_pins(level, set(gate_cells(level, group)), False)
         problems += shared_pins(level, others, False) + shared_pins(level, others, True)
@@ -350,7 +443,7 @@ def check_ties(level, groups, report):
         if group.tie_net is None:
             problems.append(f"{group.tie} drives no net")
             continue
-        for cell in gate_cells(level, group):
+        for cell in unused(gate_cells(level, group), group):
             for pin in level.pins_of(cell, "INPUT"):
                 inputs += 1
                 net = level.pin_net.get((cell, pin))
@@ -368,14 +461,16 @@ def check_ties(level, groups, report):
             elif level.direction(instance, pin) == "OUTPUT":
                 problems.append(f"{group.tie_net} is also driven by {instance}/{pin}")
     report.add("gate_ties", not problems,
-               f"{inputs - wrong} of {inputs} spare gate inputs on their group's tie net, "
-               "each tie net within its group" + (f"; {listed(problems)}" if problems else ""))
+               f"{inputs - wrong} of {inputs} {spare_word(used)} gate inputs on their group's tie net, "
+               f"each tie net within its group{not_counted(used, skipped, 'gates')}"
+               + (f"; {listed(problems)}" if problems else ""))
 
 
-def check_outputs(level, groups, report):
-    problems, outputs, wrong = [], 0, 0
+def check_outputs(level, groups, report, used=None):
+    problems, outputs, wrong, skipped = [], 0, 0, 0
     for group in groups.values():
-        for cell in gate_cells(level, group):
+        skipped += sum(cell in group.used for cell in gate_cells(level, group))
+        for cell in unused(gate_cells(level, group), group):
             for pin in level.pins_of(cell, "OUTPUT"):
                 outputs += 1
                 net = level.pin_net.get((cell, pin))
@@ -388,20 +483,24 @@ def check_outputs(level, groups, report):
                         found.append(f"{cell}/{pin} drives {net} ({len(others)} other pins, such as {others[0]})")
                 wrong += bool(found)
                 problems += found
-    report.add("gate_outputs", not problems, f"{outputs - wrong} of {outputs} spare gate outputs open"
-               + (f"; {listed(problems)}" if problems else ""))
+    report.add("gate_outputs", not problems,
+               f"{outputs - wrong} of {outputs} {spare_word(used)} gate outputs open"
+               + not_counted(used, skipped, "gates") + (f"; {listed(problems)}" if problems else ""))
 
 
-def check_flop_data(level, groups, report):
-    problems, flops = [], 0
+def check_flop_data(level, groups, report, used=None):
+    problems, flops, skipped = [], 0, 0
     for group in groups.values():
-        for flop in group.flops:
+        skipped += sum(flop in group.used for flop in group.flops)
+        for flop in unused(group.flops, group):
             flops += 1
             net = level.pin_net.get((flop, "D"))
             if net is None or net != group.tie_net:
                 problems.append(f"{flop}/D is on {net or 'no net'}, not the tie net of {group.name}")
-    report.add("flop_data", not problems, f"{flops - len(problems)} of {flops} spare flops with D on their "
-               "group's tie net" + (f"; {listed(problems)}" if problems else ""))
+    report.add("flop_data", not problems,
+               f"{flops - len(problems)} of {flops} {spare_word(used)} flops with D on their group's tie net"
+               + not_counted(used, skipped, "flops")
+               + (f"; {listed(problems)}" if problems else ""))
 
 
 def trace_chain(level, start):
@@ -530,11 +629,16 @@ def check_region_clocks(level, definitions, cells_of, report):
                + (f"; {listed(problems)}" if problems else ""))
 
 
-def qualifying_groups(region, groups):
-    kind = [group for group in groups.values() if group.kind == region.kind and group.complete]
+def region_groups(region, groups):
+    """The groups of the region's kind, and for a flop region of its clock, that have no problem, used or not."""
+    kind = [group for group in groups.values() if group.kind == region.kind and not group.problems]
     if region.kind == "flop":
         kind = [group for group in kind if group.flops and group.clocks == {region.clock}]
     return kind
+
+
+def qualifying_groups(region, groups):
+    return [group for group in region_groups(region, groups) if not group.used]
 
 
 def nearest(centre, groups):
@@ -553,7 +657,7 @@ def region_distances(level, cells, groups):
     return {cell: nearest(level.centre(cell), groups) for cell in cells}
 
 
-def check_regions(level, definitions, groups, cells_of, unmatched_of, report):
+def check_regions(level, definitions, groups, cells_of, unmatched_of, report, used=None):
     table = [f"{'region':<15} {'kind':<5} {'clock':<26} {'cells':>6} {'groups':>6} {'worst_um':>9} "
              f"{'limit_um':>9}  worst_cell"]
     for region in definitions.regions:
@@ -568,10 +672,26 @@ def check_regions(level, definitions, groups, cells_of, unmatched_of, report):
         if not qualifying:
             problems.append(f"no complete {region.kind} group"
                             + (f" clocked from {region.clock}" if region.kind == "flop" else ""))
-        elif worst is not None and worst > region.distance:
+        elif used is None and worst is not None and worst > region.distance:
             far = sum(1 for cell in cells if distances[cell][0][0] > region.distance)
             problems.append(f"{far} cells farther than {region.distance:g} um")
         shown = f"{worst:.2f}" if worst is not None and worst != float("inf") else "-"
+        table.append(f"{region.name:<15} {region.kind:<5} {region.clock:<26} {len(cells):>6} {len(qualifying):>6} "
+                     f"{shown:>9} {region.distance:>9.2f}  {worst_cell or '-'}")
+
+        # A metal-only change cannot move spares, so the distance is reported and only what is left is judged.
+        if used is not None:
+            before = region_groups(region, groups)
+            report.note(f"distance_{region.name}",
+                        f"worst {shown} um at {worst_cell or '-'} to the nearest complete group (limit "
+                        f"{region.distance:g}), {len(cells)} cells; reported, not judged, because a metal-only "
+                        "change takes spares away")
+            report.add(f"remaining_{region.name}", not problems,
+                       f"{len(qualifying)} of {len(before)} {region.kind} groups"
+                       + (f" clocked from {region.clock}" if region.kind == "flop" else "")
+                       + f" still complete, {len(before) - len(qualifying)} used"
+                       + (f"; {listed(problems)}" if problems else ""))
+            continue
         kind = [group for group in groups.values() if group.kind == region.kind]
         incomplete = sum(1 for group in kind if not group.complete)
         other_clock = len(kind) - incomplete - len(qualifying)
@@ -581,11 +701,36 @@ def check_regions(level, definitions, groups, cells_of, unmatched_of, report):
                    f"worst {shown} um at {worst_cell or '-'} (at most {region.distance:g}), {len(cells)} cells, "
                    f"{len(qualifying)} of {len(kind)} {region.kind} groups qualify"
                    + (f" ({', '.join(left_out)})" if left_out else "") + (f"; {listed(problems)}" if problems else ""))
-        table.append(f"{region.name:<15} {region.kind:<5} {region.clock:<26} {len(cells):>6} {len(qualifying):>6} "
-                     f"{shown:>9} {region.distance:>9.2f}  {worst_cell or '-'}")
     table += ["", "A gate region counts the cells of LEF class CORE, CORE TIEHIGH and CORE TIELOW that are not",
               "spares, a flop region every cell that it names. Distances run from cell centre to group centre."]
+    if used is not None:
+        table += ["A group that holds a used cell is not complete, so groups counts the complete ones left and",
+                  "worst_um runs to the nearest of them."]
     report.tables.append(table)
+    if used is not None:
+        report.tables += [used_table(groups), left_table(definitions, groups)]
+
+
+def used_table(groups):
+    table = [f"{'group':<10} {'kind':<5} {'region':<32} {'cells':>5} {'used':>5}  used_cells"]
+    for group in sorted((group for group in groups.values() if group.used), key=lambda group: group.name):
+        regions = ",".join(region.name for region in group.regions) or "-"
+        table.append(f"{group.name:<10} {group.kind:<5} {regions:<32} {len(group.cells):>5} {len(group.used):>5}  "
+                     + " ".join(group.used))
+    if len(table) == 1:
+        table.append("no group holds a used cell")
+    return table
+
+
+def left_table(definitions, groups):
+    table = [f"{'region':<15} {'before':>6} {'used':>5} {'left':>5}  complete_groups_left"]
+    for region in definitions.regions:
+        before = region_groups(region, groups)
+        left = [group.name for group in before if not group.used]
+        lines = textwrap.wrap(" ".join(left), 66) or ["-"]
+        table.append(f"{region.name:<15} {len(before):>6} {len(before) - len(left):>5} {len(left):>5}  {lines[0]}")
+        table += [f"{'':<36}{line}" for line in lines[1:]]
+    return table
 
 
 def check_area(level, groups, report):
@@ -674,14 +819,17 @@ def check_spare_list(level, groups, rows, errors, definitions, list_path, report
                + (f"; {listed(problems)}" if problems else ""))
 
 
-def check_dont_touch(groups, rows, report):
+def check_dont_touch(groups, rows, report, used=None):
     flops = {flop for group in groups.values() for flop in group.flops}
+    taken = {cell for group in groups.values() for cell in group.used}
     problems = []
     for row in rows:
-        wanted = "0" if row["cell"] in flops else "1"
+        wanted = "0" if row["cell"] in flops | taken else "1"
         if row["dont_touch"] != wanted:
             problems.append(f"line {row['line']}: {row['cell']} has dont_touch {row['dont_touch']}, not {wanted}")
-    report.add("dont_touch", not problems and bool(rows), "1 for every spare gate and tie cell, 0 for the flops"
+    rule = "1 for every spare gate and tie cell, 0 for the flops" if used is None else \
+        f"1 for every unused spare gate and tie cell, 0 for the flops and the {len(taken - flops)} used cells"
+    report.add("dont_touch", not problems and bool(rows), rule
                + (f"; {listed(problems)}" if problems else "") + ("" if rows else "; the list has no rows"))
 
 
@@ -700,10 +848,11 @@ def load(def_path, lefs):
     return Level(design, macros)
 
 
-def analyse(level, definitions, rows):
+def analyse(level, definitions, rows, used=()):
     """Groups and region cells of a level, shared with the failure cases."""
     groups, strays = find_groups(level, definitions)
     assign_regions(groups, rows, definitions)
+    mark_used(groups, set(used))
     spares = {cell for group in groups.values() for cell in group.cells} | set(strays)
     cells_of, unmatched_of = {}, {}
     for region in definitions.regions:
@@ -718,13 +867,17 @@ def main():
     parser.add_argument("--spares", required=True, help="spare definitions of the level")
     parser.add_argument("--spare-list", help="the flow's list of spares; spares.tsv beside the DEF by default")
     parser.add_argument("--placed-def", help="the placed DEF, to find the spares there and give its utilization")
+    parser.add_argument("--used", help="a metal-only change's list of the spares it used, a TSV whose header "
+                                       f"names a column '{USED_COLUMN}'")
     parser.add_argument("--report", help="also write the report to this file")
     args = parser.parse_args()
 
     list_path = args.spare_list or str(Path(args.def_file).parent / "spares.tsv")
     report = Report(f"Spare cells in {args.def_file}")
     try:
-        for path in [args.def_file, args.spares, list_path, *args.lef] + ([args.placed_def] if args.placed_def else []):
+        inputs = [args.def_file, args.spares, list_path, *args.lef]
+        inputs += ([args.placed_def] if args.placed_def else []) + ([args.used] if args.used is not None else [])
+        for path in inputs:
             if not Path(path).is_file():
                 raise FileNotFoundError(f"{path} does not exist")
         if not args.lef:
@@ -732,23 +885,26 @@ def main():
         definitions = read_definitions(args.spares)
         level = load(args.def_file, args.lef)
         rows, list_errors = read_spare_list(list_path)
+        used, used_errors = read_used(args.used) if args.used is not None else (None, [])
         report.title = f"Spare cells of {level.design.name} in {args.def_file}"
-        groups, strays, cells_of, unmatched_of = analyse(level, definitions, rows)
+        groups, strays, cells_of, unmatched_of = analyse(level, definitions, rows, used or ())
 
         check_definitions(definitions, level.macros, report, args.spares)
         check_groups(groups, strays, report)
-        check_ties(level, groups, report)
-        check_outputs(level, groups, report)
-        check_flop_data(level, groups, report)
+        if used is not None:
+            check_used(level, groups, rows, used, used_errors, args.used, report)
+        check_ties(level, groups, report, used)
+        check_outputs(level, groups, report, used)
+        check_flop_data(level, groups, report, used)
         check_flop_chains(level, groups, report)
         check_scan_enable(level, groups, report)
         check_flop_clocks(level, groups, report)
         check_region_clocks(level, definitions, cells_of, report)
-        check_regions(level, definitions, groups, cells_of, unmatched_of, report)
+        check_regions(level, definitions, groups, cells_of, unmatched_of, report, used)
         check_area(level, groups, report)
         check_placed(level, groups, args.placed_def, level.macros, report)
         check_spare_list(level, groups, rows, list_errors, definitions, list_path, report)
-        check_dont_touch(groups, rows, report)
+        check_dont_touch(groups, rows, report, used)
     except (OSError, ValueError, KeyError, IndexError) as error:
         report.add("input", False, f"{type(error).__name__}: {error}")
 

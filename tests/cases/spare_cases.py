@@ -28,6 +28,12 @@ def net_names(text):
     return {clean(raw): raw for raw in re.findall(r"^\s*- (\S+)", text[start:end], re.M)}
 
 
+def component_names(text):
+    """Clean instance name to its spelling in the DEF."""
+    start, end = section(text, "COMPONENTS")
+    return {clean(raw): raw for raw in re.findall(r"^\s*- (\S+)", text[start:end], re.M)}
+
+
 def change_count(text, name, change):
     match = re.search(rf"^{name} (\d+) ;", text, re.M)
     return text[:match.start()] + f"{name} {int(match.group(1)) + change} ;" + text[match.end():]
@@ -162,6 +168,131 @@ def moved_clock(level, definitions, groups, cells_of, text, rows):
 CASES = {"missing_cell": missing_cell, "driven_output": driven_output, "moved_clock": moved_clock}
 
 
+# USED CASES
+# A metal-only change's copies keep the DEF where they can and break the list of used spares instead.
+
+class UsedList:
+    def __init__(self, lines):
+        self.header = lines[0]
+        self.column = lines[0].split("\t").index(check_spares.USED_COLUMN)
+        self.rows = lines[1:]
+
+    def cells(self):
+        return [row.split("\t")[self.column] for row in self.rows]
+
+    def without(self, cell):
+        return [row for row in self.rows if row.split("\t")[self.column] != cell]
+
+    def with_cells(self, cells):
+        width = len(self.header.split("\t"))
+        added = [["-"] * width for _ in cells]
+        for fields, cell in zip(added, cells):
+            fields[self.column] = cell
+        return self.rows + ["\t".join(fields) for fields in added]
+
+    def text(self, rows):
+        return "\n".join([self.header, *rows]) + "\n"
+
+
+def used_beside_others(groups, flops):
+    """Used cells in groups that hold another used cell, so that leaving one out keeps the group incomplete."""
+    return [cell for group in sorted(groups.values(), key=lambda group: group.name) if len(group.used) > 1
+            for cell in group.used if (cell in group.flops) == flops]
+
+
+def touched(rows, cells):
+    """The spare list with dont_touch 0 for cells that are named as used."""
+    changed = []
+    for row in rows:
+        fields = row.split("\t")
+        if fields[3] in cells:
+            fields[9] = "0"
+        changed.append("\t".join(fields))
+    return changed
+
+
+def unlisted_gate(level, definitions, groups, cells_of, text, rows, used):
+    cells = used_beside_others(groups, flops=False)
+    if not cells:
+        raise ValueError("no used gate shares its group with another used cell")
+    return text, rows, used.without(cells[0]), ["gate_ties", "gate_outputs", "dont_touch"], \
+        f"{cells[0]} left out of the used list"
+
+
+def unlisted_flop(level, definitions, groups, cells_of, text, rows, used):
+    cells = used_beside_others(groups, flops=True)
+    if not cells:
+        raise ValueError("no used flop shares its group with another used cell")
+    return text, rows, used.without(cells[0]), ["flop_data"], f"{cells[0]} left out of the used list"
+
+
+def untouched_gate(level, definitions, groups, cells_of, text, rows, used):
+    taken = sorted((group for group in groups.values() if group.used), key=lambda group: group.name)
+    cells = [cell for group in taken for cell in check_spares.unused(check_spares.gate_cells(level, group), group)]
+    if not cells:
+        raise ValueError("no unused gate in a group that holds a used cell")
+    cell = cells[0]
+    return text, touched(rows, {cell}), used.with_cells([cell]), ["used_spares"], \
+        f"{cell}, an unused gate of a used group, named as used (dont_touch 0)"
+
+
+def emptied_region(level, definitions, groups, cells_of, text, rows, used):
+    regions = [region for region in definitions.regions if check_spares.qualifying_groups(region, groups)]
+    if not regions:
+        raise ValueError("no region has a complete group left")
+    region = min(regions, key=lambda region: len(check_spares.qualifying_groups(region, groups)))
+    taken = check_spares.qualifying_groups(region, groups)
+    cells = [check_spares.gate_cells(level, group)[0] for group in taken]
+    names = {group.name for group in taken}
+    emptied = [f"remaining_{other.name}" for other in definitions.regions
+               if {group.name for group in check_spares.qualifying_groups(other, groups)} <= names]
+    return text, touched(rows, set(cells)), used.with_cells(cells), ["used_spares"] + emptied, \
+        f"one untouched gate of each of the {len(taken)} complete groups of region {region.name} named as used"
+
+
+def scan_loads(level, net):
+    loads = []
+    for cell, pin in level.sinks(net):
+        if cell == "PIN" or level.master(cell).is_block:
+            if check_spares.CHAIN_PORT.fullmatch(pin):
+                loads.append((cell, pin))
+        elif pin == "SI" and level.is_scan_flop(cell):
+            loads.append((cell, pin))
+    return loads
+
+
+def unchained_flop(level, definitions, groups, cells_of, text, rows, used):
+    """The chain goes round a used flop: its successor takes the flop's SI net, and SI is left open."""
+    flops = sorted(cell for group in groups.values() for cell in group.used if cell in group.flops)
+    if not flops:
+        raise ValueError("no used flop")
+    flop = flops[0]
+    incoming = level.pin_net[(flop, "SI")]
+    outputs = level.pins_of(flop, "OUTPUT")
+    onward = scan_loads(level, level.pin_net[(flop, outputs[0])])
+    if len(onward) != 1:
+        raise ValueError(f"{flop} passes its chain to {len(onward)} scan loads")
+    cell, pin = onward[0]
+    raw = cell if cell == "PIN" else component_names(text)[cell]
+    text = remove_connections(text, flop, "SI")
+    text = remove_connections(text, raw, re.escape(pin))
+    text = add_connection(text, incoming, raw, pin)
+    return text, rows, used.rows, ["flop_chains"], f"{flop} taken out of its chain, {cell}/{pin} moved onto {incoming}"
+
+
+def foreign_cell(level, definitions, groups, cells_of, text, rows, used):
+    spares = {cell for group in groups.values() for cell in group.cells}
+    cell = next((name for name in sorted(level.design.components) if name not in spares
+                 and level.master(name).cls == "CORE" and not level.is_register(name)), None)
+    if cell is None:
+        raise ValueError("no plain logic cell outside the spares")
+    return text, rows, used.with_cells([cell]), ["used_spares"], f"{cell}, which is no spare, named as used"
+
+
+USED_CASES = {"unlisted_gate": unlisted_gate, "unlisted_flop": unlisted_flop, "untouched_gate": untouched_gate,
+              "emptied_region": emptied_region, "unchained_flop": unchained_flop, "foreign_cell": foreign_cell}
+
+
 # RUNS
 
 def results(output):
@@ -177,12 +308,14 @@ def details(output):
     return {line.split()[1]: line for line in output.splitlines() if line.startswith(("pass ", "FAIL "))}
 
 
-def run_check(args, def_file, list_file, report):
+def run_check(args, def_file, list_file, report, used_file=None):
     command = [sys.executable, str(CHECK), "--def", str(def_file), "--spares", args.spares,
                "--spare-list", str(list_file), *[word for path in args.lef for word in ("--lef", path)],
                "--report", str(report)]
     if args.placed_def:
         command += ["--placed-def", args.placed_def]
+    if used_file:
+        command += ["--used", str(used_file)]
     run = subprocess.run(command, capture_output=True, text=True)
     verdicts = results(run.stdout)
     failing = sorted(rule for rule, verdict in verdicts.items() if verdict == "FAIL")
@@ -190,13 +323,14 @@ def run_check(args, def_file, list_file, report):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Runs the spare check on a final DEF and on three copies, "
+    parser = argparse.ArgumentParser(description="Runs the spare check on a final DEF and on copies, "
                                                  "each with one spare rule broken.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spares", required=True, help="spare definitions of the level")
     parser.add_argument("--spare-list", help="the flow's list of spares; spares.tsv beside the DEF by default")
     parser.add_argument("--placed-def")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--used", help="the spares that a metal-only change used; runs that change's cases")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -205,7 +339,8 @@ def main():
     list_path = Path(args.spare_list or Path(args.def_file).parent / "spares.tsv")
     wrong = 0
 
-    run, verdicts, baseline = run_check(args, args.def_file, list_path, out / "good.txt")
+    cases = USED_CASES if args.used else CASES
+    run, verdicts, baseline = run_check(args, args.def_file, list_path, out / "good.txt", args.used)
     baseline_lines = details(run.stdout)
     good = run.returncode == 0 and not baseline and len(verdicts) >= MINIMUM_RULES
     wrong += not good
@@ -221,24 +356,40 @@ def main():
         definitions = check_spares.read_definitions(args.spares)
         level = check_spares.load(args.def_file, args.lef)
         rows, _ = check_spares.read_spare_list(list_path)
-        groups, _, cells_of, _ = check_spares.analyse(level, definitions, rows)
+        used = UsedList([line for line in Path(args.used).read_text().splitlines() if line.strip()]) \
+            if args.used else None
+        groups, _, cells_of, _ = check_spares.analyse(level, definitions, rows, used.cells() if used else ())
         text = Path(args.def_file).read_text()
         lines = [line for line in list_path.read_text().splitlines() if line.strip()]
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"WRONG cases: cannot read the good DEF ({type(error).__name__}: {error})")
         return 1
 
-    for name, mutate in CASES.items():
+    for name, mutate in cases.items():
         try:
-            mutated, mutated_rows, expected, change = mutate(level, definitions, groups, cells_of, text, lines[1:])
+            if used:
+                mutated, mutated_rows, used_rows, expected, change = mutate(level, definitions, groups, cells_of,
+                                                                            text, lines[1:], used)
+            else:
+                mutated, mutated_rows, expected, change = mutate(level, definitions, groups, cells_of, text,
+                                                                 lines[1:])
         except (ValueError, KeyError, IndexError, AttributeError) as error:
             print(f"WRONG {name}: no copy made ({type(error).__name__}: {error})")
             wrong += 1
             continue
+
+        # Copies that change only the lists read the good DEF.
         def_file, list_file = out / f"{name}.def", out / f"{name}.spares.tsv"
-        def_file.write_text(mutated)
+        if mutated is text:
+            def_file = Path(args.def_file)
+        else:
+            def_file.write_text(mutated)
         list_file.write_text("\n".join([lines[0], *mutated_rows]) + "\n")
-        run, verdicts, failing = run_check(args, def_file, list_file, out / f"{name}.txt")
+        used_file = None
+        if used:
+            used_file = out / f"{name}.used.tsv"
+            used_file.write_text(used.text(used_rows))
+        run, verdicts, failing = run_check(args, def_file, list_file, out / f"{name}.txt", used_file)
         unexpected = [rule for rule in failing if rule not in expected and rule not in baseline]
         found = details(run.stdout)
         unmoved = [rule for rule in expected if rule in baseline and found.get(rule) == baseline_lines[rule]]
@@ -249,7 +400,7 @@ def main():
               f"(exit {run.returncode}), expected to fail {', '.join(expected)}")
         if not right:
             sys.stdout.write(run.stdout + run.stderr)
-    print(f"{len(CASES) + 1 - wrong} right, {wrong} wrong")
+    print(f"{len(cases) + 1 - wrong} right, {wrong} wrong")
     return 1 if wrong else 0
 
 
