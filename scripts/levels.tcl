@@ -129,10 +129,10 @@ proc check_annotation {} {
 }
 
 # CONSTRAINTS
-# C0 has constraints of its own, which D0 shares, except the top's shift
+# C0 has constraints of its own, which D0 and D1 share, except the top's shift
 # mode, which keeps the released file.
 proc level_constraints {design mode} {
-    if {$::revision in {c0 d0} && "$design.$mode" ne "pmu_top.shift"} {
+    if {$::revision in {c0 d0 d1} && "$design.$mode" ne "pmu_top.shift"} {
         return constraints/${design}_c0.$mode.sdc
     }
     return constraints/$design.$mode.sdc

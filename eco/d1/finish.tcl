@@ -10,16 +10,20 @@ check_placement -verbose
 check_macros $block {R0 MX}
 check_supplies $block {VDD VSS}
 
-# The patch leaves the spares it did not take as D0 left them: dont_touch,
-# with their inputs on their group's tie net.
+# The DEF holds no dont_touch. The spares that the patch did not take get it
+# back as D0 set it: on the gates and tie cells, not on the flops.
 set channel [open $build_dir/patch_cells.tsv]
 set used [dict create]
 foreach line [lrange [split [string trim [read $channel]] \n] 1 end] { dict set used [lindex [split $line \t] 0] 1 }
 close $channel
 foreach inst [$block getInsts] {
-    if {![is_spare $inst]} continue
-    if {![dict exists $used [$inst getName]] && ![string match *_tie [$inst getName]]} { $inst setDoNotTouch 1 }
+    if {![is_spare $inst] || [dict exists $used [$inst getName]]} continue
+    $inst setDoNotTouch [expr {[[$inst getMaster] getName] ne $scan_cell}]
 }
+
+# The D1 spare list, in D0's form, for the next metal-only change. The
+# patch's list of the spares it took stands beside it.
+write_spare_list $block [read_spares $spare_file] $build_dir/spares.tsv
 
 set antenna_faults [check_antennas -report_file $build_dir/antenna.rpt]
 if {$antenna_faults} { error "$antenna_faults antenna violations, see $build_dir/antenna.rpt" }

@@ -10,8 +10,8 @@ foreach name {patch.def changed_nets.txt patch_cells.tsv taps.txt estimate.tsv} 
 }
 
 # START DATABASE
-# The routed D0 top with its fill, timed at SS on placement estimates, which
-# serve only to compare the taps.
+# The routed D0 top with its fill, timed at SS with the extraction that its
+# ECO stage wrote from the same wires.
 read_db $start_dir/final.odb
 read_top_timing_views ss
 source $kit_dir/setRC.tcl
@@ -25,7 +25,9 @@ set spare_table [read_spare_table $start_dir/spares.tsv]
 set patch_cells {}
 set tap_lines {}
 set taps [dict create]
-set estimate_before [estimated_endpoint_slack]
+set start_spef $start_dir/eco.spef
+restore_parasitics
+set estimate_before [endpoint_slacks]
 
 # NAMED PINS
 proc access_register {name} { find_register $::block "u_access.$name" }
@@ -35,13 +37,14 @@ set index2_flop [access_register "req_index\\\[2\\\]\$_SDFFE_PP0P_"]
 set top_pending_flop [access_register "top_pending\$_SDFF_PP0_"]
 set irq_flop [access_register "irq\\\[0\\\]\$_SDFF_PP0_"]
 
-# ENABLE in true polarity, and its pin on the read data input of each bit.
+# ENABLE in true polarity, and its pin on the read data input of each bit,
+# on whichever net of ENABLE's buffer tree that pin hangs.
 set enable_nets {}
 set read_pins {}
 foreach flop $enable_flops read $read_flops {
-    set net [inverted_output $flop]
-    lappend enable_nets $net
-    lappend read_pins [load_reaching $net "[$read getName]/D"]
+    set pin [load_only_to [inverted_output $flop] "[$read getName]/D"]
+    lappend read_pins $pin
+    lappend enable_nets [$pin getNet]
 }
 
 # ENABLE's load enable: the AND gate behind every ENABLE register's D gate
@@ -99,7 +102,6 @@ puts "eco: core reset [$reset_net getName], tree root [$reset_root getName]"
 # polarities from its register.
 set irq_roots [lmap t {0 1 2 3 4 5 6 7} { output_net [$block findInst u_part$t] irq }]
 set index2 [inverted_output $index2_flop]
-set index2_n [output_net $index2_flop QN]
 set wdata_nets [lmap t {0 1 2 3 4 5 6 7} { inverted_output [access_register "req_wdata\\\[$t\\\]\$_SDFFE_PP0P_"] }]
 
 # FLOP GROUPS
@@ -177,7 +179,10 @@ lassign [assign_bits {0 1 2 3 4 5 6 7} $flop_cells] - cause_cells
 
 # SHARED GATES
 set index2_buffer [take_spare BUFx4_ASAP7_75t_L [inst_center [[net_driver $index2] getInst]] gate "index bit 2"]
-set index2_n_buffer [take_spare BUFx4_ASAP7_75t_L [inst_center $index2_flop] gate "index bit 2, inverted"]
+# Index bit 2 inverted comes from the buffered copy, since a tap on the
+# register's QN would slow the request bus behind its weak output.
+set index2_inverter [take_spare INVx1_ASAP7_75t_L [inst_center $index2_buffer] gate "index bit 2, inverted"]
+set index2_n_buffer [take_spare BUFx4_ASAP7_75t_L [inst_center $index2_buffer] gate "index bit 2, inverted, buffered"]
 set reset_buffer [take_spare BUFx4_ASAP7_75t_L [centroid [lmap cell $cause_cells { inst_center [$block findInst $cell] }]] gate "core reset"]
 set write_gate [take_spare AND2x2_ASAP7_75t_L [inst_center [[net_driver $write_pending] getInst]] gate "IRQ_CAUSE write"]
 set enable_gate [take_spare AND2x2_ASAP7_75t_L [inst_center $load_gate] gate "ENABLE load, index bit 2 = 0"]
@@ -190,6 +195,9 @@ foreach inst $patch_cells {
     }
 }
 set index2_local [output_to $index2_buffer Y d1_index2]
+rewire $index2_inverter A $index2_local
+set index2_inverted [output_to $index2_inverter Y d1_index2_inverted]
+rewire $index2_n_buffer A $index2_inverted
 set index2_n_local [output_to $index2_n_buffer Y d1_index2_n]
 set reset_local [output_to $reset_buffer Y d1_reset]
 set cause_write [output_to $write_gate Y d1_cause_write]
@@ -208,10 +216,46 @@ rewire $hit_gate B $address_low
 # of each bit takes CAUSE in place of ENABLE when index bit 2 is 1, in an
 # AO33 with its paired inputs tied.
 #
-# The gate groups on the row at y = 101.5 um beside the read block are left
-# out: their pins there could not all be reached on M2 past the held wires
-# (the router ended with 9 to 14 violations there in every pin order).
+# The read select of each bit hangs on ENABLE's wire, which an RVT INVx1
+# drives and which also reaches the input stage, so it is placed first: the
+# nearest free AO33 of a gate group or AO22 of a CAUSE flop group, pair by
+# pair, nearest first.
+#
+# Some spares' pins could not all be reached on M2 past the held wires: the
+# router ended with 9 to 14 violations at them in every pin order. Those of
+# the gate groups on the row at y = 101.5 um beside the read block, and the
+# AO22s of two flop groups and the INV of one, are left out.
 set avoided_groups {spare_g40 spare_g41}
+set avoided_cells {spare_f02_c5 spare_f04_c5 spare_f04_c2}
+set select_cells [dict create]
+set candidates {}
+dict for {cell row} $spare_table {
+    if {[dict get $row used] ne "" || [dict get $row group] in $avoided_groups || $cell in $avoided_cells} continue
+    if {([dict get $row kind] eq "gate" && [dict get $row master] eq "AO33x2_ASAP7_75t_L")
+        || ([dict get $row group] in $cause_groups && [dict get $row master] eq "AO22x1_ASAP7_75t_L")} {
+        lappend candidates $cell
+    }
+}
+set enable_points [lmap t {0 1 2 3 4 5 6 7} {
+    centroid [list [inst_center [[net_driver [lindex $enable_nets $t]] getInst]] [inst_center [[lindex $read_pins $t] getInst]]]
+}]
+while {[dict size $select_cells] < 8} {
+    set best ""
+    foreach t {0 1 2 3 4 5 6 7} {
+        if {[dict exists $select_cells $t]} continue
+        foreach cell $candidates {
+            set gap [distance [inst_center [$block findInst $cell]] [lindex $enable_points $t]]
+            if {$best eq "" || $gap < $best} {
+                set best $gap
+                set pick [list $t $cell]
+            }
+        }
+    }
+    lassign $pick t cell
+    dict set select_cells $t [use_spare $cell "read data bit $t, ENABLE or CAUSE"]
+    set candidates [lsearch -all -inline -not -exact $candidates $cell]
+}
+
 set bit_cells {}
 foreach t {0 1 2 3 4 5 6 7} cell $cause_cells {
     set flop [use_spare $cell "CAUSE\[$t\]"]
@@ -222,7 +266,7 @@ foreach t {0 1 2 3 4 5 6 7} cell $cause_cells {
     foreach candidate [lsort -unique [lmap {c row} $spare_table { expr {[dict get $row kind] eq "gate" ? [dict get $row group] : [continue]} }]] {
         if {$candidate in $avoided_groups} continue
         if {[group_free $candidate INVx1_ASAP7_75t_L] eq "" || [group_free $candidate NAND2x1_ASAP7_75t_L] eq ""
-            || [group_free $candidate AO32x1_ASAP7_75t_L] eq "" || [group_free $candidate AO33x2_ASAP7_75t_L] eq ""} continue
+            || [group_free $candidate AO32x1_ASAP7_75t_L] eq ""} continue
         set gap [distance [group_centre $candidate] $home]
         if {$best eq "" || $gap < $best} {
             set best $gap
@@ -230,11 +274,19 @@ foreach t {0 1 2 3 4 5 6 7} cell $cause_cells {
         }
     }
     if {$group eq ""} { error "no gate group left for CAUSE\[$t\]" }
-    set inverter [use_spare [group_free $group INVx1_ASAP7_75t_L] "CAUSE\[$t\] true"]
+    # The flop's QN also carries its scan chain, so the inverter that turns
+    # it into CAUSE stands in the flop's own group where that has its INV
+    # free. The group's second flop takes the gate group's INV: the NOR2 and
+    # NAND2 beside it, with both inputs on QN, left 3 to 10 violations at
+    # their pins in every order.
+    set flop_group [dict get $spare_table $cell group]
+    set own [group_free $flop_group INVx1_ASAP7_75t_L]
+    if {$own eq "" || $own in $avoided_cells} { set own [group_free $group INVx1_ASAP7_75t_L] }
+    if {$own eq ""} { error "no inverter left for CAUSE\[$t\]" }
+    set inverter [use_spare $own "CAUSE\[$t\] true"]
     set clear [use_spare [group_free $group NAND2x1_ASAP7_75t_L] "CAUSE\[$t\] clear, inverted"]
     set next [use_spare [group_free $group AO32x1_ASAP7_75t_L] "CAUSE\[$t\] next state"]
-    set select [group_free $group AO33x2_ASAP7_75t_L]
-    set read [use_spare $select "read data bit $t, ENABLE or CAUSE"]
+    set read [dict get $select_cells $t]
     foreach inst [list $inverter $clear $next $read] {
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { $iterm disconnect }
@@ -242,7 +294,9 @@ foreach t {0 1 2 3 4 5 6 7} cell $cause_cells {
     }
     [$flop findITerm D] disconnect
 
-    rewire $inverter A [output_net $flop QN]
+    foreach iterm [$inverter getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect [output_net $flop QN] }
+    }
     set cause [output_to $inverter Y d1_cause_$t]
     set clear_n [output_to $clear Y d1_clear_n_$t]
     rewire $clear A $cause_write
@@ -256,7 +310,7 @@ foreach t {0 1 2 3 4 5 6 7} cell $cause_cells {
     rewire $read A2 $index2_n_local
     rewire $read B1 $cause
     rewire $read B2 $index2_local
-    rewire $read B3 $cause
+    if {[$read findITerm B3] ne "NULL"} { rewire $read B3 $cause }
     dict set bit_cells $t [dict create flop $flop clear $clear next $next read $read]
 }
 
@@ -268,10 +322,11 @@ foreach t {0 1 2 3 4 5 6 7} {
         [list [$next findITerm B2]]
     choose_tap "wdata $t" [buffer_tree [lindex $wdata_nets $t]] [list [[dict get $cells clear] findITerm B]]
     set read [dict get $cells read]
-    fixed_tap "ENABLE $t" [lindex $enable_nets $t] [list [$read findITerm A1] [$read findITerm A3]]
+    set pins [list [$read findITerm A1]]
+    if {[$read findITerm A3] ne "NULL"} { lappend pins [$read findITerm A3] }
+    fixed_tap "ENABLE $t" [lindex $enable_nets $t] $pins
 }
 choose_tap "index bit 2" [buffer_tree $index2] [list [$index2_buffer findITerm A]]
-fixed_tap "index bit 2, inverted" $index2_n [list [$index2_n_buffer findITerm A]]
 choose_tap "core reset" [tree_near $reset_root [inst_center $reset_buffer] [ord::microns_to_dbu 30]] \
     [list [$reset_buffer findITerm A]]
 fixed_tap "pending write" $write_pending [list [$write_gate findITerm A]]
@@ -291,16 +346,12 @@ $index0_pin connect $enable_index
 $hit_pin disconnect
 $hit_pin connect $hit_term
 
-# SPARES LEFT DONT_TOUCH
-dict for {cell row} $spare_table {
-    if {[dict get $row used] eq ""} { [$block findInst $cell] setDoNotTouch 1 }
-    [$block findNet [dict get $row tie_net]] setDoNotTouch 1
-}
-
 # COMPUTED SHIFT
-# Every endpoint's setup slack on placement estimates, before and after the
-# patch, for the comparison with the routed result.
-set estimate_after [estimated_endpoint_slack]
+# Every endpoint's setup slack before the patch and after it, with the
+# changed nets estimated, for the comparison with the routed result.
+restore_parasitics
+estimate_changed $snapshot
+set estimate_after [endpoint_slacks]
 set channel [open $build_dir/estimate.tsv w]
 puts $channel [join {endpoint before_ps after_ps shift_ps} \t]
 dict for {pin slack} $estimate_after {
@@ -309,6 +360,12 @@ dict for {pin slack} $estimate_after {
     puts $channel [join [list $pin [expr {$old eq "-" ? "-" : [format %.2f $old]}] [format %.2f $slack] $shift] \t]
 }
 close $channel
+
+# SPARES LEFT DONT_TOUCH
+dict for {cell row} $spare_table {
+    if {[dict get $row used] eq ""} { [$block findInst $cell] setDoNotTouch 1 }
+    [$block findNet [dict get $row tie_net]] setDoNotTouch 1
+}
 
 # CHANGED NETS
 # A net whose pins differ from the start, or that is new, loses its wires

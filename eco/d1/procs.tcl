@@ -98,11 +98,17 @@ proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# ESTIMATED SLACK
-# Setup slack at SS on placement estimates of every wire. The shift of a tap
+# COMPUTED SLACK
+# Setup slack at SS with the routed D0 top's extraction on every net that
+# the patch leaves as it is. A net whose pins change is estimated again from
+# the placement when it changes, so a tap is priced by its own wire to the
+# new pin and the nets around it keep their real wires. The shift of a tap
 # is the loss of slack at each other load of the net it joins.
-proc estimated_pin_slack {iterms} {
-    estimate_parasitics -placement
+proc restore_parasitics {} {
+    read_spef $::start_spef
+}
+
+proc pin_slacks {iterms} {
     set slacks [dict create]
     foreach iterm $iterms {
         set value [get_property [get_pins [pin_name $iterm]] slack_max]
@@ -111,14 +117,30 @@ proc estimated_pin_slack {iterms} {
     return $slacks
 }
 
-proc estimated_endpoint_slack {} {
-    estimate_parasitics -placement
+proc endpoint_slacks {} {
     set slacks [dict create]
     foreach pin [sta::endpoints] {
         set value [get_property $pin slack_max]
         if {[string is double -strict $value] && abs($value) < 1e9} { dict set slacks [get_full_name $pin] $value }
     }
     return $slacks
+}
+
+# Each net whose pins differ from the snapshot gets its estimate again, by
+# taking one of its pins off and back on (a pin of a cell that is not
+# dont_touch; the tie nets have none and carry no timing).
+proc estimate_changed {snapshot} {
+    set before [dict get $snapshot nets]
+    foreach net [eco_signal_nets $::block] {
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [eco_net_pins $net]} continue
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] isDoNotTouch]} continue
+            $iterm disconnect
+            $iterm connect $net
+            break
+        }
+    }
 }
 
 # TAPS
@@ -130,9 +152,10 @@ proc choose_tap {signal candidates pins} {
     set lines {}
     foreach net $candidates {
         set others [net_loads $net]
-        set before [estimated_pin_slack $others]
+        restore_parasitics
+        set before [pin_slacks $others]
         foreach iterm $pins { $iterm connect $net }
-        set after [estimated_pin_slack $others]
+        set after [pin_slacks $others]
         foreach iterm $pins { $iterm disconnect }
         set shift 0.0
         dict for {pin slack} $before {
@@ -199,6 +222,21 @@ proc load_reaching {net endpoint} {
         if {$endpoint in [endpoints_of $iterm]} { lappend found $iterm }
     }
     if {[llength $found] != 1} { error "[$net getName] has [llength $found] loads that reach $endpoint" }
+    return [lindex $found 0]
+}
+
+# The one load in a net's buffer tree whose fan-out ends at the endpoint
+# alone, which a pin of the endpoint's own logic has and a shared buffer
+# has not.
+proc load_only_to {net endpoint} {
+    set endpoint [string map {\\ {}} $endpoint]
+    set found {}
+    foreach branch [buffer_tree $net] {
+        foreach iterm [net_loads $branch] {
+            if {[endpoints_of $iterm] eq [list $endpoint]} { lappend found $iterm }
+        }
+    }
+    if {[llength $found] != 1} { error "[$net getName] has [llength $found] loads that reach $endpoint alone" }
     return [lindex $found 0]
 }
 

@@ -56,7 +56,9 @@ puts "route: $held nets held as $shapes special shapes, [dict size $changed] net
 set like_pins {
     AO32x1_ASAP7_75t_L {{A1 A2 A3} {B1 B2}}
     AO33x2_ASAP7_75t_L {{A1 A2 A3} {B1 B2 B3} terms}
+    AO22x1_ASAP7_75t_L {{A1 A2} {B1 B2} terms}
     NAND2x1_ASAP7_75t_L {{A B}}
+    NOR2x1_ASAP7_75t_L {{A B}}
     AND2x2_ASAP7_75t_L {{A B}}
 }
 
@@ -81,7 +83,7 @@ proc pin_orders {master} {
             if {$group eq "terms"} {
                 lappend next $order
                 set swapped [dict create]
-                foreach pin {A1 A2 A3 B1 B2 B3} {
+                foreach pin [expr {[string match AO22* $master] ? {A1 A2 B1 B2} : {A1 A2 A3 B1 B2 B3}}] {
                     set to [expr {[dict exists $order $pin] ? [dict get $order $pin] : $pin}]
                     dict set swapped $pin [string map {A B B A} [string index $to 0]][string index $to 1]
                 }
@@ -129,12 +131,16 @@ set tried [dict create]
 
 # ROUTE
 # Sign-off extraction counts coupling as grounded capacitance, so a new wire
-# on the next track slows its neighbours without touching them. The changed
-# nets keep three times the layers' spacing. They stay below M7, which the
-# wires they replace do not use, so that M7 and its vias keep their masks.
+# on the next track slows its neighbours without touching them. The new
+# nets keep five times the layers' spacing; the existing nets that the patch
+# taps keep the plain rule, so that their own routes stay as short as before.
+# All stay below M7, which the wires they replace do not use, so that M7 and
+# its vias keep their masks.
 set_routing_layers -signal M2-M6
-create_ndr -name d1_spaced -spacing *3
-dict for {name -} $changed { assign_ndr -ndr d1_spaced -net $name }
+create_ndr -name d1_spaced -spacing *5
+dict for {name -} $changed {
+    if {[string match d1_* $name]} { assign_ndr -ndr d1_spaced -net $name }
+}
 set rounds 6
 for {set round 1} {$round <= $rounds} {incr round} {
     dict for {name -} $changed {
