@@ -367,6 +367,11 @@ C0_CHECKS := $(OWN_CHECKS) slvt-share-final compare-pins handoff-sdc-check
 # D0 runs C0's checks, and the spare check on both final layouts with its
 # failure cases.
 D0_CHECKS := $(C0_CHECKS) check-spares test-check-spares
+# D1 changes the top alone, on D0's partition, whose own chains the top's
+# shift run covers. It adds the spare check with the used spares named, and
+# the ECO report against D0 with its failure cases.
+D1_CHECKS := $(filter-out scan-shift-part check-floorplan slvt-share,$(OWN_CHECKS)) slvt-share-final compare-pins \
+    handoff-sdc-check check-spares test-check-spares eco-report test-eco-report
 
 .PHONY: signoff signoff-part-full signoff-top-full layout-part layout-top own-checks \
     part-signoff-top-layout
@@ -387,8 +392,8 @@ signoff-top-full: layout-top $(if $(filter c0,$(REVISION)),$(BUILD)/pmu_top_b1/f
     $(if $(filter d1,$(REVISION)),$(BUILD)/pmu_top_d0/final.def)
 	$(SIGNOFF) signoff/$(TOP_LEVEL).toml --out $(SIGNOFF_DIR)/$(TOP_LEVEL)
 
-own-checks: $(if $(filter d0,$(REVISION)),$(D0_CHECKS),$(if $(filter c0,$(REVISION)),$(C0_CHECKS),\
-    $(if $(filter b1,$(REVISION)),$(B1_CHECKS),$(OWN_CHECKS) $(if $(LEVEL_SUFFIX),$(B0_CHECKS),$(A0_CHECKS)))))
+own-checks: $(if $(filter d1,$(REVISION)),$(D1_CHECKS),$(if $(filter d0,$(REVISION)),$(D0_CHECKS),$(if $(filter c0,$(REVISION)),$(C0_CHECKS),\
+    $(if $(filter b1,$(REVISION)),$(B1_CHECKS),$(OWN_CHECKS) $(if $(LEVEL_SUFFIX),$(B0_CHECKS),$(A0_CHECKS))))))
 
 # The partition's sign-off beside the top's layout, in one make, since both
 # read the partition's views.
@@ -408,7 +413,9 @@ part-signoff-top-layout: signoff-part-full layout-top
 # read them side by side.
 # The hand-offs and own checks of A0 to C0 run one after the other, since a
 # revision's hand-off and its SDC check build the same files; D0's run beside
-# them.
+# them. D1 is laid out once the D0 top is, and signed off beside the
+# hand-offs. Its hand-off takes the partition's views from D0's, and its ECO
+# report the D0 top's own extraction, so its hand-off and checks come last.
 b0_run = $(MAKE) --no-print-directory REVISION=b0 $(1)
 b1_run = $(MAKE) --no-print-directory REVISION=b1 $(1)
 c0_run = $(MAKE) --no-print-directory REVISION=c0 $(1)
@@ -422,8 +429,9 @@ signoff:
 	    d0-layout-part
 	$(MAKE) --no-print-directory -k -j 5 b1-signoff-top-full b0-own-checks c0-signoff-part-full \
 	    d0-signoff-part-full d0-layout-top
-	$(MAKE) --no-print-directory -k -j 3 c0-signoff-top-full d0-signoff-top-full b1-own-checks
-	$(MAKE) --no-print-directory -k -j 2 handoffs-a0-c0 d0-handoff-checks
+	$(MAKE) --no-print-directory -k -j 4 c0-signoff-top-full d0-signoff-top-full b1-own-checks d1-layout-top
+	$(MAKE) --no-print-directory -k -j 3 handoffs-a0-c0 d0-handoff-checks d1-signoff-top-full
+	$(MAKE) --no-print-directory -k d1-handoff-checks
 
 .PHONY: handoffs-a0-c0 handoff-checks
 # Each of these makes runs its targets one at a time (-j 1), since it would

@@ -58,21 +58,23 @@ early-top: views-part $(TOP_PLACE)
 # read them fail without running.
 CI_FIRST := b1-sources
 CI_NEEDS_FIRST := signoff-b1-bench bench-periods-b1 test-bench-faults early-part-c0 early-top-c0 \
-    early-part-d0 early-top-d0
+    early-part-d0 early-top-d0 signoff-d1-bench
 
 # Each lane has a fixed share of the 15 cores, so that runs repeat. The
 # sign-off runs of a lane take its share as SIGNOFF_JOBS, and the layout
 # tools run 4 threads (THREADS). With 12 cores a top-level sign-off run kept
 # only 6.5 to 7 of them busy on average and ended on a few long jobs, so the
 # two such runs go side by side.
-CI_LANES := top b1 layout
+CI_LANES := top b1 d1 layout
 CI_LANE.top := test-check-floorplan test-compare-pins signoff-top signoff-part
-CI_JOBS.top := 5
+CI_JOBS.top := 4
 CI_LANE.b1 := test-bench-faults bench-periods-b1 signoff-b1-bench
-CI_JOBS.b1 := 6
+CI_JOBS.b1 := 4
+CI_LANE.d1 := signoff-d1-bench
+CI_JOBS.d1 := 4
 CI_LANE.layout := ci-part equiv-part early-part early-top check-floorplan slvt-share b0-outline \
     early-part-c0 early-top-c0 early-part-d0 early-top-d0
-CI_JOBS.layout := 4
+CI_JOBS.layout := 3
 
 CI_LEGS := $(foreach lane,$(CI_LANES),$(CI_LANE.$(lane)))
 

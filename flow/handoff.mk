@@ -14,6 +14,11 @@ HANDOFF_FILES :=
 
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
+# D1 changes the top alone: its partition's hand-off parasitics and timing
+# views are D0's, which D0's hand-off must have made first.
+HANDOFF_LEVELS := $(if $(filter d1,$(REVISION)),pmu_top,pmu_part pmu_top)
+D0_HANDOFF_WORK := $(BUILD)/handoff/d0/work
+
 .PHONY: handoff views-top handoff-sdc-check test-handoff-sdc-check clean-handoff
 
 # FILES BESIDE THE FINAL DATABASES
@@ -72,7 +77,7 @@ openroad = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1)
 # hold a single model.
 HANDOFF_SPEF_DIR := $(HANDOFF_WORK)/parasitics
 # $(call handoff_extraction,LEVEL)
-handoff_extraction = $(HANDOFF_SPEF_DIR)/$(1).spef
+handoff_extraction = $(if $(filter $(1),$(HANDOFF_LEVELS)),$(HANDOFF_SPEF_DIR),$(D0_HANDOFF_WORK)/parasitics)/$(1).spef
 extraction_layout.pmu_part := $(PART_DIR)/final.def
 extraction_layout.pmu_top := $(TOP_DIR)/final.def $(PART_ROUTED_LEF)
 extraction_env.pmu_part := DEF=$(PART_DIR)/final.def
@@ -89,7 +94,7 @@ $(call handoff_extraction,$(1)).sum: $(call extraction_inputs,$(1)) FORCE
 $(call handoff_extraction,$(1)): $(call handoff_extraction,$(1)).sum
 	$(call extraction_run,$(1)) 2>&1 | tee $(HANDOFF_SPEF_DIR)/$(1).log
 endef
-$(foreach level,pmu_part pmu_top,$(eval $(call extraction_rules,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call extraction_rules,$(level))))
 
 # HAND-OFF TIMING VIEWS
 # The hand-off views are written from the hand-off parasitics, so that the
@@ -103,7 +108,7 @@ $(foreach level,pmu_part pmu_top,$(eval $(call extraction_rules,$(level))))
 # partition's.
 HANDOFF_VIEWS_DIR := $(HANDOFF_WORK)/views
 # $(call handoff_view,LEVEL,CORNER)
-handoff_view = $(HANDOFF_VIEWS_DIR)/$(1)_$(call upper,$(2)).lib
+handoff_view = $(if $(filter $(1),$(HANDOFF_LEVELS)),$(HANDOFF_VIEWS_DIR),$(D0_HANDOFF_WORK)/views)/$(1)_$(call upper,$(2)).lib
 view_database.pmu_part := $(PART_FINAL)
 view_database.pmu_top := $(TOP_FINAL)
 view_partition.pmu_top = $(call handoff_view,pmu_part,$(1))
@@ -120,7 +125,7 @@ $(call handoff_view,$(1),$(2)).sum: $(call view_inputs,$(1),$(2)) FORCE
 $(call handoff_view,$(1),$(2)): $(call handoff_view,$(1),$(2)).sum
 	$(call view_run,$(1),$(2)) 2>&1 | tee $(HANDOFF_VIEWS_DIR)/$(1)_$(call upper,$(2)).log
 endef
-$(foreach level,pmu_part pmu_top,$(foreach corner,$(HANDOFF_CORNERS),\
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call view_rules,$(level),$(corner)))))
 
 # The hand-off views against the flow's, arc by arc at each corner. The
@@ -142,8 +147,8 @@ $(call view_differences,$(1)).sum: $(call differences_inputs,$(1)) FORCE
 $(call view_differences,$(1)): $(call view_differences,$(1)).sum
 	$(call differences_run,$(1))
 endef
-$(foreach level,pmu_part pmu_top,$(eval $(call differences_rules,$(level))))
-VIEW_DIFFERENCES := $(foreach level,pmu_part pmu_top,$(call view_differences,$(level)))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call differences_rules,$(level))))
+VIEW_DIFFERENCES := $(foreach level,$(HANDOFF_LEVELS),$(call view_differences,$(level)))
 
 # COPIES
 # $(call handoff_copy,LEVEL,FILE,SOURCE)
@@ -173,12 +178,16 @@ $(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_copy,pmu_top,pmu_top_$(call upper,$(corner)).lib,$(call handoff_view,pmu_top,$(corner))))\
     $(eval $(call handoff_copy,pmu_top,pmu_top.$(corner).spef,$(call handoff_extraction,pmu_top))))
 
-# D0 also hands over each level's spare list, for a later metal-only change.
+# D0 also hands over each level's spare list, for a later metal-only change,
+# and D1 the top's list after its change with the spares that it used.
 $(PART_DIR)/spares.tsv: $(PART_FINAL) ;
 $(TOP_DIR)/spares.tsv: $(TOP_FINAL) ;
-ifeq ($(REVISION),d0)
+ifneq ($(filter d0 d1,$(REVISION)),)
 $(eval $(call handoff_copy,pmu_part,pmu_part.spares.tsv,$(PART_DIR)/spares.tsv))
 $(eval $(call handoff_copy,pmu_top,pmu_top.spares.tsv,$(TOP_DIR)/spares.tsv))
+endif
+ifeq ($(REVISION),d1)
+$(eval $(call handoff_copy,pmu_top,pmu_top.used_spares.tsv,$(TOP_DIR)/patch_cells.tsv))
 endif
 
 # PIN ORDER

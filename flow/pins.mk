@@ -12,7 +12,7 @@ PIN_CASES := $(BUILD)/checks/pin_cases
 
 # B1 is an ECO in the B0 outline, so every pin must stay as B0 has it. C0
 # takes the place of B1 in the same outline, so every pin must stay as B1
-# has it, and D0 takes the place of C0.
+# has it, D0 takes the place of C0, and D1 is an ECO of D0.
 ifeq ($(REVISION),b1)
 compare-pins:
 	python3 scripts/compare_pins.py --same B0 B1 --a0 $(PINS_B0_DEF) --b0 $(BUILD)/pmu_top_b1/final.def \
@@ -25,6 +25,10 @@ else ifeq ($(REVISION),d0)
 compare-pins:
 	python3 scripts/compare_pins.py --same C0 D0 --a0 $(BUILD)/pmu_top_c0/final.def \
 	    --b0 $(BUILD)/pmu_top_d0/final.def --report $(BUILD)/checks_d0/pins_pmu_top.txt
+else ifeq ($(REVISION),d1)
+compare-pins:
+	python3 scripts/compare_pins.py --same D0 D1 --a0 $(BUILD)/pmu_top_d0/final.def \
+	    --b0 $(BUILD)/pmu_top_d1/final.def --report $(BUILD)/checks_d1/pins_pmu_top.txt
 else
 compare-pins:
 	python3 scripts/compare_pins.py --a0 $(PINS_A0_DEF) --b0 $(PINS_B0_DEF) --report $(PINS_REPORT)

@@ -6,8 +6,10 @@ SIM_CELLS := $(SIM_DIR)/cells/cells.f
 SIM_SRAM := models/fakeram7_64x28.sv
 RELEASED_RTL := $(sort $(wildcard rtl/pmu_*.sv))
 B1_SIM_RTL := $(patsubst rtl/pmu_access.sv,$(B1_RTL),$(RELEASED_RTL))
-# C0 is the B1 RTL laid out again, and D0 is C0 laid out again.
-SIM_RTL := $(if $(filter b1 c0 d0,$(REVISION)),$(B1_SIM_RTL),$(RELEASED_RTL))
+D1_SIM_RTL := $(patsubst rtl/pmu_access.sv,$(D1_RTL),$(RELEASED_RTL))
+# C0 is the B1 RTL laid out again, and D0 is C0 laid out again. D1 has its
+# own patch.
+SIM_RTL := $(if $(filter d1,$(REVISION)),$(D1_SIM_RTL),$(if $(filter b1 c0 d0,$(REVISION)),$(B1_SIM_RTL),$(RELEASED_RTL)))
 SIM_PART_NETLIST := $(PART_DIR)/final.v
 SIM_TOP_NETLIST := $(TOP_DIR)/final.v
 SIM_PART_CHAINS := $(PART_DIR)/scan_chains.txt
@@ -101,8 +103,8 @@ test-xprop: xprop-top-rtl
 # reg_clk at its own 4.0 ns, in four states. The first run builds alone.
 BENCH_PERIODS ?= 0.909 0.833
 BENCH_JOBS ?= 4
-BENCH_DESIGN := designs/pmu_top$(if $(filter b1,$(REVISION)),_b1)$(C0_SUFFIX).json
-BENCH_FILES := $(if $(filter b1 c0 d0,$(REVISION)),$(B1_BENCH),tb/pmu_model.sv tb/pmu_tb.sv)
+BENCH_DESIGN := designs/pmu_top$(if $(filter b1,$(REVISION)),_b1)$(if $(filter d1,$(REVISION)),_d1,$(C0_SUFFIX)).json
+BENCH_FILES := $(if $(filter d1,$(REVISION)),$(D1_BENCH),$(if $(filter b1 c0 d0,$(REVISION)),$(B1_BENCH),tb/pmu_model.sv tb/pmu_tb.sv))
 BENCH_PERIOD_DIR := $(SIM_DIR)/bench_periods
 
 bench-periods: THREADS := 1
@@ -122,7 +124,7 @@ test-bench-faults: $(SIM_CELLS) $(RELEASED_RTL) $(B1_SOURCES) $(D1_SOURCES) tb/p
     tests/cases/bench_faults.txt scripts/bench_faults.py
 	python3 scripts/bench_faults.py --cases tests/cases/bench_faults.txt --cells $(SIM_CELLS) \
 	    --rtl $(RELEASED_RTL) --b1-rtl $(B1_SIM_RTL) \
-	    --d1-rtl $(patsubst rtl/pmu_access.sv,$(D1_RTL),$(RELEASED_RTL)) \
+	    --d1-rtl $(D1_SIM_RTL) \
 	    --bench tb --b1-bench $(B1_SOURCE_DIR)/tb --d1-bench $(D1_SOURCE_DIR)/tb --sram $(SIM_SRAM) \
 	    --out $(BENCH_FAULT_DIR) --simulate "$(call simulate,{files},pmu_tb)"
 

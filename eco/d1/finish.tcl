@@ -6,6 +6,11 @@ source flow/common/spares.tcl
 # power grid as they stand.
 read_def $build_dir/splice.def
 set block [ord::get_db_block]
+
+# The technology read from the LEF has none of the kit's layer resistances,
+# which the D0 database carries from its stages, so they are set again
+# before the database is written. Extraction from the database reads them.
+source $kit_dir/setRC.tcl
 check_placement -verbose
 check_macros $block {R0 MX}
 check_supplies $block {VDD VSS}
@@ -36,7 +41,6 @@ write_verilog $build_dir/final.v
 # Extracted at SS and FF against the D0 partition's views, for the stage's
 # own summary. Sign-off extracts on its own.
 read_top_timing_views {ss ff}
-source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_constraints $func_sdc

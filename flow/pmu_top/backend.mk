@@ -91,7 +91,7 @@ ifeq ($(REVISION),d1)
 D1_START_DIR := $(BUILD)/pmu_top_d0
 TOP_FINAL_INPUTS := $(D1_START_DIR)/final.odb $(D1_START_DIR)/spares.tsv $(D1_START_DIR)/scan_chains.txt \
     $(TOP_SETUP) flow/common/eco.tcl flow/common/spares.tcl flow/pmu_top/spares.txt eco/b1/queries.tcl \
-    $(sort $(wildcard eco/d1/*.tcl eco/d1/*.py))
+    $(addprefix eco/d1/,procs.tcl patch.tcl route.tcl splice.py finish.tcl)
 TOP_FINAL_RUN := { $(call layout,eco/d1/patch.tcl) && $(call layout,eco/d1/route.tcl) && \
     python3 eco/d1/splice.py --patched $(TOP_DIR)/patch.def --routed $(TOP_DIR)/route.def \
         --changed $(TOP_DIR)/changed_nets.txt --out $(TOP_DIR)/splice.def && \
