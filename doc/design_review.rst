@@ -480,3 +480,69 @@ in the base layers, was reviewed with the same method.
        inserting them may cost at most 5 ps of placed worst slack.
      - the region slack table in the D0 run records; placed worst slack of
        D0 against C0 at both levels (C0 +64.9 ps partition, +85.6 ps top)
+
+Revision D1
+-----------
+
+The plan of revision D1, an interrupt cause register made on the routed D0
+top in the metal and via layers alone, was reviewed the same way, and the
+plan was corrected.
+
+.. list-table:: Review of revision D1
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1-1
+     - The patch reads nets that also drive the request bus to all eight
+       partitions (``req_wdata[7:0]``, ``req_index[2]``, ``req_write``,
+       ``top_pending``) and ``thread_irq``, which feeds the ``irq`` routing
+       and ``FREEZE``. A new pin slows every other load of its net, so
+       "every endpoint off a changed path within 1 ps" cannot hold, and a
+       60 ps shift on a request-bus path would fail the top's +62.7 ps.
+     - serious
+     - Each tap is taken on a branch that serves the access block alone
+       (the write data copies of the top registers, the interrupt branches,
+       the reset branch) or behind a spare BUFx4 (index bit 2), and every
+       candidate net is priced before the tap is chosen, on D0's extraction
+       with the changed net estimated. Index bit 2 inverted comes from the
+       buffered copy, not from a second tap on the register's QN. Target:
+       no new failure; endpoints behind a changed or tapped net within
+       their computed shift, and listed; every other endpoint within 1 ps.
+     - ``make REVISION=d1 eco-report`` (every endpoint before and after,
+       the tapped nets and their loads, the computed shift) and its failure
+       cases; sign-off ``slack`` of ``pmu_top_d1``
+   * - D1-2
+     - Mapping the difference of the changed registers' next-state cones
+       rebuilds whole cones, because a fresh synthesis keeps no D0 gate or
+       net name: over 150 gates against 40 spare gates near the access
+       block, and a three-level OR tree of spares costs about 140 ps
+       against the request region's +104.8 ps.
+     - serious
+     - The patch is written at pins found by query from register names
+       (``eco/d1/patch.tcl``): the 0xF4 term on the address side of the
+       top hit, index bit 2 = 0 on ``ENABLE``'s load enable alone, ``CAUSE``
+       in place of ``ENABLE`` on its term of the read data input, and three
+       gates a ``CAUSE`` bit. 40 gates and 8 flops.
+     - sign-off ``equiv`` (against the D1 RTL synthesized with C0's
+       settings) and ``rtl`` of ``pmu_top_d1``; the patch cell list in
+       ``runs/d1-eco.rst``
+   * - D1-3
+     - AO22 exists only in the 16 flop groups, and a direct mapping takes
+       two a bit; taking cells from all ten ``clk`` flop groups leaves the
+       configuration, request and interrupt regions with no complete group,
+       so the next change there pays 70 to 90 ps an insertion instead of
+       46.8 ps.
+     - moderate
+     - Gates from the gate groups first, with the AO22 and INV of the four
+       flop groups that hold ``CAUSE`` where they sit nearer; ``CAUSE`` on
+       both flops of four ``clk`` flop groups, chosen so that the regions
+       stay nearest a complete group; six complete ``clk`` groups left in
+       each region, and the distance on what is left reported.
+     - ``make REVISION=d1 check-spares`` (the used spares named, one
+       complete group judged per region, distances reported) and its
+       failure cases

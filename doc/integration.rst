@@ -1002,6 +1002,57 @@ cut and add wires and vias; it must move, resize or remove no cell, add no
 buffer, and keep each spare flop in its chain and clock, connecting only its
 D and QN.
 
+From D0 to D1
+-------------
+
+D1 adds one top register, ``IRQ_CAUSE`` at top offset 0xF4, as a metal-only
+change of the routed D0 top made with D0's spare cells. Software reads in
+one transfer which threads raised their interrupt, where D0 needs the
+``OVF`` and ``IRQEN`` registers of every thread on the line. The register,
+its edges and the order a handler uses are in the interface note ("Interrupt
+cause"). Before D1 a read of 0xF4 returns 0 at E0 + 3 from partition 0; in
+D1 it returns ``CAUSE`` at E0 + 1. Nothing else changes for software, and
+nothing changes at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - D1 against D0
+     - what integration redoes
+   * - outline, pins, pin order
+     - identical (sign-off's ``frozen`` check and ``make compare-pins-d1``)
+     - nothing
+   * - base layers (cells, places, fill, taps, clock tree)
+     - identical: no cell added, removed, moved or resized
+     - nothing
+   * - masks
+     - M1 to M6 and V1 to V5 change; V6, M7 and everything above are D0's
+       (mask list in ``runs/d1-eco.rst``)
+     - new M1 to M6 and V1 to V5 masks
+   * - partitions
+     - the eight D0 partitions, unchanged
+     - nothing
+   * - netlist
+     - D0's cells, with 48 spares connected (8 SDFHx1 for ``CAUSE``, 40
+       gates) and 92 nets changed
+     - read the D1 netlist
+   * - scan chains
+     - D0's, spare flops in place; the ``CAUSE`` flops shift in chain 34
+     - D0's patterns, with the eight ``CAUSE`` flops no longer constant
+   * - timing views, parasitics, hand-off SDC
+     - the top's are made from the D1 layout; the partition's are D0's
+     - read the D1 top views
+
+``make handoff-d1`` builds the hand-off under ``build/handoff/d1/`` with the
+files of D0. The partition's files are copies of D0's hand-off. At the top
+it adds ``pmu_top.used_spares.tsv``, the cells that D1 took with their
+function, and ``pmu_top.spares.tsv`` is the list after D1. A later
+metal-only change starts from ``build/pmu_top_d1/final.odb`` and that list.
+D1 leaves four of the ten ``clk`` flop groups incomplete, so the control
+registers lie up to 14.1 um from a complete flop group, against 7.5 um in D0
+(the plan's "Revision D1").
+
 Which revision is built and signed off stands in the README.
 
 What is not checked

@@ -292,7 +292,7 @@ ignore writes. Bit 7 of every ``EVSEL`` byte reads 0.
      - ``FREEZE``
      - read, write
      - 0
-     - revision B1 only: bits 7:0 ``FRZ[t]``, bits 15:8 ``FRZ_ON_IRQ[t]``
+     - revisions B1 to D1: bits 7:0 ``FRZ[t]``, bits 15:8 ``FRZ_ON_IRQ[t]``
        (see "Counter freeze")
    * - 0xF4
      - ``IRQ_CAUSE``
@@ -309,7 +309,7 @@ register. Before D1 offset 0xF4 is not a top register either: it goes to
 partition 0 as thread control offset 0xF4, which holds no register, so it
 reads 0, ignores writes and is answered at E0 + 3. ``irq[l]`` is the OR of the interrupts of every thread t whose
 ``IRQ_ROUTE`` field is l. Thread t's interrupt is the OR over its counters of
-``OVF`` and ``IRQEN``.
+each counter's ``OVF`` bit ANDed with its ``IRQEN`` bit.
 
 Register port protocol
 ----------------------

@@ -144,3 +144,20 @@ pmu_top_d0,setup_slack_ns,0.062664
 pmu_top_d0,synth_cells,6382
 pmu_top_d0,timed_endpoints,13418
 pmu_top_d0,wire_length_um,412739
+pmu_top_d1,bench_events_per_cycle,16
+pmu_top_d1,bench_freeze_skid_worst,109
+pmu_top_d1,bench_read_latency_max,19
+pmu_top_d1,bench_slots_per_cycle,24
+pmu_top_d1,cell_area_um2,2428.93
+pmu_top_d1,core_area_um2,81357.6
+pmu_top_d1,die_area_um2,82716
+pmu_top_d1,excepted_endpoints,3678
+pmu_top_d1,exceptions,20
+pmu_top_d1,hold_slack_ns,0.009906
+pmu_top_d1,max_delays_ns,5.727
+pmu_top_d1,period_ns,0.909
+pmu_top_d1,power_mw,192.654
+pmu_top_d1,setup_slack_ns,0.062664
+pmu_top_d1,synth_cells,6455
+pmu_top_d1,timed_endpoints,13434
+pmu_top_d1,wire_length_um,414573
