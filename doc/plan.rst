@@ -1033,3 +1033,127 @@ The worst distances in the final layouts are 19.65 um (partition) and
 to a flop group of the right clock. The final SS setup slack of each
 control region, flat over the whole block, is in the run record
 ``runs/d0-top.rst``.
+
+Revision D1
+-----------
+
+D1 (``pmu_top_d1``) adds the top register ``IRQ_CAUSE`` at offset 0xF4 as a
+metal-only change of the routed D0 top, made with D0's spares. The eight D0
+partitions, every cell of the D0 top, its fill, taps, clock tree, pins and
+the masks from V6 up stay as they are. The register and its edges are in
+the interface note ("Interrupt cause").
+
+Function and cones
+~~~~~~~~~~~~~~~~~~
+
+The RTL change (``eco/d1/pmu_access.patch`` on B1's access unit) touches
+four cones of the D0 netlist, and the patch is written at named pins of
+each rather than by remapping the cones:
+
+- Top hit. The address compare in ``top_pending``'s D cone takes address
+  bit 2 from the inverter of its register, as the "address bit 2 = 1
+  misses" input of an OR4. That input gets ``a2 & (a1 | a0)`` instead, so
+  0xF4 hits and 0xF5 to 0xF7 still miss. One NAND2 (of the two QNs) and
+  one AND2, off ``start``.
+- ``ENABLE``'s load enable. The AND3 of index bits 1:0 = 00 and the pending
+  write that every ``ENABLE`` bit's AO32 loads from gets ``~index[2]``
+  ANDed on its index-0 input. One AND2.
+- Read data. On each of ``read_data[7:0]``, the pin where ``ENABLE`` enters
+  the top-register term is moved to a select of ``ENABLE`` (index bit 2 =
+  0) or ``CAUSE`` (index bit 2 = 1): an AO33 with its paired inputs tied,
+  or an AO22. No term that carries ``rsp_data`` is touched.
+- ``CAUSE``. Per bit, ``next = reset & (irq | cause & ~clear)`` in one
+  AO32, ``cause`` in true polarity from an inverter of the flop's QN, and
+  ``~clear`` from a NAND2 of the write of 0xF4 and the write data bit.
+  The write of 0xF4 is one AND2 of the pending top write and index bit 2,
+  since 0xF4 is the only top offset with index bit 2 set.
+
+Index bit 2 comes to the patch behind a BUFx4 on the buffered branch of
+``req_index[2]``, and inverted from a spare INV and a second BUFx4 behind
+it. The core reset for the 16 AO32 inputs comes from a BUFx4 on a branch of
+the reset tree in the access block. Sign-off ``equiv`` proves the result
+against the D1 RTL synthesized with C0's settings (6,455 cells), and ``rtl``
+against the patched RTL.
+
+Spares
+~~~~~~
+
+The patch takes 48 spares: 8 SDFHx1 and 40 gates. ``CAUSE`` takes both
+flops of four ``clk`` flop groups. Of the 210 ways to choose four of the
+ten, the stage takes the one that leaves the configuration, request and
+interrupt registers nearest a complete group (``spare_f00``, ``f02``,
+``f04``, ``f06``), then the one nearest the read data registers. Each bit
+goes to the flop that keeps the distances to its read data register and
+its partition's interrupt least.
+
+The read selects hang on ``ENABLE``'s wires, which RVT INVx1s drive and
+which also feed the input stage, so they are placed first, pair by pair,
+nearest first: four AO33 of gate groups and two AO22 of the ``CAUSE`` flop
+groups lie 1.5 to 22 um from ``ENABLE``, two AO33 32 and 39 um. Each bit's
+NAND2 and AO32 come from the nearest gate group that still holds both.
+Its inverter is the INV of the flop's own group where that is free, so
+that the chain's QN wire stays short, and the gate group's INV otherwise.
+
+Some spares' pins could not all be reached on M2 past the held wires: the
+router ended with 9 to 14 violations at them in every pin order. The patch
+leaves out the gate groups ``spare_g40`` and ``spare_g41`` on the row at
+y = 101.5 um for the bit cells, and the AO22s of ``spare_f02`` and
+``spare_f04`` and the INV of ``spare_f04``.
+
+The full list, with each cell's position, function and the distance to its
+farthest load, is in ``runs/d1-eco.rst``. The farthest loads lie 55 um from
+``CAUSE[5]``'s and ``CAUSE[7]``'s flops and next-state gates, which stand in
+flop and gate groups at opposite ends of the access block. On the flow's
+own extraction of the final layout, the least setup slack at a patch cell
+is +183.1 ps at SS (the core reset into ``CAUSE[7]`` through its 54 um
+wire) and the least hold slack +19.6 ps at FF (``CAUSE[7]``'s flop).
+
+Taps
+~~~~
+
+Every existing net that the patch reads is tapped on a branch that serves
+the access block alone, or behind a BUFx4. For each candidate net of a
+source's buffer tree, the stage connects the new pins, times the setup
+slack at SS at every other load of the net, and disconnects them again.
+The timing uses D0's own extraction for every net but the candidate, which
+the layout tool estimates afresh from the placement once its pins change.
+The candidate with the least loss at its other loads is taken, then the
+nearest. The loss that this computes is the shift that the report compares
+with the routed result.
+
+Routing
+~~~~~~~
+
+Only the 92 changed nets are routed: 40 new nets and 52 whose pins the patch
+changes (the taps, the moved read pins, the spare flops' QNs and the tie
+nets that lose loads). In a scratch session read from the patched DEF,
+every other signal net becomes a special net whose wires are special shapes,
+so the router keeps clear of them and cannot move them. The changed nets are
+routed on M2 to M6, and their wires are spliced into the patched DEF
+(``eco/d1/splice.py``). Sign-off extraction counts coupling as grounded
+capacitance, so new wires slow their neighbours without touching them: the
+new nets keep five times the layers' spacing. Where a route ends with
+violations at a patch cell, that cell takes the next order of its like pins
+(inputs of one AND term, or whole terms of equal size) and the changed nets
+are routed again.
+
+Timing and hold repair
+~~~~~~~~~~~~~~~~~~~~~~
+
+Metal alone could repair with other spares (BUFx4, inverter pairs), other
+routes or layers. None was needed: sign-off timing of D1 gives setup
++62.7 ps at SS and hold +9.9 ps at FF, against D0's +62.7 and +10.6 ps.
+
+What D1 leaves
+~~~~~~~~~~~~~~
+
+961 spares stay unused, in 60 complete gate groups and 12 complete flop
+groups (6 on ``clk``, 6 on ``reg_clk``). Each control region keeps six
+complete ``clk`` flop groups, but its registers now lie up to 10.7 um
+(configuration), 12.7 um (request) and 14.1 um (interrupt) from one, where
+D0's rule was 10 um, and some top cells are 41.1 um from a complete gate
+group, where D0's rule was 20 um. A next change in the access block pays
+accordingly: about 69.7 ps for a NAND2x1 insertion at 20 um, against
+46.8 ps at 10 um. The D1 spare list (``pmu_top.spares.tsv`` of the
+hand-off) and the list of the cells D1 took (``pmu_top.used_spares.tsv``)
+are the start of that change, with ``build/pmu_top_d1/final.odb``.

@@ -165,8 +165,9 @@ endif
 # PICTURE
 # The window around the cells that the compare step found new, from the
 # after layout's DEF. Highlighting needs the GUI, which runs offscreen.
-ECO_PICTURE := doc/images/pmu_top_b1_eco.png
-ECO_NEW_CELLS := $(ECO_REPORT_DIR)/new_cells.tsv
+# D1's shows the spares that its patch used.
+ECO_PICTURE := doc/images/pmu_top_$(if $(filter d1,$(REVISION)),d1_spares,b1_eco).png
+ECO_NEW_CELLS := $(ECO_REPORT_DIR)/$(if $(filter d1,$(REVISION)),used_cells.txt,new_cells.tsv)
 
 eco-picture: $(call eco_def,after) scripts/eco_picture.tcl
 	@test -s $(ECO_NEW_CELLS) || { echo "no new cells in $(ECO_NEW_CELLS); make eco-report writes them"; exit 1; }

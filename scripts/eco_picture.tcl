@@ -52,5 +52,5 @@ foreach control {{Instances/Physical/Fill cell} Nets/Power Nets/Ground Nets/Sign
     gui::set_display_controls $control visible false
 }
 save_image -area $area -width 1000 $::env(PICTURE_PNG)
-puts [format "picture: %d new cells in %.1f x %.1f um from (%.1f, %.1f), %s" [llength $cells] $width $height \
+puts [format "picture: %d cells marked in %.1f x %.1f um from (%.1f, %.1f), %s" [llength $cells] $width $height \
     $x $y $::env(PICTURE_PNG)]

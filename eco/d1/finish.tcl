@@ -7,9 +7,12 @@ source flow/common/spares.tcl
 read_def $build_dir/splice.def
 set block [ord::get_db_block]
 
-# The technology read from the LEF has none of the kit's layer resistances,
-# which the D0 database carries from its stages, so they are set again
-# before the database is written. Extraction from the database reads them.
+# The technology read from the LEF has none of the kit's layer resistances
+# and capacitances, which the D0 database carries from its stages, so they
+# are set again before the database is written, with the timing views read
+# first for the units they are given in. Extraction from the database reads
+# them.
+read_top_timing_views {ss ff}
 source $kit_dir/setRC.tcl
 check_placement -verbose
 check_macros $block {R0 MX}
@@ -40,7 +43,6 @@ write_verilog $build_dir/final.v
 # TIMING
 # Extracted at SS and FF against the D0 partition's views, for the stage's
 # own summary. Sign-off extracts on its own.
-read_top_timing_views {ss ff}
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_constraints $func_sdc

@@ -215,6 +215,7 @@ def main():
                           for _, name, setup, hold in largest]) if largest else ["  none"]
     text = "\n".join(report) + "\n"
     (out / "report.txt").write_text(text)
+    (out / "used_cells.txt").write_text("".join(row["cell"] + "\n" for row in patch_cells))
     sys.stdout.write(text)
     return 1 if failures else 0
 
