@@ -505,14 +505,17 @@ plan was corrected.
        "every endpoint off a changed path within 1 ps" cannot hold, and a
        60 ps shift on a request-bus path would fail the top's +62.7 ps.
      - serious
-     - Each tap is taken on a branch that serves the access block alone
-       (the write data copies of the top registers, the interrupt branches,
-       the reset branch) or behind a spare BUFx4 (index bit 2), and every
-       candidate net is priced before the tap is chosen, on D0's extraction
-       with the changed net estimated. Index bit 2 inverted comes from the
-       buffered copy, not from a second tap on the register's QN. Target:
-       no new failure; endpoints behind a changed or tapped net within
-       their computed shift, and listed; every other endpoint within 1 ps.
+     - Every net of the source's buffer tree is priced before the tap is
+       chosen, on D0's extraction with the candidate estimated, and the one
+       that costs its other loads least is taken. Index bit 2 and the core
+       reset are taken behind a spare BUFx4, and index bit 2 inverted from
+       the buffered copy, not from a tap on the register's QN. No net of
+       the write data trees serves the access block alone (each copy that
+       the top registers load also feeds a request-bus buffer or partition
+       pins), so those taps go on the net that costs least; a BUFx4 of the
+       same gate group would put the same pin and wire on it. Target: no
+       new failure; endpoints behind a changed or tapped net within their
+       computed shift, and listed; every other endpoint within 1 ps.
      - ``make REVISION=d1 eco-report`` (every endpoint before and after,
        the tapped nets and their loads, the computed shift) and its failure
        cases; sign-off ``slack`` of ``pmu_top_d1``

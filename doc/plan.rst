@@ -1111,15 +1111,21 @@ wire) and the least hold slack +19.6 ps at FF (``CAUSE[7]``'s flop).
 Taps
 ~~~~
 
-Every existing net that the patch reads is tapped on a branch that serves
-the access block alone, or behind a BUFx4. For each candidate net of a
-source's buffer tree, the stage connects the new pins, times the setup
+Every existing net that the patch reads is tapped on one net of its
+source's buffer tree, and index bit 2 and the core reset behind a BUFx4.
+For each candidate net of the tree, the stage connects the new pins, times
+the setup
 slack at SS at every other load of the net, and disconnects them again.
 The timing uses D0's own extraction for every net but the candidate, which
 the layout tool estimates afresh from the placement once its pins change.
 The candidate with the least loss at its other loads is taken, then the
 nearest. The loss that this computes is the shift that the report compares
-with the routed result.
+with the routed result. The interrupt, reset and index-0 taps land on nets
+that serve the access block alone. No net of the write data trees does:
+each copy that the top registers load also feeds a request-bus buffer or
+partition pins, so each write data tap shares its net's fan-out with the
+bus (computed 1.9 to 6.8 ps). A BUFx4 of the same gate group would put the
+same pin and wire on that net.
 
 Routing
 ~~~~~~~

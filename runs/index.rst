@@ -346,6 +346,24 @@ power figure are estimates.
      - 0
      - 0 beyond stock markers
      - 20,763 cells, 1,009 spare cells (99.5 um2), 3.3% SLVT, IR 1.51%; flat +34.3 setup, +13.1 hold
+   * - `d1-eco-0 <d1-eco.rst>`_
+     - pmu_top_d1, metal-only patch on the D0 top, 47 spares
+     - sign-off
+     - +62.7
+     - 0
+     - +9.6
+     - 0
+     - 0 beyond stock markers
+     - SIGNOFF FAIL: equiv and rtl on thread_enable[7], gatesim (thread 7's enable cut by the read pin query)
+   * - `d1-eco-1 <d1-eco.rst>`_
+     - pmu_top_d1, 48 spares, new nets at five times the spacing on M2 to M6
+     - sign-off
+     - +62.7
+     - 0
+     - +9.9
+     - 0
+     - 0 beyond stock markers
+     - SIGNOFF PASS; 0 cells added, moved, removed or resized, 92 nets rerouted; M1 to M6 and V1 to V5 change
    * - `release-1.3 <release-1.3.rst>`_
      - all nine levels, clean checkout of 29ec5c3
      - SIGNOFF PASS with --release, all own checks; C0 hand-off failed on a race (fixed in 68dcbc9)
