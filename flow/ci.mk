@@ -24,9 +24,11 @@ signoff-part:
 signoff-b1-bench: $(B1_SOURCES)
 	$(SIGNOFF) signoff/pmu_top_b1.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_top_b1
 
-# D1's design is the D1 patches on top of B1's, judged the same way.
+# D1's design is the D1 patches on top of B1's. Its mutant draw, which took
+# 19 of the leg's 28 minutes beside the other lanes, is left to the whole
+# sign-off run of pmu_top_d1 in make signoff.
 signoff-d1-bench: $(D1_SOURCES)
-	$(SIGNOFF) signoff/pmu_top_d1.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_top_d1
+	$(SIGNOFF) signoff/pmu_top_d1.toml --only lock,design,bench,coverage --out $(CI_DIR)/signoff_top_d1
 
 # The top's design holds every module of both levels, so its coverage and
 # mutants stand for the partition's too.
@@ -67,11 +69,11 @@ CI_NEEDS_FIRST := signoff-b1-bench bench-periods-b1 test-bench-faults early-part
 # two such runs go side by side.
 CI_LANES := top b1 d1 layout
 CI_LANE.top := test-check-floorplan test-compare-pins signoff-top signoff-part
-CI_JOBS.top := 4
+CI_JOBS.top := 5
 CI_LANE.b1 := test-bench-faults bench-periods-b1 signoff-b1-bench
 CI_JOBS.b1 := 4
 CI_LANE.d1 := signoff-d1-bench
-CI_JOBS.d1 := 4
+CI_JOBS.d1 := 3
 CI_LANE.layout := ci-part equiv-part early-part early-top check-floorplan slvt-share b0-outline \
     early-part-c0 early-top-c0 early-part-d0 early-top-d0
 CI_JOBS.layout := 3
