@@ -1103,10 +1103,11 @@ y = 101.5 um for the bit cells, and the AO22s of ``spare_f02`` and
 The full list, with each cell's position, function and the distance to its
 farthest load, is in ``runs/d1-eco.rst``. The farthest loads lie 55 um from
 ``CAUSE[5]``'s and ``CAUSE[7]``'s flops and next-state gates, which stand in
-flop and gate groups at opposite ends of the access block. On the flow's
-own extraction of the final layout, the least setup slack at a patch cell
-is +183.1 ps at SS (the core reset into ``CAUSE[7]`` through its 54 um
-wire) and the least hold slack +19.6 ps at FF (``CAUSE[7]``'s flop).
+flop and gate groups at opposite ends of the access block. In the ECO
+report (each patch cell's worst inputs on the top's own extraction), the
+least setup slack at a patch cell is +168.7 ps at SS (the core reset into
+``CAUSE[7]`` through its 54 um wire) and the least hold slack +19.5 ps at
+FF (``CAUSE[7]``'s flop).
 
 Taps
 ~~~~

@@ -109,11 +109,16 @@ endif
 # a new setup or hold failure fails it; the shift targets are reported.
 ifeq ($(REVISION),d1)
 D1_BEHIND := $(ECO_REPORT_DIR)/behind.tsv
+D1_SLACK := $(ECO_REPORT_DIR)/patch_slack.tsv
 D1_MASKS := $(ECO_REPORT_DIR)/masks.txt
 D1_LAYERS := M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
 
-$(D1_BEHIND): $(TOP_FINAL) eco/d1/behind.tcl $(TOP_SETUP)
-	OUTPUT=$@ $(call layout,eco/d1/behind.tcl) 2>&1 | tee $(ECO_REPORT_DIR)/behind.log
+$(D1_BEHIND): $(TOP_FINAL) eco/d1/behind.tcl $(TOP_SETUP) $(call eco_spef,after,ss) $(call eco_spef,after,ff)
+	@mkdir -p $(@D)
+	OUTPUT=$@ SLACK=$(D1_SLACK) SPEF_SS=$(call eco_spef,after,ss) SPEF_FF=$(call eco_spef,after,ff) \
+	    $(call layout,eco/d1/behind.tcl) 2>&1 | tee $(ECO_REPORT_DIR)/behind.log
+
+$(D1_SLACK): $(D1_BEHIND) ;
 
 $(D1_MASKS): $(call eco_def,before) $(call eco_def,after) eco/d1/masks.py
 	@mkdir -p $(@D)
@@ -125,8 +130,9 @@ d1_compare = python3 eco/d1/report.py \
     --before-ss $(call eco_tsv,before,ss) --before-ff $(call eco_tsv,before,ff) \
     --after-ss $(1) --after-ff $(2) --before-def $(call eco_def,before) --after-def $(3) \
     --behind $(D1_BEHIND) --estimate $(TOP_DIR)/estimate.tsv --taps $(TOP_DIR)/taps.txt \
-    --changed $(TOP_DIR)/changed_nets.txt --patch-cells $(TOP_DIR)/patch_cells.tsv --masks $(D1_MASKS) --out $(4)
-D1_COMPARE_INPUTS := eco/d1/report.py scripts/eco_report.py $(D1_BEHIND) $(D1_MASKS) $(call eco_def,before) \
+    --changed $(TOP_DIR)/changed_nets.txt --patch-cells $(TOP_DIR)/patch_cells.tsv --patch-slack $(D1_SLACK) \
+    --masks $(D1_MASKS) --out $(4)
+D1_COMPARE_INPUTS := eco/d1/report.py scripts/eco_report.py $(D1_BEHIND) $(D1_SLACK) $(D1_MASKS) $(call eco_def,before) \
     $(call eco_def,after)
 
 eco-report: eco-tables $(D1_COMPARE_INPUTS)

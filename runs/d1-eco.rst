@@ -86,8 +86,12 @@ Patch
 
 48 spares: 8 SDFHx1 in ``spare_f00``, ``f02``, ``f04`` and ``f06``, and
 40 gates: 8 AO32x1, 6 AO33x2, 2 AO22x1, 9 INVx1, 9 NAND2x1, 3 AND2x2 and
-3 BUFx4. The full table is in ``build/pmu_top_d1/eco_report/report.txt``,
-made by ``make REVISION=d1 eco-report``. Excerpt:
+3 BUFx4. The whole ECO report, with every patch cell's position, function,
+distance to its farthest load and the worst setup and hold slack at its
+inputs, is `d1-eco-report.txt <d1-eco-report.txt>`_, a copy of
+``build/pmu_top_d1/eco_report/report.txt`` from ``make REVISION=d1
+eco-report`` (the per-endpoint table ``endpoints.tsv`` stays in the build
+folder). Excerpt:
 
 ::
 

@@ -3,7 +3,8 @@ source flow/pmu_top/setup.tcl
 # ENDPOINTS BEHIND THE CHANGED NETS
 # Every endpoint that a changed net reaches, through its loads, with the net.
 read_db $build_dir/final.odb
-read_top_timing_views ss
+read_top_timing_views {ss ff}
+set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set channel [open $build_dir/changed_nets.txt]
@@ -22,3 +23,31 @@ foreach name $names {
 }
 close $channel
 puts "behind: $count endpoint and net pairs for [llength $names] changed nets, $output"
+
+# SLACK AT THE PATCH CELLS
+# The worst setup slack at SS and hold slack at FF over each patch cell's
+# inputs, on the top's own extraction of each corner.
+read_spef -corner ss $::env(SPEF_SS)
+read_spef -corner ff $::env(SPEF_FF)
+set channel [open $build_dir/patch_cells.tsv]
+set cells [lmap line [lrange [split [string trim [read $channel]] \n] 1 end] { lindex [split $line \t] 0 }]
+close $channel
+set channel [open $::env(SLACK) w]
+puts $channel [join {cell setup_ss_ps hold_ff_ps} \t]
+foreach cell $cells {
+    set setup inf
+    set hold inf
+    foreach pin [get_pins -of_objects [get_cells $cell]] {
+        if {[get_property $pin direction] ne "input"} continue
+        set value [get_property $pin slack_max]
+        if {[string is double -strict $value] && $value < $setup} { set setup $value }
+        set value [get_property $pin slack_min]
+        if {[string is double -strict $value] && $value < $hold} { set hold $value }
+    }
+    # The request address comes from the register clock, whose crossing has
+    # no hold check, so a cell may have setup slack alone.
+    if {$setup == inf && $hold == inf} { error "no timed input at patch cell $cell" }
+    puts $channel [join [concat [list $cell] [lmap value [list $setup $hold] { expr {$value == inf ? "INF" : [format %.1f $value]} }]] \t]
+}
+close $channel
+puts "behind: slack at [llength $cells] patch cells, $::env(SLACK)"
