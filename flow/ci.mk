@@ -69,11 +69,11 @@ CI_NEEDS_FIRST := signoff-b1-bench bench-periods-b1 test-bench-faults early-part
 # two such runs go side by side.
 CI_LANES := top b1 d1 layout
 CI_LANE.top := test-check-floorplan test-compare-pins signoff-top signoff-part
-CI_JOBS.top := 5
+CI_JOBS.top := 4
 CI_LANE.b1 := test-bench-faults bench-periods-b1 signoff-b1-bench
-CI_JOBS.b1 := 4
+CI_JOBS.b1 := 6
 CI_LANE.d1 := signoff-d1-bench
-CI_JOBS.d1 := 3
+CI_JOBS.d1 := 2
 CI_LANE.layout := ci-part equiv-part early-part early-top check-floorplan slvt-share b0-outline \
     early-part-c0 early-top-c0 early-part-d0 early-top-d0
 CI_JOBS.layout := 3
