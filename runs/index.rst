@@ -373,3 +373,12 @@ power figure are estimates.
      - 0
      - 0 beyond stock markers
      - 183 min from an empty build folder; A0 to C0 layouts equal release 1.2's
+   * - `release-1.4 <release-1.4.rst>`_
+     - all ten levels, clean checkout of 248a459
+     - SIGNOFF PASS with --release, all own checks and hand-offs, exit 0
+     - A0 +37.6, B0 +2.2, B1 +2.3, C0 +56.6, D0 +62.7, D1 +62.7 (tops)
+     - 0
+     - A0 +4.2, B0 +8.6, B1 +8.8, C0 +11.7, D0 +10.6, D1 +9.9 (tops)
+     - 0
+     - 0 beyond stock markers
+     - 218 min from an empty build folder; A0 to D0 layouts equal release 1.3's

@@ -9,7 +9,7 @@ and writes them over a four-phase register port on its own clock. It is built
 in ASAP7 at 1.0 GHz as a top, `pmu_top`, with eight copies of a hardened
 partition, `pmu_part`, each with four SRAM macros (32 in all).
 
-The block is delivered as revisions A0, B0, B1, C0 and D0. B0 has the A0
+The block is delivered as revisions A0, B0, B1, C0, D0 and D1. B0 has the A0
 width at 0.94 of the A0 height. B1 is the B0 block with a counter freeze,
 made as an all-layer ECO of the routed B0 top. C0 is the 1.1 GHz grade of
 B1, the same RTL synthesized and laid out again at both levels for a
@@ -17,8 +17,11 @@ B1, the same RTL synthesized and laid out again at both levels for a
 again at both levels with spare cells in the base layers (gate groups within
 20 um of every cell, flop groups within 10 um of the control logic), so that
 a later functional change can be made in the metal and via layers alone.
+D1 is the first such change: an interrupt cause register (`IRQ_CAUSE`, top
+offset 0xF4), made on the routed D0 top in M1 to M6 and V1 to V5 with 48 of
+D0's spares.
 
-![The routed D0 top with its eight D0 partitions](doc/images/pmu_top_d0.png)
+![The routed D1 top with its eight D0 partitions](doc/images/pmu_top_d1.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports, registers,
 the cycle an access covers, resets) and [doc/plan.rst](doc/plan.rst) (structure,
@@ -30,59 +33,65 @@ something is in [runs/](runs/index.rst). Which tool runs each step is in
 
 ## Status
 
-All nine levels are signed off. The release 1.3 run of commit 29ec5c3
-rebuilt them from a clean checkout in 183 minutes and gave `SIGNOFF PASS`
-with `--release` at every one, and every own check, the D0 spare check
-included, passed on the same layouts. A0 to C0 rebuilt to the final layouts
-of release 1.2 (commit 50a8f6a) byte for byte. The run ended with an error
-in its last phase, where C0's hand-off views were built beside C0's own
-checks and read a file that was still being copied; commit 68dcbc9 runs
-that phase's lanes one target at a time, and C0's hand-off was built again
-in the same build folder ([runs/release-1.3.rst](runs/release-1.3.rst)).
-No full run of 68dcbc9 was made. Open items are listed with their figure
-and cause in [signoff/pending](signoff/pending), which is empty. The RTL
-has not changed since commit 6aa7cf7. B1's change to `pmu_access` is a
-patch in [eco/b1](eco/b1) that make applies to a copy, so `rtl/` and `tb/`
-stay as released, and D0 lays out C0's netlists again.
+All ten levels are signed off. The release 1.4 run of commit 248a459
+rebuilt them from a clean checkout in 218 minutes and gave `SIGNOFF PASS`
+with `--release` at every one, and every own check passed on the same
+layouts, D1's spare check and ECO report included; the run ended with exit
+status 0 ([runs/release-1.4.rst](runs/release-1.4.rst)). A0 to D0 rebuilt
+to the final layouts of release 1.3 (commit 29ec5c3) byte for byte. D1 is a
+metal-only change of the routed D0 top: no cell added, moved, removed or
+resized, 92 nets rerouted, M1 to M6 and V1 to V5 changed. Two of its own
+targets, the shift of the endpoints behind and away from the changed nets,
+are missed and listed under the known limitations. Open items are listed
+with their figure and cause in [signoff/pending](signoff/pending), which is
+empty. The RTL has not changed since commit 6aa7cf7. B1's and D1's changes
+to `pmu_access` are patches in [eco/b1](eco/b1) and [eco/d1](eco/d1) that
+make applies to copies, so `rtl/` and `tb/` stay as released, and D0 lays
+out C0's netlists again.
 
 ## Targets and results
 
 The A0 to C0 figures come from the release 1.2 run of commit 50a8f6a
-([runs/release-1.2.rst](runs/release-1.2.rst)), which the release 1.3 run
-of commit 29ec5c3 repeated byte for byte, unless a cell names another run.
+([runs/release-1.2.rst](runs/release-1.2.rst)), which the release 1.3 and
+1.4 runs repeated byte for byte, unless a cell names another run.
 Their bench, coverage and mutant figures come from the bench runs of commit
 25266bd for A0 to B1 ([runs/release-1.1.rst](runs/release-1.1.rst)) and
 from the release 1.2 sign-off runs at 0.909 ns for C0. The D0 figures come
 from the release 1.3 run of commit 29ec5c3
-([runs/release-1.3.rst](runs/release-1.3.rst)), whose D0 layouts equal
+([runs/release-1.3.rst](runs/release-1.3.rst)), repeated byte for byte by
+release 1.4, whose D0 layouts equal
 those of the D0 run records ([runs/d0-part.rst](runs/d0-part.rst),
-[runs/d0-top.rst](runs/d0-top.rst)).
+[runs/d0-top.rst](runs/d0-top.rst)). The D1 figures come from the release 1.4 run of
+commit 248a459 ([runs/release-1.4.rst](runs/release-1.4.rst)), whose D1
+layout equals that of run d1-eco-1 ([runs/d1-eco.rst](runs/d1-eco.rst)).
 
-| target | specification | A0 | B0 | B1 | C0 | D0 |
-|---|---|---|---|---|---|---|
-| outline | B0: A0 width, at most 0.94 of the A0 height; C0: as B1; D0 top: as C0 | die 445.284 x 197.640 um; partition 100.872 x 83.700 um | die 445.284 x 185.760 um (94.0%); partition 102.060 x 77.760 um | as B0 (sign-off `frozen` check) | as B1 (sign-off `frozen` check); partition 102.060 x 77.760 um as B0 | as C0 (sign-off `frozen` check against the routed C0 top); partition 103.140 x 77.760 um, 1.08 um wider than C0 for its spares |
-| partition utilization, before the clock tree | A0 45%, B0, C0 and D0 at most 48% | 44.8% (47.5% after the tree) | 47.7% (50.5% after the tree) | B0's partition | 47.6% (50.5% after the tree) | 47.7% with the spares (50.8% after the tree); 48.2% in C0's outline, so the partition widened |
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns (C0 and D0: 0.909 ns), 30 ps uncertainty, 5% OCV | partition +82.3 ps, top +37.6 ps, flat +26.7 ps | partition +91.3 ps, top +2.2 ps, flat +6.0 ps | top +2.3 ps, flat +5.9 ps | partition +30.9 ps, top +56.6 ps, flat +42.0 ps | partition +10.6 ps, top +62.7 ps, flat +34.3 ps |
-| hold at FF | 8 ps uncertainty | partition +11.4 ps, top +4.2 ps, flat +1.0 ps at the occupancy inputs | partition +8.4 ps, top +8.6 ps, flat +8.35 ps at the occupancy inputs | top +8.8 ps, flat +8.4 ps | partition +7.1 ps, top +11.7 ps, flat +13.2 ps | partition +12.1 ps, top +10.6 ps, flat +13.1 ps |
-| register clock | 250 MHz, asynchronous | timed in func mode, crossings listed | same | same | same | same |
-| scan shift | 100 MHz, full scan | 36 chains each return their pattern; flat shift slack +645 ps setup, +1.0 ps hold | same 36 chains; +656.6 ps setup, +8.4 ps hold | 36 chains, chain 34 with 435 flops; +650.0 ps setup, +8.4 ps hold | 36 chains, stitched afresh (top 423, 423, 425, 146 flops); +627.1 ps setup, +13.2 ps hold | 36 chains, stitched afresh with the spare flops (top 423, 423, 445, 158 flops); +643.8 ps setup, +13.1 ps hold |
-| port budgets | slot 450, event 500, occupancy 550 ps in; register port 1.6 ns; irq 500 ps | held from the mean clock arrival; port skew 6.2 ps at the top | port skew 7.6 ps at the top | port skew 6.2 ps at the top | port skew 6.1 ps at the top; partition budgets per port group (fan-out 0.68, control 0.70, request 0.50, outputs 0.58, `init_busy` 0.63 ns) | port skew 5.6 ps at the top; partition budgets as C0 |
-| throughput | 24 slots and 16 events a cycle | 24.000 and 16.000 | same netlist | 24.000 and 16.000, nothing frozen | 24.000 and 16.000 at 0.909 ns | 24.000 and 16.000 at 0.909 ns |
-| counter read | at most 8 core cycles | 7 or 8 by the bank phase (RTL assertion); `reg_ack` 17 core cycles after E0 (bench) | same netlist | same | 7 or 8 (B1 RTL); `reg_ack` 19 core cycles after E0 at 0.909 ns (bench) | as C0; `reg_ack` 19 core cycles after E0 at 0.909 ns (bench) |
-| power, for the record | at TT on the workload, SRAM at 0.5 mW each | partition 20.9 mW, top 178.5 mW | partition 20.9 mW, top 178.9 mW | top 179.0 mW | partition 22.5 mW, top 192.8 mW | partition 22.4 mW, top 192.6 mW |
-| static IR drop | 1.5% a level, 3% in all (C0 and D0: 1.0% partition, 2.0% top) | partition 0.67%, top 1.35% | partition 0.67%, top 1.39% | top 1.39% | partition 0.72%, top 1.49% | partition 0.72%, top 1.51% |
-| channels | at most 10 um | 5.83 um | 4.21 um | 4.21 um | 4.21 um | 2.70 um |
-| pins | B0: west and south as A0, north in A0 order; B1: as B0; C0: as B1; D0: as C0 | - | `make compare-pins`: 10 of 10 rules pass | `make compare-pins-b1`: 9 of 9 rules, every pin as in B0 | `make compare-pins-c0`: 9 of 9 rules, every pin as in B1 | `make compare-pins-d0`: 9 of 9 rules, every pin as in C0 |
-| routing layers | partition M1 to M6, top M1 to M7, a third of M6 left to the top | as stated | as stated | as stated | as stated | as stated |
-| SLVT share | at most 25% | 0% | 0% | 0% | partition 3.5%, top 2.6% in the final layouts (1.6% and 6.2% placed) | partition 2.3%, top 3.3% in the final layouts (1.9% and 9.7% placed) |
-| size | estimate about 170,000 placed cells and 32 SRAMs | 194,834 placed before the clock tree (8 x 22,685 + 13,354, without taps), 222,765 in the final layouts (8 x 25,315 + 20,245), 176,277 synthesized; 32 SRAMs | 195,130 placed before the clock tree (8 x 22,710 + 13,450, without taps), 223,481 in the final layouts (8 x 25,342 + 20,745); 32 SRAMs | 223,578 in the final layouts (8 x 25,342 + 20,842) | 192,556 placed before the clock tree (8 x 22,545 + 12,196, without taps), 219,785 in the final layouts (8 x 25,042 + 19,449); 32 SRAMs | 197,292 placed before the clock tree (8 x 22,992 + 13,356, without taps), 227,643 in the final layouts (8 x 25,860 + 20,763), spares included; 32 SRAMs |
-| ECO | B1: no B0 cell moved or removed, at most twice the plan's 80 cells added | - | - | 97 added (80 and 17 scan hold buffers), 0 moved, 0 removed | functional pass found nothing to repair; the shift-mode pass added 7 cells for the hold of the scan inputs | neither pass found anything to repair |
-| mutants | caught | 28 of 30, 19 of 20 in control logic; the three survivors proved harmless under stated rules | same bench | 28 of 30, 19 of 20 on the patched RTL | 28 of 30, 19 of 20 on the B1 RTL at 0.909 ns | 28 of 30, 19 of 20 on the B1 RTL at 0.909 ns |
-| bench at other core periods | C0: every run at 0.909 and 0.833 ns, `reg_clk` at 4.0 ns | 24 of 24 (`make bench-periods` on e725be7) | same RTL | 24 of 24 (`make REVISION=b1 bench-periods` on e725be7) | the B1 RTL's 24 of 24 (e725be7); the sign-off bench runs at 0.909 ns, 16 of 16 items at the top | C0's RTL; the sign-off bench runs at 0.909 ns, 16 of 16 items at the top |
-| spare gate groups | every standard cell within 20 um of a complete gate group | none | none | none | none | partition 20 on a 5 x 4 grid, worst 19.65 um; top 69 on a cover of the rows, worst 18.03 um |
-| spare flop groups | every cell of the control regions within 10 um of a flop group on the clock of the registers beside it | none | none | none | none | partition 22 (5 on `clk`, 17 on the gated clock), worst 7.55 um; top 16 (10 on `clk`, 6 on `reg_clk`), worst 7.52 um |
-| spare insertion cost at placement | at most 5 ps of placed worst slack | - | - | - | - | none: placed partition +67.1 ps (C0 +64.9), top +91.3 ps (C0 +85.6) |
-| control-region slack | the worst SS setup slack of each region at least one insertion's cost (46.8 ps at 10 um, derived in [doc/spare_cost.txt](doc/spare_cost.txt)) | - | - | - | - | every region meets: top request +104.8 ps the least, partition regions +156.5 ps and more (flat, SS) |
+| target | specification | A0 | B0 | B1 | C0 | D0 | D1 |
+|---|---|---|---|---|---|---|---|
+| outline | B0: A0 width, at most 0.94 of the A0 height; C0: as B1; D0 top: as C0 | die 445.284 x 197.640 um; partition 100.872 x 83.700 um | die 445.284 x 185.760 um (94.0%); partition 102.060 x 77.760 um | as B0 (sign-off `frozen` check) | as B1 (sign-off `frozen` check); partition 102.060 x 77.760 um as B0 | as C0 (sign-off `frozen` check against the routed C0 top); partition 103.140 x 77.760 um, 1.08 um wider than C0 for its spares | as D0 (sign-off `frozen`: base layers, clock tree, pins, pin order and outline of the routed D0 top); D0 partitions |
+| partition utilization, before the clock tree | A0 45%, B0, C0 and D0 at most 48% | 44.8% (47.5% after the tree) | 47.7% (50.5% after the tree) | B0's partition | 47.6% (50.5% after the tree) | 47.7% with the spares (50.8% after the tree); 48.2% in C0's outline, so the partition widened | D0's partition |
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns (C0 and D0: 0.909 ns), 30 ps uncertainty, 5% OCV | partition +82.3 ps, top +37.6 ps, flat +26.7 ps | partition +91.3 ps, top +2.2 ps, flat +6.0 ps | top +2.3 ps, flat +5.9 ps | partition +30.9 ps, top +56.6 ps, flat +42.0 ps | partition +10.6 ps, top +62.7 ps, flat +34.3 ps | top +62.7 ps, flat +34.3 ps |
+| hold at FF | 8 ps uncertainty | partition +11.4 ps, top +4.2 ps, flat +1.0 ps at the occupancy inputs | partition +8.4 ps, top +8.6 ps, flat +8.35 ps at the occupancy inputs | top +8.8 ps, flat +8.4 ps | partition +7.1 ps, top +11.7 ps, flat +13.2 ps | partition +12.1 ps, top +10.6 ps, flat +13.1 ps | top +9.9 ps, flat +13.2 ps |
+| register clock | 250 MHz, asynchronous | timed in func mode, crossings listed | same | same | same | same | same |
+| scan shift | 100 MHz, full scan | 36 chains each return their pattern; flat shift slack +645 ps setup, +1.0 ps hold | same 36 chains; +656.6 ps setup, +8.4 ps hold | 36 chains, chain 34 with 435 flops; +650.0 ps setup, +8.4 ps hold | 36 chains, stitched afresh (top 423, 423, 425, 146 flops); +627.1 ps setup, +13.2 ps hold | 36 chains, stitched afresh with the spare flops (top 423, 423, 445, 158 flops); +643.8 ps setup, +13.1 ps hold | D0's 36 chains, the `CAUSE` flops in chain 34; +637.6 ps setup, +12.1 ps hold |
+| port budgets | slot 450, event 500, occupancy 550 ps in; register port 1.6 ns; irq 500 ps | held from the mean clock arrival; port skew 6.2 ps at the top | port skew 7.6 ps at the top | port skew 6.2 ps at the top | port skew 6.1 ps at the top; partition budgets per port group (fan-out 0.68, control 0.70, request 0.50, outputs 0.58, `init_busy` 0.63 ns) | port skew 5.6 ps at the top; partition budgets as C0 | port skew 7.1 ps at the top; partition as D0 |
+| throughput | 24 slots and 16 events a cycle | 24.000 and 16.000 | same netlist | 24.000 and 16.000, nothing frozen | 24.000 and 16.000 at 0.909 ns | 24.000 and 16.000 at 0.909 ns | 24.000 and 16.000 at 0.909 ns |
+| counter read | at most 8 core cycles | 7 or 8 by the bank phase (RTL assertion); `reg_ack` 17 core cycles after E0 (bench) | same netlist | same | 7 or 8 (B1 RTL); `reg_ack` 19 core cycles after E0 at 0.909 ns (bench) | as C0; `reg_ack` 19 core cycles after E0 at 0.909 ns (bench) | as C0; `reg_ack` 19 core cycles after E0 at 0.909 ns (bench); `IRQ_CAUSE` at E0 + 1 |
+| power, for the record | at TT on the workload, SRAM at 0.5 mW each | partition 20.9 mW, top 178.5 mW | partition 20.9 mW, top 178.9 mW | top 179.0 mW | partition 22.5 mW, top 192.8 mW | partition 22.4 mW, top 192.6 mW | top 192.6 mW |
+| static IR drop | 1.5% a level, 3% in all (C0 and D0: 1.0% partition, 2.0% top) | partition 0.67%, top 1.35% | partition 0.67%, top 1.39% | top 1.39% | partition 0.72%, top 1.49% | partition 0.72%, top 1.51% | top 1.51% |
+| channels | at most 10 um | 5.83 um | 4.21 um | 4.21 um | 4.21 um | 2.70 um | 2.70 um |
+| pins | B0: west and south as A0, north in A0 order; B1: as B0; C0: as B1; D0: as C0 | - | `make compare-pins`: 10 of 10 rules pass | `make compare-pins-b1`: 9 of 9 rules, every pin as in B0 | `make compare-pins-c0`: 9 of 9 rules, every pin as in B1 | `make compare-pins-d0`: 9 of 9 rules, every pin as in C0 | `make compare-pins-d1`: 9 of 9 rules, every pin as in D0 |
+| routing layers | partition M1 to M6, top M1 to M7, a third of M6 left to the top | as stated | as stated | as stated | as stated | as stated | changed nets on M2 to M6; V6, M7 and above as D0 |
+| SLVT share | at most 25% | 0% | 0% | 0% | partition 3.5%, top 2.6% in the final layouts (1.6% and 6.2% placed) | partition 2.3%, top 3.3% in the final layouts (1.9% and 9.7% placed) | top 3.3% (D0's cells) |
+| size | estimate about 170,000 placed cells and 32 SRAMs | 194,834 placed before the clock tree (8 x 22,685 + 13,354, without taps), 222,765 in the final layouts (8 x 25,315 + 20,245), 176,277 synthesized; 32 SRAMs | 195,130 placed before the clock tree (8 x 22,710 + 13,450, without taps), 223,481 in the final layouts (8 x 25,342 + 20,745); 32 SRAMs | 223,578 in the final layouts (8 x 25,342 + 20,842) | 192,556 placed before the clock tree (8 x 22,545 + 12,196, without taps), 219,785 in the final layouts (8 x 25,042 + 19,449); 32 SRAMs | 197,292 placed before the clock tree (8 x 22,992 + 13,356, without taps), 227,643 in the final layouts (8 x 25,860 + 20,763), spares included; 32 SRAMs | D0's cells, 48 spares connected |
+| ECO | B1: no B0 cell moved or removed, at most twice the plan's 80 cells added | - | - | 97 added (80 and 17 scan hold buffers), 0 moved, 0 removed | functional pass found nothing to repair; the shift-mode pass added 7 cells for the hold of the scan inputs | neither pass found anything to repair | metal-only: 0 cells added, removed, moved or resized; 92 nets rerouted, each with changed pins; M1 to M6 and V1 to V5 change |
+| mutants | caught | 28 of 30, 19 of 20 in control logic; the three survivors proved harmless under stated rules | same bench | 28 of 30, 19 of 20 on the patched RTL | 28 of 30, 19 of 20 on the B1 RTL at 0.909 ns | 28 of 30, 19 of 20 on the B1 RTL at 0.909 ns | 28 of 30, 19 of 20 on the D1 RTL at 0.909 ns; one drawn mutant in the new logic, caught |
+| bench at other core periods | C0: every run at 0.909 and 0.833 ns, `reg_clk` at 4.0 ns | 24 of 24 (`make bench-periods` on e725be7) | same RTL | 24 of 24 (`make REVISION=b1 bench-periods` on e725be7) | the B1 RTL's 24 of 24 (e725be7); the sign-off bench runs at 0.909 ns, 16 of 16 items at the top | C0's RTL; the sign-off bench runs at 0.909 ns, 16 of 16 items at the top | `make REVISION=d1 bench-periods`: 24 of 24; the sign-off bench, 16 of 16 items |
+| spare gate groups | every standard cell within 20 um of a complete gate group | none | none | none | none | partition 20 on a 5 x 4 grid, worst 19.65 um; top 69 on a cover of the rows, worst 18.03 um | 60 of 69 complete; a cell 41.13 um from a complete group (reported) |
+| spare flop groups | every cell of the control regions within 10 um of a flop group on the clock of the registers beside it | none | none | none | none | partition 22 (5 on `clk`, 17 on the gated clock), worst 7.55 um; top 16 (10 on `clk`, 6 on `reg_clk`), worst 7.52 um | 12 of 16 complete (6 on `clk`, 6 on `reg_clk`); control cells up to 14.08 um from one (reported) |
+| spare insertion cost at placement | at most 5 ps of placed worst slack | - | - | - | - | none: placed partition +67.1 ps (C0 +64.9), top +91.3 ps (C0 +85.6) | - |
+| control-region slack | the worst SS setup slack of each region at least one insertion's cost (46.8 ps at 10 um, derived in [doc/spare_cost.txt](doc/spare_cost.txt)) | - | - | - | - | every region meets: top request +104.8 ps the least, partition regions +156.5 ps and more (flat, SS) | not reported |
+| endpoints behind a changed net | within the shift computed before the tap (D1) | - | - | - | - | - | unmet: 36 of 148 (worst 106.2 ps against 6.7 ps computed, at a scan input) |
+| other endpoints | within 1 ps of D0 (D1) | - | - | - | - | - | unmet: 5,496 of 6,635 (worst 8.2 ps; clock arrival +2.4 ps on average) |
 
 The partition and flat setup and hold figures include the SRAM paths, and
 `fakeram7_64x28` has a timing view only at the typical corner, so those
@@ -148,6 +157,32 @@ lowest value allowed, and nothing was padded or cut.
   writes, because a DEF does not carry it.
 - The D0 bench takes 45 to 52 s of simulator time per level, over the 40 s
   that sign-off asks for, as C0's does.
+- D1 misses both shift targets of its review (D1-1). Behind the changed
+  nets, 112 of 148 endpoints move by more than their computed shift plus
+  1 ps, the most at the scan inputs after the `CAUSE` flops (106.2 ps
+  against 6.7 ps computed, with 664 ps of slack left), since the estimate of
+  a changed net does not see its route's detours. Elsewhere, 1,139 of 6,635
+  endpoints move by more than 1 ps, by 8.2 ps at most: the held clock wires
+  and request bus in the spine now run beside and across new wires, whose
+  coupling sign-off's extraction counts as grounded capacitance (`clk`
+  arrives 2.4 ps later on average). Three spacings of the new wires were
+  tried; none met it, and none brought a new setup or hold failure
+  ([runs/d1-eco.rst](runs/d1-eco.rst)).
+- `IRQ_CAUSE`'s set-wins rule and the clear at E0 + 1 cannot be seen at the
+  pins, so no bench test checks them: an RTL copy with the clear winning
+  passes every test. Sign-off's `equiv` and `rtl` prove that the D1 layout
+  implements the RTL's set-wins form.
+- After D1 the spare rules of D0 no longer hold at the top: control cells
+  lie up to 14.08 um from a complete `clk` flop group (10 um in D0) and
+  some cells 41.13 um from a complete gate group (20 um). The spare check
+  reports these distances and judges only that each region keeps a complete
+  group. Nine gate groups beside the read block (`spare_g40`, `spare_g41`)
+  and three flop-group cells were left out because the router could not
+  reach their pins past the held wires.
+- D1's write data taps share their nets' fan-out with the request bus,
+  since no branch of those trees serves the access block alone.
+- The D1 bench takes 53 s of simulator time, over the 40 s that sign-off
+  asks for.
 - The partition's hand-off shift SDC sets the clock gate's test enable to 0,
   because OpenSTA passes no rising edge through the kit's gate while it is 1.
   A plain session then times every register, and integration sees warning
@@ -159,6 +194,7 @@ lowest value allowed, and nothing was padded or cut.
 - [Release 1.1](runs/release-1.1.rst), commit 1e4b2af, adds B1.
 - [Release 1.2](runs/release-1.2.rst), commit 50a8f6a, adds C0.
 - [Release 1.3](runs/release-1.3.rst), commit 29ec5c3, adds D0.
+- [Release 1.4](runs/release-1.4.rst), commit 248a459, adds D1.
 
 ## Building
 
@@ -177,8 +213,9 @@ under `$FLOW_HOME`, Verilator, KLayout and OpenROAD.
 | `make gds-part-c0`, `make gds-top-c0`, `make own-checks-c0`, ... | the C0 copy, after the A0 floorplans and the patched sources that it reads |
 | `make gds-part-d0`, `make gds-top-d0`, ... | the D0 copy with its spare cells, after the C0 netlists that it reads |
 | `make REVISION=d0 own-checks`, `make REVISION=d0 check-spares` | D0's own checks (C0's and the spare check with its failure cases), and the spare check alone on both final layouts |
-| `make signoff` | the five revisions from the sources to GDS, the sign-off command on all nine levels, the own checks and the hand-off views |
-| `make handoff`, `make handoff-b0`, `make handoff-b1`, `make handoff-c0`, `make handoff-d0` | the hand-off views of one revision under `build/handoff/a0`, `b0`, `b1`, `c0` or `d0` |
+| `make gds-top-d1`, `make eco-report-d1`, `make REVISION=d1 own-checks` | the D1 copy after the D0 files that it reads: the patched sources, the metal-only ECO and GDS, the ECO report against D0, and D1's own checks |
+| `make signoff` | the six revisions from the sources to GDS, the sign-off command on all ten levels, the own checks and the hand-off views |
+| `make handoff`, `make handoff-b0`, ..., `make handoff-d1` | the hand-off views of one revision under `build/handoff/a0` to `d1` |
 | `make slvt-share`, `make slvt-share-final-c0` | the SLVT share of each level's placed layout, and of C0's final layouts |
 | `make handoff-sdc-check` | the stand-alone hand-off SDC read in a fresh session against the sign-off slack |
 | `make doc-pictures` | the pictures in `doc/images` from the final DEFs |
@@ -196,7 +233,9 @@ extraction. The integration notes give how far the two differ, what the core
 must provide and what changes from one revision to the next.
 
 CI runs the sign-off bench at both levels with coverage and mutants at the
-top, and the B1 bench with coverage and mutants on the patched RTL; the B1
+top, the B1 bench with coverage and mutants on the patched RTL, and the D1
+bench with coverage on its patched RTL (its mutants are drawn by the whole
+sign-off of `pmu_top_d1` in `make signoff`); the B1
 bench with `clk` at 0.909 ns and the bench fault cases; the partition's flow
 through placement, which fails on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an open supply; the equivalence of
@@ -204,7 +243,10 @@ that placed netlist with the RTL; the early sign-off of both levels of A0,
 C0 and D0 (the C0 and D0 legs build their partition to its routed views and
 place their top on them); the floorplan, SLVT and B0 outline checks; and the
 cases of the floorplan check and the B0 pin comparison, each seen to fail on
-its bad inputs. The legs run in three lanes side by side with fixed shares
-of the 15 cores (sign-off of the tops, the B1 bench, the layouts), after the
+its bad inputs. The legs run in four lanes side by side with fixed shares
+of the 15 cores (sign-off of the tops, the B1 bench, the D1 bench, the
+layouts), after the
 B1 sources are patched once; `build/ci/legs.txt` gives each leg's wall and
-processor time. `build/` holds every output and is never committed.
+processor time. From a clean checkout of commit 17288ea, with no `HOME`,
+the 20 legs passed in 1,679 s beside the release 1.4 run; no run on an idle
+machine was made. `build/` holds every output and is never committed.
