@@ -35,19 +35,23 @@ close $channel
 set channel [open $::env(SLACK) w]
 puts $channel [join {cell setup_ss_ps hold_ff_ps} \t]
 foreach cell $cells {
-    set setup inf
-    set hold inf
+    set worst {setup {} hold {}}
     foreach pin [get_pins -of_objects [get_cells $cell]] {
         if {[get_property $pin direction] ne "input"} continue
-        set value [get_property $pin slack_max]
-        if {[string is double -strict $value] && $value < $setup} { set setup $value }
-        set value [get_property $pin slack_min]
-        if {[string is double -strict $value] && $value < $hold} { set hold $value }
+        foreach {check property} {setup slack_max hold slack_min} {
+            set value [get_property $pin $property]
+            if {![string is double -strict $value] || abs($value) > 1e9} continue
+            set held [dict get $worst $check]
+            if {$held eq "" || $value < $held} { dict set worst $check $value }
+        }
     }
     # The request address comes from the register clock, whose crossing has
     # no hold check, so a cell may have setup slack alone.
-    if {$setup == inf && $hold == inf} { error "no timed input at patch cell $cell" }
-    puts $channel [join [concat [list $cell] [lmap value [list $setup $hold] { expr {$value == inf ? "INF" : [format %.1f $value]} }]] \t]
+    if {[dict get $worst setup] eq "" && [dict get $worst hold] eq ""} { error "no timed input at patch cell $cell" }
+    set figures [lmap check {setup hold} {
+        if {[dict get $worst $check] eq ""} { string cat INF } else { format %.1f [dict get $worst $check] }
+    }]
+    puts $channel [join [concat [list $cell] $figures] \t]
 }
 close $channel
 puts "behind: slack at [llength $cells] patch cells, $::env(SLACK)"
