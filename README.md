@@ -69,7 +69,7 @@ layout equals that of run d1-eco-1 ([runs/d1-eco.rst](runs/d1-eco.rst)).
 |---|---|---|---|---|---|---|---|
 | outline | B0: A0 width, at most 0.94 of the A0 height; C0: as B1; D0 top: as C0 | die 445.284 x 197.640 um; partition 100.872 x 83.700 um | die 445.284 x 185.760 um (94.0%); partition 102.060 x 77.760 um | as B0 (sign-off `frozen` check) | as B1 (sign-off `frozen` check); partition 102.060 x 77.760 um as B0 | as C0 (sign-off `frozen` check against the routed C0 top); partition 103.140 x 77.760 um, 1.08 um wider than C0 for its spares | as D0 (sign-off `frozen`: base layers, clock tree, pins, pin order and outline of the routed D0 top); D0 partitions |
 | partition utilization, before the clock tree | A0 45%, B0, C0 and D0 at most 48% | 44.8% (47.5% after the tree) | 47.7% (50.5% after the tree) | B0's partition | 47.6% (50.5% after the tree) | 47.7% with the spares (50.8% after the tree); 48.2% in C0's outline, so the partition widened | D0's partition |
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns (C0 and D0: 0.909 ns), 30 ps uncertainty, 5% OCV | partition +82.3 ps, top +37.6 ps, flat +26.7 ps | partition +91.3 ps, top +2.2 ps, flat +6.0 ps | top +2.3 ps, flat +5.9 ps | partition +30.9 ps, top +56.6 ps, flat +42.0 ps | partition +10.6 ps, top +62.7 ps, flat +34.3 ps | top +62.7 ps, flat +34.3 ps |
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns (C0, D0 and D1: 0.909 ns), 30 ps uncertainty, 5% OCV | partition +82.3 ps, top +37.6 ps, flat +26.7 ps | partition +91.3 ps, top +2.2 ps, flat +6.0 ps | top +2.3 ps, flat +5.9 ps | partition +30.9 ps, top +56.6 ps, flat +42.0 ps | partition +10.6 ps, top +62.7 ps, flat +34.3 ps | top +62.7 ps, flat +34.3 ps |
 | hold at FF | 8 ps uncertainty | partition +11.4 ps, top +4.2 ps, flat +1.0 ps at the occupancy inputs | partition +8.4 ps, top +8.6 ps, flat +8.35 ps at the occupancy inputs | top +8.8 ps, flat +8.4 ps | partition +7.1 ps, top +11.7 ps, flat +13.2 ps | partition +12.1 ps, top +10.6 ps, flat +13.1 ps | top +9.9 ps, flat +13.2 ps |
 | register clock | 250 MHz, asynchronous | timed in func mode, crossings listed | same | same | same | same | same |
 | scan shift | 100 MHz, full scan | 36 chains each return their pattern; flat shift slack +645 ps setup, +1.0 ps hold | same 36 chains; +656.6 ps setup, +8.4 ps hold | 36 chains, chain 34 with 435 flops; +650.0 ps setup, +8.4 ps hold | 36 chains, stitched afresh (top 423, 423, 425, 146 flops); +627.1 ps setup, +13.2 ps hold | 36 chains, stitched afresh with the spare flops (top 423, 423, 445, 158 flops); +643.8 ps setup, +13.1 ps hold | D0's 36 chains, the `CAUSE` flops in chain 34; +637.6 ps setup, +12.1 ps hold |
@@ -77,7 +77,7 @@ layout equals that of run d1-eco-1 ([runs/d1-eco.rst](runs/d1-eco.rst)).
 | throughput | 24 slots and 16 events a cycle | 24.000 and 16.000 | same netlist | 24.000 and 16.000, nothing frozen | 24.000 and 16.000 at 0.909 ns | 24.000 and 16.000 at 0.909 ns | 24.000 and 16.000 at 0.909 ns |
 | counter read | at most 8 core cycles | 7 or 8 by the bank phase (RTL assertion); `reg_ack` 17 core cycles after E0 (bench) | same netlist | same | 7 or 8 (B1 RTL); `reg_ack` 19 core cycles after E0 at 0.909 ns (bench) | as C0; `reg_ack` 19 core cycles after E0 at 0.909 ns (bench) | as C0; `reg_ack` 19 core cycles after E0 at 0.909 ns (bench); `IRQ_CAUSE` at E0 + 1 |
 | power, for the record | at TT on the workload, SRAM at 0.5 mW each | partition 20.9 mW, top 178.5 mW | partition 20.9 mW, top 178.9 mW | top 179.0 mW | partition 22.5 mW, top 192.8 mW | partition 22.4 mW, top 192.6 mW | top 192.6 mW |
-| static IR drop | 1.5% a level, 3% in all (C0 and D0: 1.0% partition, 2.0% top) | partition 0.67%, top 1.35% | partition 0.67%, top 1.39% | top 1.39% | partition 0.72%, top 1.49% | partition 0.72%, top 1.51% | top 1.51% |
+| static IR drop | 1.5% a level, 3% in all (C0 to D1: 1.0% partition, 2.0% top) | partition 0.67%, top 1.35% | partition 0.67%, top 1.39% | top 1.39% | partition 0.72%, top 1.49% | partition 0.72%, top 1.51% | top 1.51% |
 | channels | at most 10 um | 5.83 um | 4.21 um | 4.21 um | 4.21 um | 2.70 um | 2.70 um |
 | pins | B0: west and south as A0, north in A0 order; B1: as B0; C0: as B1; D0: as C0 | - | `make compare-pins`: 10 of 10 rules pass | `make compare-pins-b1`: 9 of 9 rules, every pin as in B0 | `make compare-pins-c0`: 9 of 9 rules, every pin as in B1 | `make compare-pins-d0`: 9 of 9 rules, every pin as in C0 | `make compare-pins-d1`: 9 of 9 rules, every pin as in D0 |
 | routing layers | partition M1 to M6, top M1 to M7, a third of M6 left to the top | as stated | as stated | as stated | as stated | as stated | changed nets on M2 to M6; V6, M7 and above as D0 |
@@ -181,8 +181,8 @@ lowest value allowed, and nothing was padded or cut.
   reach their pins past the held wires.
 - D1's write data taps share their nets' fan-out with the request bus,
   since no branch of those trees serves the access block alone.
-- The D1 bench takes 53 s of simulator time, over the 40 s that sign-off
-  asks for.
+- The D1 bench takes 53 to 56 s of simulator time (56 s in the release 1.4
+  run), over the 40 s that sign-off asks for.
 - The partition's hand-off shift SDC sets the clock gate's test enable to 0,
   because OpenSTA passes no rising edge through the kit's gate while it is 1.
   A plain session then times every register, and integration sees warning
