@@ -247,6 +247,6 @@ its bad inputs. The legs run in four lanes side by side with fixed shares
 of the 15 cores (sign-off of the tops, the B1 bench, the D1 bench, the
 layouts), after the
 B1 sources are patched once; `build/ci/legs.txt` gives each leg's wall and
-processor time. From a clean checkout of commit 17288ea, with no `HOME`,
-the 20 legs passed in 1,679 s beside the release 1.4 run; no run on an idle
-machine was made. `build/` holds every output and is never committed.
+processor time. From a clean checkout of commit 002a0f2, with no `HOME`,
+on an otherwise idle machine, the 20 legs passed in 1,010 s (17 minutes);
+beside the release 1.4 run they took 1,679 s (commit 17288ea). `build/` holds every output and is never committed.
