@@ -23,6 +23,7 @@ module pmu_access (
 );
 
   logic         handshake_rst_n;
+  logic         reg_rst_q;       // reg_rst_n one clk edge later
   logic         request_seen;
   logic         initialized;
   logic         top_hit;
@@ -56,6 +57,14 @@ module pmu_access (
     .q     (request_seen)
   );
 
+  // REGISTER RESET AT A CLOCK EDGE
+  // reg_rst_n falls at any moment, so it reaches start and drop through this
+  // register alone, which every load of start then sees change at the same
+  // edge. It needs no reset: every edge loads it.
+  always_ff @(posedge clk) begin
+    reg_rst_q <= reg_rst_n;
+  end
+
   // DECODE
   assign initialized = ~|init_busy;
   assign top_hit     = request_address[11] & (request_address[10:2] == 9'b000_111100) & (request_address[1:0] != 2'b11);
@@ -67,7 +76,7 @@ module pmu_access (
   end
 
   assign busy  = top_pending | (|select);
-  assign start = request_seen & ~done & ~busy & initialized & handshake_rst_n;
+  assign start = request_seen & ~done & ~busy & initialized & rst_n & reg_rst_q;
 
   // REQUEST REGISTER
   // Loads at E0. The held address and data have been stable since before the
@@ -160,7 +169,7 @@ module pmu_access (
       drop <= 1'b0;
     end else if (answer) begin
       drop <= 1'b0;
-    end else if (!reg_rst_n) begin
+    end else if (!reg_rst_q) begin
       drop <= busy;
     end
   end

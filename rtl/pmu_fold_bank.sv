@@ -69,6 +69,7 @@ module pmu_fold_bank #(
   logic [47:0]            older_base;
   logic [47:0]            base;
   logic                   base_injected;
+  logic                   sram_base;
   logic                   carry;
   logic [47:0]            total;
   logic [47:0]            result;
@@ -238,6 +239,10 @@ module pmu_fold_bank #(
   end
 
   // RESPONSE AND STATUS EVENTS
+  // A write's sum still carries the counts taken up to its E0, so its carry is a wrap too. The
+  // decoder's flags count only when the base is the SRAM word: a forwarded base means that this
+  // read was stale and that the operation it forwards from has reported the word's errors.
+  assign sram_base = !newer_hit & !older_hit;
   assign reply_next = !phase & add_software;
   assign inject_taken = !phase & add_write & inject_arm;
 
@@ -249,9 +254,9 @@ module pmu_fold_bank #(
       ecc_uncorrectable <= 1'b0;
     end else begin
       answer_read <= reply_next & !request_write;
-      wrap <= !phase & add_valid & !add_write & carry;
-      ecc_corrected <= !phase & add_valid & (corrected_single | (base_injected & inject_single));
-      ecc_uncorrectable <= !phase & add_valid & (corrected_double | (base_injected & inject_double));
+      wrap <= !phase & add_valid & carry;
+      ecc_corrected <= !phase & add_valid & ((corrected_single & sram_base) | (base_injected & inject_single));
+      ecc_uncorrectable <= !phase & add_valid & ((corrected_double & sram_base) | (base_injected & inject_double));
     end
   end
 

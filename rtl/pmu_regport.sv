@@ -25,19 +25,29 @@ module pmu_regport (
   assign rst_n = reg_rst_n & core_rst_n;
 
   // INPUT REGISTERS
-  // Address, strobe and data stay here while the request is up and are read
-  // by the clk domain only after it has seen the request.
+  // Address, strobe and data load while no request is up, the last time at
+  // the edge that raises it, and stay here while it is up, a reset included:
+  // the clk domain reads them after it has seen the request, and may still
+  // start the transfer at the first two clk edges after a reset falls.
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
-      request_pin     <= 1'b0;
-      request_write   <= 1'b0;
-      request_address <= '0;
-      request_data    <= '0;
+      request_pin <= 1'b0;
     end else begin
-      request_pin     <= reg_req;
-      request_write   <= reg_we;
-      request_address <= reg_addr;
-      request_data    <= reg_wdata;
+      request_pin <= reg_req;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!request) begin
+      if (!rst_n) begin
+        request_write   <= 1'b0;
+        request_address <= '0;
+        request_data    <= '0;
+      end else begin
+        request_write   <= reg_we;
+        request_address <= reg_addr;
+        request_data    <= reg_wdata;
+      end
     end
   end
 
