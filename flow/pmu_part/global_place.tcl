@@ -24,8 +24,16 @@ if {$revision in {a0 c0 d0}} {
 # TIMING-DRIVEN PLACEMENT
 # B0 routes about 4% more wire than A0 in a core 6% smaller, and its global
 # routes overflowed at the edge of the middle M6 band, so its placement also
-# spreads cells out of the regions that the routes crowd.
-set routability [expr {$revision in {b0 c0 d0} ? "-routability_driven" : ""}]
+# spreads cells out of the regions that the routes crowd. A0's routes came to
+# overflow by a track at its read multiplexers after the fold bank repair,
+# with the placement's estimate below the default aim of that spreading, so
+# A0 spreads too and aims at 90% of the routing capacity.
+set routability [dict get {
+    a0 {-routability_driven -routability_target_rc_metric 0.9}
+    b0 -routability_driven
+    c0 -routability_driven
+    d0 -routability_driven
+} $revision]
 global_placement -timing_driven {*}$routability -skip_initial_place -density $density
 
 # SPARES
