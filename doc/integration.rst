@@ -386,9 +386,10 @@ The port is a four-phase handshake on ``reg_clk``:
    progress at a time.
 
 The request crosses into the core domain through a two-flop synchronizer.
-The address, write strobe and data cross as held values, so they must stay
-stable for as long as ``reg_req`` is high. The core domain samples the
-request at
+The address, write strobe and data cross as held values, so they must be
+stable from before ``reg_req`` rises until ``reg_ack`` rises. The port takes
+them for the last time at the ``reg_clk`` edge that passes the request on,
+and the core domain reads that copy. The core domain samples the request at
 E0, the third ``clk`` edge after the ``reg_clk`` edge that passes it on (one
 edge later in silicon if the synchronizer resolves late), and registers the
 read data at E0 + 7 or E0 + 8 for a counter, E0 + 3 for a thread control

@@ -81,7 +81,8 @@ Port list
      - in
      - 12, 64
      - reg_clk
-     - address and write data, stable while ``reg_req`` is high
+     - address and write data, stable from before ``reg_req`` rises until
+       ``reg_ack`` rises
    * - ``reg_ack``, ``reg_rdata``
      - out
      - 1, 64
@@ -207,7 +208,8 @@ Register map
 ------------
 
 Addresses are 12 bits. Data is 64 bits. An unmapped address reads 0 and
-ignores writes.
+ignores writes. Bits that a register's table does not name read 0 and ignore
+writes.
 
 .. list-table:: Counter space (address bit 11 = 0)
    :header-rows: 1
@@ -315,18 +317,22 @@ Register port protocol
 ----------------------
 
 The port is a four-phase handshake on ``reg_clk``. The master sets
-``reg_addr``, ``reg_we`` and ``reg_wdata``, then raises ``reg_req`` and holds
-all four until ``reg_ack`` rises. ``reg_ack`` rises in the same cycle as
-valid ``reg_rdata``. The master then lowers ``reg_req``, and ``reg_ack``
-falls after it. The master may raise ``reg_req`` for the next transfer once
-``reg_ack`` is low. One transfer is in progress at a time.
+``reg_addr``, ``reg_we`` and ``reg_wdata``, then raises ``reg_req``. The
+address, strobe and data must be stable from before ``reg_req`` rises until
+``reg_ack`` rises, and ``reg_req`` stays high until then. ``reg_ack`` rises in
+the same cycle as valid ``reg_rdata``. The master then lowers ``reg_req``, and
+``reg_ack`` falls after it. The master may raise ``reg_req`` for the next
+transfer once ``reg_ack`` is low. One transfer is in progress at a time.
 
-The request crosses into the core domain through a two-flop synchronizer.
-Let r be the ``reg_clk`` edge that first samples ``reg_req`` high while the
-port is idle and out of reset. The port passes the request on at edge r+1 of
-``reg_clk``, and the core domain samples it at E0, the third rising edge of
-``clk`` after that edge. Without metastability (in simulation) E0 is exactly
-that edge; in silicon it may be one core edge later. While the memory
+The request crosses into the core domain through a two-flop synchronizer. Let
+r be the ``reg_clk`` edge that first samples ``reg_req`` high while the port
+is idle (the previous transfer's ``reg_ack`` has fallen) and out of reset. The
+port passes the request on at edge r+1 of ``reg_clk``, and the core domain
+samples it at E0, the third rising edge of ``clk`` after that edge. The port
+takes the address, strobe and data for the last time at edge r+1 and holds
+them, and the core domain reads that copy at E0, so nothing is sampled after
+``reg_ack`` rises. Without metastability (in simulation) E0 is exactly that
+edge; in silicon it may be one core edge later. While the memory
 initialization after a core reset runs, E0 waits for its end.
 
 .. list-table:: Access timing in core cycles after E0, without contention
@@ -340,12 +346,18 @@ initialization after a core reset runs, E0 waits for its end.
      - E0 + 3
    * - top control register
      - E0 + 1
+   * - unmapped address
+     - E0 + 3
+
+A read of a top register returns its value as it stands after edge E0.
 
 ``reg_ack`` and ``reg_rdata`` then rise at the third or fourth rising
 ``reg_clk`` edge after the core edge that registers the result, once it has
-crossed back through a synchronizer. The read latency from E0 in core cycles
-therefore depends on both periods; with ``clk`` at 1.0 ns and ``reg_clk`` at
-4.0 ns a counter read is answered 17 core cycles after E0 in simulation.
+crossed back through a synchronizer. In simulation it is the third; the fourth
+occurs only when the synchronizer resolves late. The read latency from E0 in
+core cycles therefore depends on both periods; with ``clk`` at 1.0 ns and
+``reg_clk`` at 4.0 ns a counter read is answered 17 core cycles after E0 in
+simulation.
 
 What a counter access covers
 ----------------------------
@@ -358,7 +370,9 @@ cycles add to the written value. A read includes the carry of its own add,
 so a counter that wrapped reads as the count modulo 2^48.
 
 An ``ENABLE`` write takes effect from pin cycle E0 + 2: cycles up to E0 + 1
-use the old value. An ``EVSEL`` write takes effect from pin cycle E0.
+use the old value. An ``IRQ_ROUTE`` write moves each thread's interrupt to its
+new ``irq`` line from edge E0 + 2. An ``EVSEL`` write takes effect from pin
+cycle E0.
 
 Requests that meet
 ------------------
@@ -413,9 +427,14 @@ updated, and sets ``ECC_STATUS`` bit 0. A write reads the word that it
 replaces, so it reports that word's errors too. Two inverted bits are detected, set
 ``ECC_STATUS`` bit 1, and the 48 count bits are used as stored, so the count
 is off by the inverted count bits. The corrected or detected word is written
-back re-encoded. The flip mask of ``ECC_INJECT`` covers bits 47:0 (count) and
-54:48 (check) of the stored word. Outcomes for three or more inverted bits are
-not specified.
+back re-encoded. A set and a clear of an ``ECC_STATUS`` bit in the same
+cycle leave the bit set. The flip mask of ``ECC_INJECT`` covers bits 47:0
+(count) and 54:48 (check) of the stored word. Outcomes for three or more
+inverted bits are not specified.
+
+The background update of a disabled or frozen thread may stop. An error in a
+word that it has not corrected is then reported by the next access to that
+word, or within one take interval after the thread counts again.
 
 Overflow and interrupts
 -----------------------
@@ -640,9 +659,14 @@ Reset behaviour
        No new transfer is accepted before that completes.
 
 Either reset also clears the other domain's side of the handshake, through a
-synchronizer. No transfer is accepted, and ``reg_ack`` stays low, while
-either reset is asserted or its release is being synchronized. If
-``reg_req`` is high when the port leaves reset, it starts a new transfer.
+synchronizer. No transfer is accepted while either reset is asserted or its
+release is being synchronized, and ``reg_ack`` and ``reg_rdata`` fall at the
+first ``reg_clk`` edge after either reset is asserted. If ``reg_req`` is high
+when the port leaves reset, it starts a new transfer. Its edge r is the third
+``reg_clk`` edge after the later release, and its E0 follows from r as usual,
+but after ``rst_n`` never comes before the 68th ``clk`` edge after that
+release, where the memory initialization ends. In silicon either may be one
+edge later.
 
 Each reset must be held low for at least the longer of 3 ``reg_clk``
 periods and 8 ``clk`` periods. The ``reg_clk`` term covers the register

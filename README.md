@@ -75,7 +75,7 @@ layout equals that of run d1-eco-1 ([runs/d1-eco.rst](runs/d1-eco.rst)).
 | scan shift | 100 MHz, full scan | 36 chains each return their pattern; flat shift slack +645 ps setup, +1.0 ps hold | same 36 chains; +656.6 ps setup, +8.4 ps hold | 36 chains, chain 34 with 435 flops; +650.0 ps setup, +8.4 ps hold | 36 chains, stitched afresh (top 423, 423, 425, 146 flops); +627.1 ps setup, +13.2 ps hold | 36 chains, stitched afresh with the spare flops (top 423, 423, 445, 158 flops); +643.8 ps setup, +13.1 ps hold | D0's 36 chains, the `CAUSE` flops in chain 34; +637.6 ps setup, +12.1 ps hold |
 | port budgets | slot 450, event 500, occupancy 550 ps in; register port 1.6 ns; irq 500 ps | held from the mean clock arrival; port skew 6.2 ps at the top | port skew 7.6 ps at the top | port skew 6.2 ps at the top | port skew 6.1 ps at the top; partition budgets per port group (fan-out 0.68, control 0.70, request 0.50, outputs 0.58, `init_busy` 0.63 ns) | port skew 5.6 ps at the top; partition budgets as C0 | port skew 7.1 ps at the top; partition as D0 |
 | throughput | 24 slots and 16 events a cycle | 24.000 and 16.000 | same netlist | 24.000 and 16.000, nothing frozen | 24.000 and 16.000 at 0.909 ns | 24.000 and 16.000 at 0.909 ns | 24.000 and 16.000 at 0.909 ns |
-| counter read | at most 8 core cycles | 7 or 8 by the bank phase (RTL assertion); `reg_ack` 17 core cycles after E0 (bench) | same netlist | same | 7 or 8 (B1 RTL); `reg_ack` 19 core cycles after E0 at 0.909 ns (bench) | as C0; `reg_ack` 19 core cycles after E0 at 0.909 ns (bench) | as C0; `reg_ack` 19 core cycles after E0 at 0.909 ns (bench); `IRQ_CAUSE` at E0 + 1 |
+| counter read | at most 8 core cycles | 7 or 8 by the bank phase (RTL assertion); `reg_ack` 17 core cycles after E0 (bench) | same netlist | same | 7 or 8 (B1 RTL); `reg_ack` 19 or 20 core cycles after E0 at 0.909 ns, by the clock phase (bench) | as C0; `reg_ack` 19 or 20 core cycles after E0 at 0.909 ns, by the clock phase (bench) | as C0; `reg_ack` 19 or 20 core cycles after E0 at 0.909 ns, by the clock phase (bench); `IRQ_CAUSE` at E0 + 1 |
 | power, for the record | at TT on the workload, SRAM at 0.5 mW each | partition 20.9 mW, top 178.5 mW | partition 20.9 mW, top 178.9 mW | top 179.0 mW | partition 22.5 mW, top 192.8 mW | partition 22.4 mW, top 192.6 mW | top 192.6 mW |
 | static IR drop | 1.5% a level, 3% in all (C0 to D1: 1.0% partition, 2.0% top) | partition 0.67%, top 1.35% | partition 0.67%, top 1.39% | top 1.39% | partition 0.72%, top 1.49% | partition 0.72%, top 1.51% | top 1.51% |
 | channels | at most 10 um | 5.83 um | 4.21 um | 4.21 um | 4.21 um | 2.70 um | 2.70 um |
