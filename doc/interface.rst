@@ -474,8 +474,8 @@ core edge W + 116 at the latest:
 The bound is reached when the wrap falls in pin cycle T - 4 of a take at edge
 T, the first pin cycle that this take misses, and the next take comes after
 the longest interval. A wrap earlier in the interval sets the flag sooner. A
-read of the counter with E0 at or after W sets the flag by edge E0 + 8, if
-that comes first.
+read or write of the counter with E0 at or after W sets the flag by edge
+E0 + 8, if that comes first.
 
 A read of ``OVF`` returns the flag registers as they stand after edge E0 + 1,
 so every read with E0 at or after W + 115 returns the flag set. ``irq``
@@ -668,14 +668,15 @@ but after ``rst_n`` never comes before the 68th ``clk`` edge after that
 release, where the memory initialization ends. In silicon either may be one
 edge later.
 
-Each reset must be held low for at least the longer of 3 ``reg_clk``
-periods and 8 ``clk`` periods. The ``reg_clk`` term covers the register
-side's synchronizer and the clear of ``reg_ack``, and the ``clk`` term covers
-the core side's synchronizer, the reset's pipeline into the partitions, the
-clock-gate latch and two gated edges. The ``reg_clk`` term is the longer one
-whenever ``reg_clk`` is slower than 8/3 of the ``clk`` period, so the minimum
-is 12 ns at the specified clocks and with ``clk`` at 0.909 or 0.833 ns and
-``reg_clk`` at 4.0 ns. The resets may overlap or come in either order.
+Each reset must be held low for at least the longer of 3 ``reg_clk`` periods
+and 8 ``clk`` periods. The ``reg_clk`` term covers the register side's
+synchronizer and the clear of ``reg_ack``, and the ``clk`` term covers the
+core side's synchronizer and the register after it, the reset's pipeline into
+the partitions, the clock-gate latch and two gated edges. The ``reg_clk`` term
+is the longer one whenever ``reg_clk`` is slower than 8/3 of the ``clk``
+period, so the minimum is 12 ns at the specified clocks and with ``clk`` at
+0.909 or 0.833 ns and ``reg_clk`` at 4.0 ns. The resets may overlap or come in
+either order.
 
 Interrupt and output values after reset
 ---------------------------------------

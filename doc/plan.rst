@@ -183,8 +183,9 @@ An operation read at edge R moves through these stages:
      - corrected word registered; first level of the accumulator mux
        registered at the take edge, R + 1 or R + 2
    * - R + 3
-     - sum registered: base + taken accumulator, carry sets the overflow flag;
-       for a read this is the response
+     - sum registered: base + taken accumulator, carry sets the overflow flag
+       (a write's too, since the accumulator holds counts up to its E0); for
+       a read this is the response
    * - R + 4
      - encoded word registered
    * - R + 5
@@ -200,6 +201,9 @@ R - 2 and R - 4, which land at R + 3 and R + 1. The sum register and one
 older copy of it hold exactly those two results, with their indices, while
 the operation at R adds. The base is the newer matching result, else the
 older matching one, else the corrected word. A write's result is its data.
+Only an operation whose base is the corrected word reports the decoder's
+error flags: with a forwarded base its own read was stale, and the operation
+that it forwards from has reported that word's errors.
 A forwarded result that carried an ``ECC_INJECT`` mask carries the mask along:
 the next operation that takes it sets the ECC status by the mask's weight and,
 for two or more bits, uses the count bits inverted as stored. Without this a
@@ -304,13 +308,18 @@ Top
 - Register port: ``reg_clk`` input registers and output registers
   (``reg_ack``, ``reg_rdata``); a request level and a done level cross through
   two-flop synchronizers; address, write strobe and data cross as held
-  values, qualified by the synchronized request.
+  values, qualified by the synchronized request. They load while no request
+  is up and hold while it is, a reset included, since the core side may
+  still start the access at the first two ``clk`` edges after a reset
+  falls.
 - Core-side access control: loads the request register at E0 once the
   synchronized request is seen, no access is in flight and no partition is
   initializing; sends ``req_sel`` to one partition; masks each ``rsp_valid``
   and ``rsp_data`` with its own select register, ORs them column by column
   and loads the read register once. After a register reset it finishes an
-  access already sent and drops its result.
+  access already sent and drops its result. The synchronized register reset
+  reaches the access start and the drop through one more register, so that
+  every register loaded at E0 sees it change at the same edge.
 - ``ENABLE``, ``IRQ_ROUTE`` and ``STATUS``; ``irq`` output registers.
 - Reset synchronizers for each reset in each domain (four), bypassed by
   ``test_mode``. Core-domain flops use the synchronized core reset ORed with
@@ -320,11 +329,16 @@ Resets and clocks
 -----------------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in each domain; every other flop has a synchronous reset,
-because ASAP7 scan flops have no asynchronous one. The minimum reset length
-is 3 ``reg_clk`` periods and 8 ``clk`` periods (12 ns): the core reset needs
-one edge for the partitions' reset register, one for the gate latch and two
-gated edges, and a ``reg_clk`` edge clears the other side of the handshake.
+synchronizer in each domain; every other flop with a reset has a synchronous
+one, because ASAP7 scan flops have no asynchronous reset. A synchronizer
+output falls with no relation to its clock, so where it reaches the data or
+load enable of flops that it does not reset it goes through one more flop
+first (the partitions' reset register and the access unit's register reset).
+The minimum reset length is 3 ``reg_clk`` periods and 8 ``clk`` periods (12
+ns): the core reset needs one edge for the partitions' reset register, one for
+the gate latch and two gated edges, the register reset one edge for its
+register and one for the drop of an access in flight, and a ``reg_clk`` edge
+clears the other side of the handshake.
 
 Scan
 ----
