@@ -28,7 +28,9 @@ module pmu_regport (
   // Address, strobe and data load while no request is up, the last time at
   // the edge that raises it, and stay here while it is up, a reset included:
   // the clk domain reads them after it has seen the request, and may still
-  // start the transfer at the first two clk edges after a reset falls.
+  // start the transfer at the first two clk edges after a reset falls. No
+  // reset reaches them, since one falling at an edge would load some bits
+  // and clear others.
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       request_pin <= 1'b0;
@@ -39,15 +41,9 @@ module pmu_regport (
 
   always_ff @(posedge reg_clk) begin
     if (!request) begin
-      if (!rst_n) begin
-        request_write   <= 1'b0;
-        request_address <= '0;
-        request_data    <= '0;
-      end else begin
-        request_write   <= reg_we;
-        request_address <= reg_addr;
-        request_data    <= reg_wdata;
-      end
+      request_write   <= reg_we;
+      request_address <= reg_addr;
+      request_data    <= reg_wdata;
     end
   end
 
