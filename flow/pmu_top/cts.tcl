@@ -57,7 +57,21 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 estimate_parasitics -placement
 repair_design
-if {[worst_slack -max] < 0} { repair_timing -setup }
+
+# Setup repair may take out buffers, and in B0 it took out a port buffer, so
+# those stay untouched while it runs.
+if {[worst_slack -max] < 0} {
+    set port_buffers {}
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {[[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_L"} { lappend port_buffers [$inst getName] }
+    }
+    set_dont_touch [get_cells $port_buffers]
+    repair_timing -setup
+    unset_dont_touch [get_cells $port_buffers]
+}
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
