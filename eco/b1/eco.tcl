@@ -183,7 +183,7 @@ foreach thread {0 1 2 3 4 5 6 7} {
 # ~a8 net, which turns the gate into ~a8 & ~a9.
 set address_inverted {}
 foreach bit {0 1 8} {
-    dict set address_inverted $bit [qn_net "u_regport.request_address\\\[$bit\\\]\$_SDFF_PP0_"]
+    dict set address_inverted $bit [qn_net "u_regport.request_address\\\[$bit\\\]\$_DFFE_PP_"]
 }
 set decode_gate ""
 foreach iterm [net_loads [dict get $address_inverted 0]] {
@@ -261,28 +261,57 @@ foreach thread {0 1 2 3 4 5 6 7} {
 proc term_sources {gate term} {
     set sources {}
     foreach pin $term {
-        set sources [concat $sources [cone_sources [[$gate findITerm $pin] getNet] 8]]
+        set sources [concat $sources [cone_sources [[$gate findITerm $pin] getNet] 12]]
     }
     return $sources
 }
 
-foreach bit [lsort -integer [concat {0 1 2 3 4 5 6 7} {8 9 10 11 12 13 14 15}]] {
-    set reg [find_register $block "u_access.read_data\\\[$bit\\\]\$_SDFFE_PP0P_"]
-    set gate [forming_gate $reg]
-    set chosen ""
-    set initialized ""
+# A term that carries the top registers may also lie in a gate behind a
+# one-pin term, which ORs straight into the next value, so such terms are
+# followed through buffers into the AND-OR or OR gate that drives them.
+proc top_terms {gate} {
+    set found {}
     foreach term [or_terms $gate] {
         set sources [term_sources $gate $term]
-        if {[lsearch -glob $sources u_part*/rsp_data*] >= 0} continue
-        if {[lsearch -glob $sources u_part*/init_busy*] >= 0} {
-            set initialized $term
+        set partition [expr {[lsearch -glob $sources u_part*/rsp_data*] >= 0}]
+        set busy [expr {[lsearch -glob $sources u_part*/init_busy*] >= 0}]
+        set top [expr {[lsearch -glob $sources u_access.enable*] >= 0 || [lsearch -glob $sources u_access.route*] >= 0}]
+        if {!$partition && $busy} {
+            lappend found initialized $gate $term
             continue
         }
-        if {[lsearch -glob $sources u_access.enable*] >= 0 || [lsearch -glob $sources u_access.route*] >= 0} {
+        if {!$partition && $top} {
+            lappend found register $gate $term
+            continue
+        }
+        if {[llength $term] != 1 || !($busy || $top)} continue
+        set driver [net_driver [[$gate findITerm [lindex $term 0]] getNet]]
+        while {$driver ne "" && [is_buffer [$driver getInst]]} {
+            set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+        }
+        if {$driver eq ""} continue
+        set inner [$driver getInst]
+        if {[regexp {^(OR[0-9]|AO[0-9]+)x} [[$inner getMaster] getName]]} {
+            set found [concat $found [top_terms $inner]]
+        }
+    }
+    return $found
+}
+
+foreach bit [lsort -integer [concat {0 1 2 3 4 5 6 7} {8 9 10 11 12 13 14 15}]] {
+    set reg [find_register $block "u_access.read_data\\\[$bit\\\]\$_SDFFE_PP0P_"]
+    set chosen ""
+    set initialized ""
+    foreach {kind term_gate term} [top_terms [forming_gate $reg]] {
+        if {$kind eq "initialized"} {
+            set initialized_gate $term_gate
+            set initialized $term
+        } else {
+            set gate $term_gate
             set chosen $term
         }
     }
-    if {$chosen eq ""} { error "read_data\[$bit\]: [$gate getName] has no top-register term" }
+    if {$chosen eq ""} { error "read_data\[$bit\]: [[forming_gate $reg] getName] has no top-register term" }
     set value [expr {$bit < 8 ? $freeze($bit) : $armed([expr {$bit - 8}])}]
     set old [lmap pin $chosen { [$gate findITerm $pin] getNet }]
     switch [llength $chosen] {
@@ -302,12 +331,16 @@ foreach bit [lsort -integer [concat {0 1 2 3 4 5 6 7} {8 9 10 11 12 13 14 15}]] 
     puts "eco: read_data\[$bit\] takes FREEZE on [$gate getName] ([[$gate getMaster] getName]) term $chosen"
 
     if {$bit == 0} {
-        if {[llength $initialized] != 1} { error "read_data\[0\]: no single initialized input on [$gate getName]" }
-        set pin [$gate findITerm [lindex $initialized 0]]
+        set busy_pins [lmap pin $initialized {
+            set sources [cone_sources [[$initialized_gate findITerm $pin] getNet] 12]
+            expr {[lsearch -glob $sources u_part*/init_busy*] >= 0 ? $pin : [continue]}
+        }]
+        if {[llength $busy_pins] != 1} { error "read_data\[0\]: no single initialized input" }
+        set pin [$initialized_gate findITerm [lindex $busy_pins 0]]
         set masked [new_gate AND2x2_ASAP7_75t_L eco_initialized [dict create A [$pin getNet] B $index0_n]]
         $pin disconnect
         $pin connect $masked
-        set anchor(eco_initialized) [inst_center $gate]
+        set anchor(eco_initialized) [inst_center $initialized_gate]
     }
 }
 

@@ -49,14 +49,15 @@ foreach flop $enable_flops read $read_flops {
 
 # ENABLE's load enable: the AND gate behind every ENABLE register's D gate
 # whose inputs come from index bits 0 and 1 and from the write of a pending
-# top access. Its index-0 input gets index bit 2 = 0.
+# top access. Its index-0 input gets index bit 2 = 0. The cones are followed
+# deep enough to pass the buffers that the repairs put on these nets.
 set load_gate ""
 foreach iterm [[forming_gate [lindex $enable_flops 1]] getITerms] {
     if {![$iterm isInputSignal]} continue
     set driver [net_driver [$iterm getNet]]
     while {$driver ne "" && [is_buffer [$driver getInst]]} { set driver [net_driver [[[$driver getInst] findITerm A] getNet]] }
     if {$driver eq ""} continue
-    set sources [cone_sources [$driver getNet] 3]
+    set sources [cone_sources [$driver getNet] 6]
     if {$sources eq [lsort [list "u_access.req_index\\\[0\\\]\$_SDFFE_PP0P_" "u_access.req_index\\\[1\\\]\$_SDFFE_PP0P_" \
             "u_access.req_write\$_SDFFE_PP0P_" "u_access.top_pending\$_SDFF_PP0_"]]} {
         set load_gate [$driver getInst]
@@ -67,7 +68,7 @@ set index0_pin ""
 set write_pending ""
 foreach iterm [$load_gate getITerms] {
     if {![$iterm isInputSignal]} continue
-    set sources [cone_sources [$iterm getNet] 2]
+    set sources [cone_sources [$iterm getNet] 5]
     if {$sources eq [list "u_access.req_index\\\[0\\\]\$_SDFFE_PP0P_"]} { set index0_pin $iterm }
     if {$sources eq [lsort [list "u_access.req_write\$_SDFFE_PP0P_" "u_access.top_pending\$_SDFF_PP0_"]]} {
         set write_pending [$iterm getNet]
@@ -78,10 +79,26 @@ puts "eco: ENABLE load enable [$load_gate getName], index 0 on [pin_name $index0
     pending write [$write_pending getName]"
 
 # The top hit: the input of the address compare in top_pending's D cone that
-# index bit 2 of the request address drives, through its inverter.
-set address2 [inverted_output [find_register $block "u_regport.request_address\\\[2\\\]\$_SDFF_PP0_"]]
-set hit_pin [load_reaching $address2 "[$top_pending_flop getName]/D"]
-set address_low_n [lmap b {0 1} { output_net [find_register $block "u_regport.request_address\\\[$b\\\]\$_SDFF_PP0_"] QN }]
+# index bit 2 of the request address drives, in true polarity through the
+# inverter on its register's QN, or inverted from QN itself. The compare
+# wants bit 2 at 0, so the 0xF4 term is bit 2 AND (bit 1 OR bit 0) on a true
+# input and its NAND on an inverted one.
+set address2_flop [find_register $block "u_regport.request_address\\\[2\\\]\$_DFFE_PP_"]
+set address2 [inverted_output $address2_flop]
+set hit_pins {}
+set hit_inverted 0
+foreach net [concat [list $address2] [buffer_tree [output_net $address2_flop QN]]] {
+    foreach iterm [net_loads $net] {
+        if {[is_buffer [$iterm getInst]] || [string match INVx* [[[$iterm getInst] getMaster] getName]]} continue
+        if {"[$top_pending_flop getName]/D" in [endpoints_of $iterm]} {
+            lappend hit_pins $iterm
+            set hit_inverted [expr {$net ne $address2}]
+        }
+    }
+}
+if {[llength $hit_pins] != 1} { error "address bit 2 reaches the top hit through [llength $hit_pins] pins" }
+set hit_pin [lindex $hit_pins 0]
+set address_low_n [lmap b {0 1} { output_net [find_register $block "u_regport.request_address\\\[$b\\\]\$_DFFE_PP_"] QN }]
 puts "eco: top hit address bit 2 at [pin_name $hit_pin]"
 
 # The core reset, as the interrupt registers' D gates take it, and the root
@@ -178,6 +195,12 @@ proc assign_bits {bits cells} {
 lassign [assign_bits {0 1 2 3 4 5 6 7} $flop_cells] - cause_cells
 
 # SHARED GATES
+# Some spares' pins could not all be reached on M2 past the held wires: the
+# router ended with 3 to 14 violations at them in every pin order. Those of
+# the gate groups on the row at y = 101.5 um beside the read block, and the
+# AO22s of two flop groups and the INV of one, are left out of every choice.
+set avoided_groups {spare_g40 spare_g41}
+set avoided_cells {spare_f02_c5 spare_f04_c5 spare_f04_c2}
 set index2_buffer [take_spare BUFx4_ASAP7_75t_L [inst_center [[net_driver $index2] getInst]] gate "index bit 2"]
 # Index bit 2 inverted comes from the buffered copy, since a tap on the
 # register's QN would slow the request bus behind its weak output.
@@ -187,7 +210,8 @@ set reset_buffer [take_spare BUFx4_ASAP7_75t_L [centroid [lmap cell $cause_cells
 set write_gate [take_spare AND2x2_ASAP7_75t_L [inst_center [[net_driver $write_pending] getInst]] gate "IRQ_CAUSE write"]
 set enable_gate [take_spare AND2x2_ASAP7_75t_L [inst_center $load_gate] gate "ENABLE load, index bit 2 = 0"]
 set low_gate [take_spare NAND2x1_ASAP7_75t_L [inst_center [$hit_pin getInst]] gate "address bit 1 or 0"]
-set hit_gate [take_spare AND2x2_ASAP7_75t_L [inst_center [$hit_pin getInst]] gate "top hit, address 0xF4"]
+set hit_master [expr {$hit_inverted ? "NAND2x1_ASAP7_75t_L" : "AND2x2_ASAP7_75t_L"}]
+set hit_gate [take_spare $hit_master [inst_center [$hit_pin getInst]] gate "top hit, address 0xF4"]
 
 foreach inst $patch_cells {
     foreach iterm [$inst getITerms] {
@@ -220,13 +244,7 @@ rewire $hit_gate B $address_low
 # drives and which also reaches the input stage, so it is placed first: the
 # nearest free AO33 of a gate group or AO22 of a CAUSE flop group, pair by
 # pair, nearest first.
-#
-# Some spares' pins could not all be reached on M2 past the held wires: the
-# router ended with 9 to 14 violations at them in every pin order. Those of
-# the gate groups on the row at y = 101.5 um beside the read block, and the
-# AO22s of two flop groups and the INV of one, are left out.
-set avoided_groups {spare_g40 spare_g41}
-set avoided_cells {spare_f02_c5 spare_f04_c5 spare_f04_c2}
+
 set select_cells [dict create]
 set candidates {}
 dict for {cell row} $spare_table {

@@ -54,6 +54,7 @@ proc take_spare {master point kind function} {
     set best ""
     dict for {cell row} $::spare_table {
         if {[dict get $row kind] ne $kind || [dict get $row master] ne $master || [dict get $row used] ne ""} continue
+        if {[dict get $row group] in $::avoided_groups || $cell in $::avoided_cells} continue
         set gap [distance [inst_center [$::block findInst $cell]] $point]
         if {$best eq "" || $gap < $best_gap} {
             set best $cell
@@ -190,13 +191,19 @@ proc fixed_tap {signal net pins} {
 # The nets of a source's buffer tree whose driver lies within the radius
 # (dbu) of the point.
 proc tree_near {net point radius} {
-    set nets {}
+    set ranked {}
     foreach candidate [buffer_tree $net] {
         set driver [net_driver $candidate]
         if {$driver eq ""} continue
-        if {[distance [inst_center [$driver getInst]] $point] <= $radius} { lappend nets $candidate }
+        lappend ranked [list [distance [inst_center [$driver getInst]] $point] $candidate]
     }
-    if {![llength $nets]} { error "no net of the tree of [$net getName] within reach" }
+    if {![llength $ranked]} { error "the tree of [$net getName] has no driven net" }
+    set ranked [lsort -real -index 0 $ranked]
+    set nets [lmap entry $ranked { expr {[lindex $entry 0] <= $radius ? [lindex $entry 1] : [continue]} }]
+    if {![llength $nets]} {
+        set nets [lmap entry [lrange $ranked 0 3] { lindex $entry 1 }]
+        puts "eco: no net of the tree of [$net getName] within reach, the [llength $nets] nearest are priced"
+    }
     return $nets
 }
 
