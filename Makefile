@@ -92,6 +92,32 @@ $(D1_SOURCE_DIR)/$(1): $(B1_SOURCE_DIR)/$(1) eco/d1/$(basename $(notdir $(1))).p
 endef
 $(foreach source,rtl/pmu_access.sv tb/pmu_model.sv tb/pmu_tb.sv,$(eval $(call d1_patch,$(source))))
 
+# REPAIR BENCHES
+# The bench tests of the repairs in tests/repair join the bench of each
+# lineage through a patch of their own: the released bench for A0 and B0,
+# B1's copy for B1, C0 and D0, and D1's copy for D1. These copies, under
+# build/repair, are the sign-off benches of every level.
+REPAIR_DIR := $(BUILD)/repair
+REPAIR_BASE.a0 := tb/pmu_tb.sv
+REPAIR_BASE.b1 := $(B1_SOURCE_DIR)/tb/pmu_tb.sv
+REPAIR_BASE.d1 := $(D1_SOURCE_DIR)/tb/pmu_tb.sv
+REPAIR_BENCHES := $(foreach lineage,a0 b1 d1,$(REPAIR_DIR)/$(lineage)/pmu_tb.sv)
+BENCH_SOURCES := $(B1_SOURCES) $(D1_SOURCES) $(REPAIR_BENCHES)
+
+.PHONY: bench-sources
+bench-sources: $(BENCH_SOURCES)
+
+# $(call repair_patch,LINEAGE)
+define repair_patch
+$(REPAIR_DIR)/$(1)/pmu_tb.sv: $(REPAIR_BASE.$(1)) tests/repair/pmu_tb_$(1).patch
+	@mkdir -p $$(@D)
+	new=$$@.new.$$$$$$$$; \
+	patch --quiet --fuzz=0 --no-backup-if-mismatch --reject-file=- -o - $(REPAIR_BASE.$(1)) \
+	    tests/repair/pmu_tb_$(1).patch > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
+endef
+$(foreach lineage,a0 b1 d1,$(eval $(call repair_patch,$(lineage))))
+
 # PARTITION FILES
 PART_SYNTH_DIR := $(BUILD)/synth_pmu_part$(C0_SUFFIX)
 PART_DIR := $(BUILD)/pmu_part$(PART_SUFFIX)
@@ -342,6 +368,7 @@ clean-part:
 -include flow/handoff.mk
 -include flow/eco_report.mk
 -include flow/spares.mk
+-include flow/repair.mk
 -include flow/ci.mk
 
 # SIGN-OFF
@@ -354,9 +381,9 @@ SIGNOFF_DIR := $(BUILD)/signoff
 PART_LEVEL := pmu_part$(PART_SUFFIX)
 TOP_LEVEL := pmu_top$(LEVEL_SUFFIX)
 OWN_CHECKS := flat-timing clock-report scan-shift-part scan-shift-top xprop-top check-floorplan \
-    slvt-share
+    slvt-share reset-reach
 A0_CHECKS := test-flat-timing test-xprop test-check-floorplan b0-outline test-compare-pins \
-    test-handoff-sdc-check
+    test-handoff-sdc-check test-repairs test-reset-reach
 B0_CHECKS := compare-pins
 # B1 shares the B0 partition, whose own chains the top's shift run covers.
 B1_CHECKS := $(filter-out scan-shift-part,$(OWN_CHECKS)) compare-pins eco-report test-eco-report
@@ -382,12 +409,12 @@ layout-part: gds-part views-part
 layout-top: gds-top $(if $(filter b1,$(REVISION)),$(TOP_NETLIST) $(B1_SOURCES)) \
     $(if $(filter d1,$(REVISION)),$(TOP_NETLIST) $(D1_SOURCES))
 
-signoff-part-full: layout-part
+signoff-part-full: layout-part $(BENCH_SOURCES)
 	$(SIGNOFF) signoff/$(PART_LEVEL).toml --out $(SIGNOFF_DIR)/$(PART_LEVEL)
 
 # C0's frozen check compares its pins with the routed B1 top, which a C0
 # make cannot build.
-signoff-top-full: layout-top $(if $(filter c0,$(REVISION)),$(BUILD)/pmu_top_b1/final.def) \
+signoff-top-full: layout-top $(BENCH_SOURCES) $(if $(filter c0,$(REVISION)),$(BUILD)/pmu_top_b1/final.def) \
     $(if $(filter d0,$(REVISION)),$(BUILD)/pmu_top_c0/final.def) \
     $(if $(filter d1,$(REVISION)),$(BUILD)/pmu_top_d0/final.def)
 	$(SIGNOFF) signoff/$(TOP_LEVEL).toml --out $(SIGNOFF_DIR)/$(TOP_LEVEL)
@@ -422,7 +449,7 @@ c0_run = $(MAKE) --no-print-directory REVISION=c0 $(1)
 d0_run = $(MAKE) --no-print-directory REVISION=d0 $(1)
 d1_run = $(MAKE) --no-print-directory REVISION=d1 $(1)
 signoff:
-	$(MAKE) --no-print-directory layout-part b1-sources
+	$(MAKE) --no-print-directory layout-part bench-sources
 	$(MAKE) --no-print-directory -k -j 3 signoff-part-full layout-top b0-layout-part
 	$(MAKE) --no-print-directory -k -j 3 signoff-top-full b0-part-signoff-top-layout c0-layout-part
 	$(MAKE) --no-print-directory -k -j 5 b0-signoff-top-full own-checks b1-layout-top c0-layout-top \

@@ -35,9 +35,11 @@
       "rtl/pmu_access.sv",
       "rtl/pmu_top.sv",
       "tb/pmu_model.sv",
-      "tb/pmu_tb.sv"
+      "build/repair/a0/pmu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tests/repair"
+    ],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_part0",
@@ -46,8 +48,8 @@
       "+test=race +seed=2",
       "+test=holder +seed=3",
       "+test=enable +seed=4",
-      "+test=overflow,irq_enable,flag_bound +seed=5",
-      "+test=ecc +seed=6",
+      "+test=overflow,irq_enable,flag_bound,wrap_write +seed=5",
+      "+test=ecc,ecc_forward +seed=6",
       "+test=regs +seed=7",
       "+test=core_reset +seed=8",
       "+test=reg_reset +seed=9",

@@ -47,9 +47,11 @@
     "top": "pmu_tb",
     "files": [
       "tb/pmu_model.sv",
-      "tb/pmu_tb.sv"
+      "build/repair/a0/pmu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tests/repair"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -57,8 +59,8 @@
       "+test=race +seed=2",
       "+test=holder +seed=3",
       "+test=enable +seed=4",
-      "+test=overflow,irq_enable,flag_bound +seed=5",
-      "+test=ecc +seed=6",
+      "+test=overflow,irq_enable,flag_bound,wrap_write +seed=5",
+      "+test=ecc,ecc_forward +seed=6",
       "+test=regs +seed=7",
       "+test=core_reset +seed=8",
       "+test=reg_reset +seed=9",

@@ -47,9 +47,11 @@
     "top": "pmu_tb",
     "files": [
       "build/b1/tb/pmu_model.sv",
-      "build/b1/tb/pmu_tb.sv"
+      "build/repair/b1/pmu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tests/repair"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -57,8 +59,8 @@
       "+test=race +seed=2",
       "+test=holder,freeze_holder +seed=3",
       "+test=enable,freeze +seed=4",
-      "+test=overflow,irq_enable,flag_bound +seed=5",
-      "+test=ecc,freeze_idle +seed=6",
+      "+test=overflow,irq_enable,flag_bound,wrap_write +seed=5",
+      "+test=ecc,freeze_idle,ecc_forward +seed=6",
       "+test=regs,freeze_regs +seed=7",
       "+test=core_reset,freeze_reset +seed=8",
       "+test=reg_reset,freeze_writes +seed=9",

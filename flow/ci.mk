@@ -16,23 +16,23 @@ SIGNOFF_JOBS := 12
 SIGNOFF_FLAGS ?=
 SIGNOFF := signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-part:
+signoff-part: $(BENCH_SOURCES)
 	$(SIGNOFF) signoff/pmu_part.toml --only lock,design,bench --out $(CI_DIR)/signoff_part
 
 # B1's design is the patched RTL and bench, so its coverage and mutants are
 # the patched pmu_access's.
-signoff-b1-bench: $(B1_SOURCES)
+signoff-b1-bench: $(BENCH_SOURCES)
 	$(SIGNOFF) signoff/pmu_top_b1.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_top_b1
 
 # D1's design is the D1 patches on top of B1's. Its mutant draw, which took
 # 19 of the leg's 28 minutes beside the other lanes, is left to the whole
 # sign-off run of pmu_top_d1 in make signoff.
-signoff-d1-bench: $(D1_SOURCES)
+signoff-d1-bench: $(BENCH_SOURCES)
 	$(SIGNOFF) signoff/pmu_top_d1.toml --only lock,design,bench,coverage --out $(CI_DIR)/signoff_top_d1
 
 # The top's design holds every module of both levels, so its coverage and
 # mutants stand for the partition's too.
-signoff-top:
+signoff-top: $(BENCH_SOURCES)
 	$(SIGNOFF) signoff/pmu_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_top
 
 # The B1 bench with the core clock at C0's 0.909 ns and reg_clk at 4.0 ns
@@ -55,12 +55,12 @@ early-top: views-part $(TOP_PLACE)
 # partition, the C0 and D0 legs from the A0 floorplans, and D0 from C0's
 # netlists, so all of them share the layout lane, in that order.
 #
-# The B1 sources are patched by legs of two lanes, so they are made once
-# ahead of the lanes, as a leg of their own. Should that fail, the legs that
-# read them fail without running.
-CI_FIRST := b1-sources
+# The patched sources and benches are read by legs of several lanes, so they
+# are made once ahead of the lanes, as a leg of their own. Should that fail,
+# the legs that read them fail without running.
+CI_FIRST := bench-sources
 CI_NEEDS_FIRST := signoff-b1-bench bench-periods-b1 test-bench-faults early-part-c0 early-top-c0 \
-    early-part-d0 early-top-d0 signoff-d1-bench
+    early-part-d0 early-top-d0 signoff-d1-bench signoff-top signoff-part test-repairs
 
 # Each lane has a fixed share of the 15 cores, so that runs repeat. The
 # sign-off runs of a lane take its share as SIGNOFF_JOBS, and the layout
@@ -68,11 +68,11 @@ CI_NEEDS_FIRST := signoff-b1-bench bench-periods-b1 test-bench-faults early-part
 # only 6.5 to 7 of them busy on average and ended on a few long jobs, so the
 # two such runs go side by side.
 CI_LANES := top b1 d1 layout
-CI_LANE.top := test-check-floorplan test-compare-pins signoff-top signoff-part
+CI_LANE.top := test-check-floorplan test-compare-pins test-reset-reach signoff-top signoff-part
 CI_JOBS.top := 4
 CI_LANE.b1 := test-bench-faults bench-periods-b1 signoff-b1-bench
 CI_JOBS.b1 := 6
-CI_LANE.d1 := signoff-d1-bench
+CI_LANE.d1 := signoff-d1-bench test-repairs
 CI_JOBS.d1 := 2
 CI_LANE.layout := ci-part equiv-part early-part early-top check-floorplan slvt-share b0-outline \
     early-part-c0 early-top-c0 early-part-d0 early-top-d0
