@@ -104,12 +104,16 @@ test-xprop: xprop-top-rtl
 BENCH_PERIODS ?= 0.909 0.833
 BENCH_JOBS ?= 4
 BENCH_DESIGN := designs/pmu_top$(if $(filter b1,$(REVISION)),_b1)$(if $(filter d1,$(REVISION)),_d1,$(C0_SUFFIX)).json
-BENCH_FILES := $(if $(filter d1,$(REVISION)),$(D1_BENCH),$(if $(filter b1 c0 d0,$(REVISION)),$(B1_BENCH),tb/pmu_model.sv tb/pmu_tb.sv))
+# The sign-off bench of each level is its lineage's copy with the repair tests.
+BENCH_LINEAGE := $(if $(filter d1,$(REVISION)),d1,$(if $(filter b1 c0 d0,$(REVISION)),b1,a0))
+BENCH_MODEL := $(if $(filter d1,$(REVISION)),$(D1_SOURCE_DIR)/tb/pmu_model.sv,$(if $(filter b1 c0 d0,$(REVISION)),$(B1_SOURCE_DIR)/tb/pmu_model.sv,tb/pmu_model.sv))
+BENCH_FILES := $(BENCH_MODEL) $(REPAIR_DIR)/$(BENCH_LINEAGE)/pmu_tb.sv
 BENCH_PERIOD_DIR := $(SIM_DIR)/bench_periods
 
 bench-periods: THREADS := 1
-bench-periods: $(SIM_CELLS) $(SIM_RTL) $(SIM_SRAM) $(BENCH_FILES) $(BENCH_DESIGN) scripts/bench_periods.py
-	$(call sim_files,$(BENCH_PERIOD_DIR)/files.f,$(SIM_RTL) $(SIM_SRAM) $(BENCH_FILES))
+bench-periods: $(SIM_CELLS) $(SIM_RTL) $(SIM_SRAM) $(BENCH_FILES) tests/repair/repair_tests.svh $(BENCH_DESIGN) \
+    scripts/bench_periods.py
+	$(call sim_files,$(BENCH_PERIOD_DIR)/files.f,$(SIM_RTL) $(SIM_SRAM) $(BENCH_FILES) +incdir+tests/repair)
 	python3 scripts/bench_periods.py --design $(BENCH_DESIGN) --periods $(BENCH_PERIODS) \
 	    --jobs $(BENCH_JOBS) --out $(BENCH_PERIOD_DIR) \
 	    --simulate "$(call simulate,$(BENCH_PERIOD_DIR)/files.f,pmu_tb)"
