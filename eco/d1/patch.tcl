@@ -22,6 +22,7 @@ set_layers
 set block [ord::get_db_block]
 set snapshot [eco_snapshot $block]
 set spare_table [read_spare_table $start_dir/spares.tsv]
+set upper_nets [upper_layer_nets $start_dir/final.def]
 set patch_cells {}
 set tap_lines {}
 set taps [dict create]

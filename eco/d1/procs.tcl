@@ -145,10 +145,39 @@ proc estimate_changed {snapshot} {
 }
 
 # TAPS
+# The nets whose routes in the start DEF reach V6 or above. A tapped net is
+# routed again on M2 to M6 alone, and V6 and the layers above stay as they
+# were, so no tap may land on such a net.
+proc upper_layer_nets {def_file} {
+    set nets [dict create]
+    set channel [open $def_file]
+    set inside 0
+    set name ""
+    while {[gets $channel line] >= 0} {
+        if {!$inside} {
+            if {[string match "NETS *" $line]} { set inside 1 }
+            continue
+        }
+        if {[string match "END NETS*" $line]} break
+        if {[regexp {^\s*- (\S+)} $line -> net]} { set name [string map {\\ {}} $net] }
+        if {[regexp {\m(M7|M8|M9|Pad|VIA67|VIA78|VIA89|VIA9Pad)\M} $line]} { dict set nets $name 1 }
+    }
+    close $channel
+    return $nets
+}
+
 # Each new input joins one net of the source's buffer tree. Every candidate
 # is tried with the patch's pins on it, and the one that costs its other
 # loads least (then the nearest) is kept. Returns the net taken.
 proc choose_tap {signal candidates pins} {
+    set kept [lmap net $candidates {
+        expr {[dict exists $::upper_nets [string map {\\ {}} [$net getName]]] ? [continue] : $net}
+    }]
+    if {![llength $kept]} { error "every candidate net of $signal has wires on V6 or above" }
+    if {[llength $kept] < [llength $candidates]} {
+        puts "eco: tap $signal leaves out [expr {[llength $candidates] - [llength $kept]}] nets routed on V6 or above"
+    }
+    set candidates $kept
     set best ""
     set lines {}
     foreach net $candidates {
