@@ -12,10 +12,10 @@ edits=1
 case $name in
   mutant9)
     module=pmu_regport
-    edit="60s/(request & request_pin)/(1'b1 \& request_pin)/" ;;
+    edit="66s/(request & request_pin)/(1'b1 \& request_pin)/" ;;
   request_low)
     module=pmu_regport
-    edit="60s/(request & request_pin)/(1'b0 \& request_pin)/" ;;
+    edit="66s/(request & request_pin)/(1'b0 \& request_pin)/" ;;
   mutant16)
     module=pmu_part
     edit="188s/sum_valid <= 1'b0;/sum_valid <= 1'b1;/" ;;
