@@ -532,8 +532,8 @@ plan was corrected.
        in place of ``ENABLE`` on its term of the read data input, and three
        gates a ``CAUSE`` bit. 40 gates and 8 flops.
      - sign-off ``equiv`` (against the D1 RTL synthesized with C0's
-       settings) and ``rtl`` of ``pmu_top_d1``; the patch cell list in
-       ``runs/d1-eco.rst``
+       settings) and ``rtl`` of ``pmu_top_d1``; the patch cell list
+       (``pmu_top.used_spares.tsv`` of the D1 hand-off)
    * - D1-3
      - AO22 exists only in the 16 flop groups, and a direct mapping takes
        two a bit; taking cells from all ten ``clk`` flop groups leaves the

@@ -705,61 +705,61 @@ and period checks.
      - constraint, B0
    * - ``pmu_part``
      - SS
-     - 0.61, -1.20
-     - 3.78, -9.54
-     - 1.15, -6.06
-     - 0.60, -0.89
-     - 3.74, -9.01
-     - 0.70, -11.95
+     - 0.52, +0.69
+     - 3.35, -8.62
+     - 0.99, -7.65
+     - 0.56, -1.14
+     - 4.54, -8.78
+     - 0.93, -4.61
    * - ``pmu_part``
      - TT
-     - 0.47, -0.70
-     - 2.26, -6.35
-     - 0.68, -1.96
-     - 0.43, +0.77
-     - 2.08, -5.37
-     - 0.25, -3.17
+     - 0.45, +0.77
+     - 1.94, -5.32
+     - 0.55, -3.30
+     - 0.43, +0.57
+     - 2.88, -5.50
+     - 0.46, -2.91
    * - ``pmu_part``
      - FF
-     - 0.37, +0.53
-     - 1.37, -3.19
-     - 0.41, -1.41
-     - 0.43, +0.80
-     - 1.08, -3.69
-     - 0.21, -2.14
+     - 0.46, +0.80
+     - 1.01, -3.48
+     - 0.29, -1.86
+     - 0.39, +0.62
+     - 1.80, -3.53
+     - 0.23, -3.88
    * - ``pmu_top``
      - SS
-     - 4.25, +7.17
-     - 1.20, -31.54
-     - 11.09, -37.00
-     - 4.67, +14.74
-     - 1.47, -32.08
-     - 9.20, -42.28
+     - 5.42, +13.98
+     - 1.66, -30.57
+     - 10.85, -42.04
+     - 5.10, +11.59
+     - 1.17, -15.85
+     - 12.09, -24.94
    * - ``pmu_top``
      - TT
-     - 4.08, +7.13
-     - 1.52, -17.92
-     - 9.43, -26.40
-     - 4.70, +14.88
-     - 1.22, -18.26
-     - 8.67, -31.35
+     - 5.26, +12.76
+     - 0.97, -16.55
+     - 10.07, -30.21
+     - 4.88, +11.77
+     - 1.68, +12.61
+     - 9.82, +18.99
    * - ``pmu_top``
      - FF
-     - 3.89, +6.92
-     - 1.87, -10.77
-     - 8.38, -19.48
-     - 4.35, +13.97
-     - 1.42, +12.72
-     - 7.89, -23.66
+     - 5.07, +11.46
+     - 1.23, +10.44
+     - 9.11, -22.96
+     - 4.57, +11.04
+     - 2.05, +11.40
+     - 8.28, +15.09
 
 At the partition the hand-off clock-to-output delays are shorter by about
-4 ps at SS, in line with the lower capacitance, and the largest constraint
+3 to 5 ps at SS, in line with the lower capacitance, and the largest constraint
 difference is the minimum period of ``clk``. At the top the partition's
 difference adds to that of the top's own wires, whose via resistance the
-router's extraction leaves out. The long routes of the scan ports change
-most, in the ``scan_in`` setup and ``scan_out`` delay arcs, and the falling
-edge of the ``clk`` insertion delay is up to 14.7 ps later in the B0 hand-off
-view.
+router's extraction leaves out. The largest differences there are in the
+setup and hold constraints of the ports (up to 42.0 ps at SS in A0) and in
+the late ``max_clock_tree_path`` of ``clk``, up to 14.0 ps later in the
+hand-off views.
 
 Constraints
 ~~~~~~~~~~~
@@ -1029,14 +1029,14 @@ nothing changes at the pins.
      - nothing
    * - masks
      - M1 to M6 and V1 to V5 change; V6, M7 and everything above are D0's
-       (mask list in ``runs/d1-eco.rst``)
+       (mask list in ``runs/repairs.rst``)
      - new M1 to M6 and V1 to V5 masks
    * - partitions
      - the eight D0 partitions, unchanged
      - nothing
    * - netlist
      - D0's cells, with 48 spares connected (8 SDFHx1 for ``CAUSE``, 40
-       gates) and 92 nets changed
+       gates) and 93 nets changed
      - read the D1 netlist
    * - scan chains
      - D0's, spare flops in place; the ``CAUSE`` flops shift in chain 34
@@ -1050,8 +1050,8 @@ files of D0. The partition's files are copies of D0's hand-off. At the top
 it adds ``pmu_top.used_spares.tsv``, the cells that D1 took with their
 function, and ``pmu_top.spares.tsv`` is the list after D1. A later
 metal-only change starts from ``build/pmu_top_d1/final.odb`` and that list.
-D1 leaves four of the ten ``clk`` flop groups incomplete, so the control
-registers lie up to 14.1 um from a complete flop group, against 7.5 um in D0
+D1 leaves four of the eleven ``clk`` flop groups incomplete, so the control
+registers lie up to 10.1 um from a complete flop group, against 7.5 um in D0
 (the plan's "Revision D1").
 
 Which revision is built and signed off stands in the README.

@@ -1014,8 +1014,9 @@ sign-off of both levels run as in C0.
 D0 figures
 ~~~~~~~~~~
 
-From the final layouts of runs d0-part-3 and d0-top-3 (``spares.tsv`` of
-each level and ``make REVISION=d0 check-spares``):
+From the final layouts of the runs after the repairs of the RTL
+(``runs/repairs.rst``; ``spares.tsv`` of each level and ``make REVISION=d0
+check-spares``):
 
 .. list-table::
    :header-rows: 1
@@ -1029,24 +1030,27 @@ each level and ``make REVISION=d0 check-spares``):
      - placed worst slack (C0, D0)
    * - partition
      - 20
-     - 22 (5 on ``clk``, 17 on the gated clock)
+     - 22 (4 on ``clk``, 18 on the gated clock)
      - 414, 44 of them flops
      - 48.32 um2, 0.62% of the core
      - 47.7%
-     - +64.9 ps, +67.1 ps
+     - +70.1 ps, +46.8 ps
    * - top
      - 69
-     - 16 (10 on ``clk``, 6 on ``reg_clk``)
-     - 1,009, 32 of them flops
-     - 99.45 um2, 0.12% of the core
+     - 18 (11 on ``clk``, 7 on ``reg_clk``)
+     - 1,023, 36 of them flops
+     - 101.70 um2, 0.12% of the core
      - 
-     - +85.6 ps, +91.3 ps
+     - +82.8 ps, +50.5 ps
 
 The worst distances in the final layouts are 19.65 um (partition) and
-18.03 um (top) to a gate group, and 7.54 um (partition) and 7.52 um (top)
-to a flop group of the right clock. The final SS setup slack of each
-control region, flat over the whole block, is in the run record
-``runs/d0-top.rst``.
+17.76 um (top) to a gate group, and 8.12 um (partition) and 7.64 um (top)
+to a flop group of the right clock. D0's placed worst slack is 23.3 ps
+(partition) and 32.3 ps (top) below C0's, against the 5 ps that the spares
+may cost, but the two placements differ beyond the spares: at the insertion
+itself the partition keeps +53.2 ps. Flat over the whole block at SS, every
+control region meets the cost of one insertion (46.8 ps), the top's request
+region by the least, +76.7 ps (``make REVISION=d0 flat-timing``).
 
 Revision D1
 -----------
@@ -1065,10 +1069,11 @@ four cones of the D0 netlist, and the patch is written at named pins of
 each rather than by remapping the cones:
 
 - Top hit. The address compare in ``top_pending``'s D cone takes address
-  bit 2 from the inverter of its register, as the "address bit 2 = 1
-  misses" input of an OR4. That input gets ``a2 & (a1 | a0)`` instead, so
-  0xF4 hits and 0xF5 to 0xF7 still miss. One NAND2 (of the two QNs) and
-  one AND2, off ``start``.
+  bit 2 inverted, straight from its register's QN, as the "address bit 2 =
+  0" input of an AND5. That input gets ``~(a2 & (a1 | a0))`` instead, so
+  0xF4 hits and 0xF5 to 0xF7 still miss. Two NAND2, one of the two QNs of
+  bits 1 and 0 and one of ``a2`` (from the inverter on its QN) and that,
+  off ``start``.
 - ``ENABLE``'s load enable. The AND3 of index bits 1:0 = 00 and the pending
   write that every ``ENABLE`` bit's AO32 loads from gets ``~index[2]``
   ANDed on its index-0 input. One AND2.
@@ -1095,33 +1100,34 @@ Spares
 The patch takes 48 spares: 8 SDFHx1 and 40 gates. ``CAUSE`` takes both
 flops of four ``clk`` flop groups. Of the 210 ways to choose four of the
 ten, the stage takes the one that leaves the configuration, request and
-interrupt registers nearest a complete group (``spare_f00``, ``f02``,
-``f04``, ``f06``), then the one nearest the read data registers. Each bit
+interrupt registers nearest a complete group (``spare_f01``, ``f04``,
+``f08``, ``f09``), then the one nearest the read data registers. Each bit
 goes to the flop that keeps the distances to its read data register and
 its partition's interrupt least.
 
 The read selects hang on ``ENABLE``'s wires, which RVT INVx1s drive and
 which also feed the input stage, so they are placed first, pair by pair,
-nearest first: four AO33 of gate groups and two AO22 of the ``CAUSE`` flop
-groups lie 1.5 to 22 um from ``ENABLE``, two AO33 32 and 39 um. Each bit's
+nearest first: five AO33 of gate groups and three AO22 of the ``CAUSE`` flop
+groups, whose farthest loads lie 4.2 to 33.0 um away. Each bit's
 NAND2 and AO32 come from the nearest gate group that still holds both.
 Its inverter is the INV of the flop's own group where that is free, so
 that the chain's QN wire stays short, and the gate group's INV otherwise.
 
 Some spares' pins could not all be reached on M2 past the held wires: the
-router ended with 9 to 14 violations at them in every pin order. The patch
+router ended with 3 to 14 violations at them in every pin order. The patch
 leaves out the gate groups ``spare_g40`` and ``spare_g41`` on the row at
-y = 101.5 um for the bit cells, and the AO22s of ``spare_f02`` and
+y = 101.5 um for every cell, and the AO22s of ``spare_f02`` and
 ``spare_f04`` and the INV of ``spare_f04``.
 
 The full list, with each cell's position, function and the distance to its
-farthest load, is in ``runs/d1-eco.rst``. The farthest loads lie 55 um from
-``CAUSE[5]``'s and ``CAUSE[7]``'s flops and next-state gates, which stand in
-flop and gate groups at opposite ends of the access block. In the ECO
+farthest load, is ``pmu_top.used_spares.tsv`` of the hand-off, and the run
+record ``runs/repairs.rst`` has it too. The farthest loads lie up to 81.6 um
+from a cell (``CAUSE[7]``'s inverter in ``spare_g42``), where a bit's flop
+and gate groups stand at opposite ends of the access block. In the ECO
 report (each patch cell's worst inputs on the top's own extraction), the
-least setup slack at a patch cell is +168.7 ps at SS (the core reset into
-``CAUSE[7]`` through its 54 um wire) and the least hold slack +19.5 ps at
-FF (``CAUSE[7]``'s flop).
+least setup slack at a patch cell is +43.9 ps at SS (index bit 2 and
+``ENABLE``'s load enable, on the request register's paths) and the least
+hold slack +17.6 ps at FF (``CAUSE[0]``'s flop).
 
 Taps
 ~~~~
@@ -1135,17 +1141,15 @@ The timing uses D0's own extraction for every net but the candidate, which
 the layout tool estimates afresh from the placement once its pins change.
 The candidate with the least loss at its other loads is taken, then the
 nearest. The loss that this computes is the shift that the report compares
-with the routed result. The interrupt, reset and index-0 taps land on nets
-that serve the access block alone. No net of the write data trees does:
-each copy that the top registers load also feeds a request-bus buffer or
-partition pins, so each write data tap shares its net's fan-out with the
-bus (computed 1.9 to 6.8 ps). A BUFx4 of the same gate group would put the
-same pin and wire on that net.
+with the routed result. Nets that D0 routes on V6 or above are left out,
+since a changed net is routed again on M2 to M6 alone. The write data taps
+cost the other loads of their nets 3.0 to 12.9 ps (computed), and the fixed
+taps on ``ENABLE``'s wires up to 104.8 ps.
 
 Routing
 ~~~~~~~
 
-Only the 92 changed nets are routed: 40 new nets and 52 whose pins the patch
+Only the 93 changed nets are routed: 40 new nets and 53 whose pins the patch
 changes (the taps, the moved read pins, the spare flops' QNs and the tie
 nets that lose loads). In a scratch session read from the patched DEF,
 every other signal net becomes a special net whose wires are special shapes,
@@ -1163,16 +1167,16 @@ Timing and hold repair
 
 Metal alone could repair with other spares (BUFx4, inverter pairs), other
 routes or layers. None was needed: sign-off timing of D1 gives setup
-+62.7 ps at SS and hold +9.9 ps at FF, against D0's +62.7 and +10.6 ps.
++51.3 ps at SS and hold +11.1 ps at FF, as D0's.
 
 What D1 leaves
 ~~~~~~~~~~~~~~
 
-961 spares stay unused, in 60 complete gate groups and 12 complete flop
-groups (6 on ``clk``, 6 on ``reg_clk``). Each control region keeps six
-complete ``clk`` flop groups, but its registers now lie up to 10.7 um
-(configuration), 12.7 um (request) and 14.1 um (interrupt) from one, where
-D0's rule was 10 um, and some top cells are 41.1 um from a complete gate
+975 spares stay unused, in 60 complete gate groups and 14 complete flop
+groups (7 on ``clk``, 7 on ``reg_clk``). Each control region keeps seven
+complete ``clk`` flop groups, and its registers lie up to 9.2 um
+(configuration), 10.1 um (request) and 7.4 um (interrupt) from one, where
+D0's rule was 10 um, and some top cells are 40.4 um from a complete gate
 group, where D0's rule was 20 um. A next change in the access block pays
 accordingly: about 69.7 ps for a NAND2x1 insertion at 20 um, against
 46.8 ps at 10 um. The D1 spare list (``pmu_top.spares.tsv`` of the
