@@ -382,3 +382,39 @@ power figure are estimates.
      - 0
      - 0 beyond stock markers
      - 218 min from an empty build folder; A0 to D0 layouts equal release 1.3's
+   * - `repair-0 <repairs.rst>`_
+     - pmu_part, the mended fold bank
+     - global route
+     - not reached
+     -
+     -
+     - 4 gcell edges after four padding rounds
+     - not run
+     - stopped before detailed routing; A0's placement now aims at 90% of the routing capacity
+   * - `repair-1 <repairs.rst>`_
+     - all levels on the mended RTL
+     - routed partitions and A0, C0, D0 tops
+     - partition A0 +56.8, B0 +78.3, C0 +27.9, D0 +22.4 (flow)
+     - 0
+     -
+     - 0 after spreading
+     -
+     - B0 top stopped at its port-buffer check after the tree; D1 stopped at a query
+   * - `repair-2 <repairs.rst>`_
+     - the six tops again after the register side lost its reset
+     - routed, B1 and D1 ECOs
+     - A0 +24.9, B0 +31.4, B1 +31.4, C0 +54.9, D0 +37.5, D1 +37.5 (flow)
+     - 0
+     - A0 +12.1, B0 +10.0, B1 +10.0, C0 +11.3, D0 +10.8, D1 +11.5 (flow)
+     - 0
+     - 0 beyond stock markers
+     - D1: 48 spares, 93 nets, M1 to M6 and V1 to V5 change
+   * - `repairs sign-off <repairs.rst>`_
+     - all ten levels, working build of 3eb9eae, with --record
+     - SIGNOFF PASS at every level
+     - A0 +32.0, B0 +27.6, B1 +26.5, C0 +65.8, D0 +51.3, D1 +51.3 (tops)
+     - 0
+     - A0 +11.9, B0 +10.3, B1 +9.9, C0 +8.4, D0 +11.1, D1 +11.1 (tops)
+     - 0
+     - 0 beyond stock markers
+     - every own check and hand-off; no release cut
