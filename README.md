@@ -33,65 +33,69 @@ something is in [runs/](runs/index.rst). Which tool runs each step is in
 
 ## Status
 
-All ten levels are signed off. The release 1.4 run of commit 248a459
-rebuilt them from a clean checkout in 218 minutes and gave `SIGNOFF PASS`
-with `--release` at every one, and every own check passed on the same
-layouts, D1's spare check and ECO report included; the run ended with exit
-status 0 ([runs/release-1.4.rst](runs/release-1.4.rst)). A0 to D0 rebuilt
-to the final layouts of release 1.3 (commit 29ec5c3) byte for byte. D1 is a
+All ten levels are signed off on the repaired RTL. Three faults in sources
+that every revision shares were mended: a counter write after a wrap lost
+the overflow flag, one ECC error was reported twice on an idle thread, and a
+register reset falling just before E0 could split an access. Every level was
+laid out again from the mended sources, A0 to D0 as new runs of both levels
+and B1 and D1 again as ECOs of the new B0 and D0 tops
+([runs/repairs.rst](runs/repairs.rst)). The sign-off runs with `--record` on
+the working build of commit 3eb9eae gave `SIGNOFF PASS` at all ten levels,
+and every own check passed on the same layouts, D1's spare check and ECO
+report included. No release has been cut from these layouts; release 1.4
+(commit 248a459) holds the layouts from before the repairs. D1 is a
 metal-only change of the routed D0 top: no cell added, moved, removed or
-resized, 92 nets rerouted, M1 to M6 and V1 to V5 changed. Two of its own
+resized, 93 nets rerouted, M1 to M6 and V1 to V5 changed. Two of its own
 targets, the shift of the endpoints behind and away from the changed nets,
-are missed and listed under the known limitations. Open items are listed
-with their figure and cause in [signoff/pending](signoff/pending), which is
-empty. The RTL has not changed since commit 6aa7cf7. B1's and D1's changes
-to `pmu_access` are patches in [eco/b1](eco/b1) and [eco/d1](eco/d1) that
-make applies to copies, so `rtl/` and `tb/` stay as released, and D0 lays
-out C0's netlists again.
+are missed and listed under the known limitations, as is D0's own target for
+the spares' cost at placement against C0. Open items are listed with their
+figure and cause in [signoff/pending](signoff/pending), which is empty. The
+RTL was last changed in commit 94783a3. B1's and D1's changes to
+`pmu_access` are patches in [eco/b1](eco/b1) and [eco/d1](eco/d1) that make
+applies to copies, so `rtl/` and `tb/` stay as delivered, and D0 lays out
+C0's netlists again. The tests of the repairs are in
+[tests/repair](tests/repair): two bench tests that a patch of their own adds
+to each lineage's sign-off bench, and unit tests of the access unit and the
+register side (`make test-repairs`). No ECO script or patch became unneeded:
+B1 and D1 are made by the same stages on the new tops.
 
 ## Targets and results
 
-The A0 to C0 figures come from the release 1.2 run of commit 50a8f6a
-([runs/release-1.2.rst](runs/release-1.2.rst)), which the release 1.3 and
-1.4 runs repeated byte for byte, unless a cell names another run.
-Their bench, coverage and mutant figures come from the bench runs of commit
-25266bd for A0 to B1 ([runs/release-1.1.rst](runs/release-1.1.rst)) and
-from the release 1.2 sign-off runs at 0.909 ns for C0. The D0 figures come
-from the release 1.3 run of commit 29ec5c3
-([runs/release-1.3.rst](runs/release-1.3.rst)), repeated byte for byte by
-release 1.4, whose D0 layouts equal
-those of the D0 run records ([runs/d0-part.rst](runs/d0-part.rst),
-[runs/d0-top.rst](runs/d0-top.rst)). The D1 figures come from the release 1.4 run of
-commit 248a459 ([runs/release-1.4.rst](runs/release-1.4.rst)), whose D1
-layout equals that of run d1-eco-1 ([runs/d1-eco.rst](runs/d1-eco.rst)).
+The figures come from the sign-off runs with `--record` of commit 3eb9eae on
+the working build (the partitions' and the A0, B0 and D0 tops' runs started
+at 50fe8a3, which differs only in D1's ECO stage), whose layouts are those
+of [runs/repairs.rst](runs/repairs.rst), and from the own checks, flow
+reports and bench runs on the same layouts, unless a cell names another run.
+The figures of the layouts before the repairs are in the release 1.4 record
+([runs/release-1.4.rst](runs/release-1.4.rst)).
 
 | target | specification | A0 | B0 | B1 | C0 | D0 | D1 |
 |---|---|---|---|---|---|---|---|
 | outline | B0: A0 width, at most 0.94 of the A0 height; C0: as B1; D0 top: as C0 | die 445.284 x 197.640 um; partition 100.872 x 83.700 um | die 445.284 x 185.760 um (94.0%); partition 102.060 x 77.760 um | as B0 (sign-off `frozen` check) | as B1 (sign-off `frozen` check); partition 102.060 x 77.760 um as B0 | as C0 (sign-off `frozen` check against the routed C0 top); partition 103.140 x 77.760 um, 1.08 um wider than C0 for its spares | as D0 (sign-off `frozen`: base layers, clock tree, pins, pin order and outline of the routed D0 top); D0 partitions |
-| partition utilization, before the clock tree | A0 45%, B0, C0 and D0 at most 48% | 44.8% (47.5% after the tree) | 47.7% (50.5% after the tree) | B0's partition | 47.6% (50.5% after the tree) | 47.7% with the spares (50.8% after the tree); 48.2% in C0's outline, so the partition widened | D0's partition |
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns (C0, D0 and D1: 0.909 ns), 30 ps uncertainty, 5% OCV | partition +82.3 ps, top +37.6 ps, flat +26.7 ps | partition +91.3 ps, top +2.2 ps, flat +6.0 ps | top +2.3 ps, flat +5.9 ps | partition +30.9 ps, top +56.6 ps, flat +42.0 ps | partition +10.6 ps, top +62.7 ps, flat +34.3 ps | top +62.7 ps, flat +34.3 ps |
-| hold at FF | 8 ps uncertainty | partition +11.4 ps, top +4.2 ps, flat +1.0 ps at the occupancy inputs | partition +8.4 ps, top +8.6 ps, flat +8.35 ps at the occupancy inputs | top +8.8 ps, flat +8.4 ps | partition +7.1 ps, top +11.7 ps, flat +13.2 ps | partition +12.1 ps, top +10.6 ps, flat +13.1 ps | top +9.9 ps, flat +13.2 ps |
+| partition utilization, before the clock tree | A0 45%, B0, C0 and D0 at most 48% | 44.7% (47.4% after the tree) | 47.7% (50.6% after the tree) | B0's partition | 47.6% (50.2% after the tree) | 47.7% with the spares (50.5% after the tree); 48.2% in C0's outline, so the partition widened | D0's partition |
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns (C0, D0 and D1: 0.909 ns), 30 ps uncertainty, 5% OCV | partition +69.3 ps, top +32.0 ps, flat +24.9 ps | partition +83.0 ps, top +27.6 ps, flat +21.4 ps | top +26.5 ps, flat +21.3 ps | partition +35.0 ps, top +65.8 ps, flat +35.8 ps | partition +26.4 ps, top +51.3 ps, flat +33.5 ps | top +51.3 ps, flat +33.5 ps |
+| hold at FF | 8 ps uncertainty | partition +13.4 ps, top +11.9 ps, flat +8.2 ps | partition +12.1 ps, top +10.3 ps, flat +12.0 ps | top +9.9 ps, flat +12.0 ps | partition +4.4 ps, top +8.4 ps, flat +10.8 ps | partition +8.9 ps, top +11.1 ps, flat +11.4 ps | top +11.1 ps, flat +11.1 ps |
 | register clock | 250 MHz, asynchronous | timed in func mode, crossings listed | same | same | same | same | same |
-| scan shift | 100 MHz, full scan | 36 chains each return their pattern; flat shift slack +645 ps setup, +1.0 ps hold | same 36 chains; +656.6 ps setup, +8.4 ps hold | 36 chains, chain 34 with 435 flops; +650.0 ps setup, +8.4 ps hold | 36 chains, stitched afresh (top 423, 423, 425, 146 flops); +627.1 ps setup, +13.2 ps hold | 36 chains, stitched afresh with the spare flops (top 423, 423, 445, 158 flops); +643.8 ps setup, +13.1 ps hold | D0's 36 chains, the `CAUSE` flops in chain 34; +637.6 ps setup, +12.1 ps hold |
-| port budgets | slot 450, event 500, occupancy 550 ps in; register port 1.6 ns; irq 500 ps | held from the mean clock arrival; port skew 6.2 ps at the top | port skew 7.6 ps at the top | port skew 6.2 ps at the top | port skew 6.1 ps at the top; partition budgets per port group (fan-out 0.68, control 0.70, request 0.50, outputs 0.58, `init_busy` 0.63 ns) | port skew 5.6 ps at the top; partition budgets as C0 | port skew 7.1 ps at the top; partition as D0 |
+| scan shift | 100 MHz, full scan | 36 chains each return their pattern; flat shift slack +730.0 ps setup, +8.2 ps hold | same 36 chains; +689.0 ps setup, +12.0 ps hold | 36 chains, chain 34 with 436 flops; +688.9 ps setup, +12.0 ps hold | 36 chains, stitched afresh (top 423, 424, 425, 146 flops); +565.7 ps setup, +7.3 ps hold | 36 chains, stitched afresh with the spare flops (top 423, 424, 447, 160 flops); +545.6 ps setup, +11.4 ps hold | D0's 36 chains, the `CAUSE` flops in chain 34; +509.8 ps setup, +11.1 ps hold |
+| port budgets | slot 450, event 500, occupancy 550 ps in; register port 1.6 ns; irq 500 ps | held from the mean clock arrival; port skew 8.4 ps at the top | port skew 6.9 ps at the top | port skew 6.6 ps at the top | port skew 5.9 ps at the top; partition budgets per port group (fan-out 0.68, control 0.70, request 0.50, outputs 0.58, `init_busy` 0.63 ns) | port skew 4.2 ps at the top; partition budgets as C0 | port skew 5.4 ps at the top; partition as D0 |
 | throughput | 24 slots and 16 events a cycle | 24.000 and 16.000 | same netlist | 24.000 and 16.000, nothing frozen | 24.000 and 16.000 at 0.909 ns | 24.000 and 16.000 at 0.909 ns | 24.000 and 16.000 at 0.909 ns |
 | counter read | at most 8 core cycles | 7 or 8 by the bank phase (RTL assertion); `reg_ack` 17 core cycles after E0 (bench) | same netlist | same | 7 or 8 (B1 RTL); `reg_ack` 19 or 20 core cycles after E0 at 0.909 ns, by the clock phase (bench) | as C0; `reg_ack` 19 or 20 core cycles after E0 at 0.909 ns, by the clock phase (bench) | as C0; `reg_ack` 19 or 20 core cycles after E0 at 0.909 ns, by the clock phase (bench); `IRQ_CAUSE` at E0 + 1 |
-| power, for the record | at TT on the workload, SRAM at 0.5 mW each | partition 20.9 mW, top 178.5 mW | partition 20.9 mW, top 178.9 mW | top 179.0 mW | partition 22.5 mW, top 192.8 mW | partition 22.4 mW, top 192.6 mW | top 192.6 mW |
-| static IR drop | 1.5% a level, 3% in all (C0 to D1: 1.0% partition, 2.0% top) | partition 0.67%, top 1.35% | partition 0.67%, top 1.39% | top 1.39% | partition 0.72%, top 1.49% | partition 0.72%, top 1.51% | top 1.51% |
+| power, for the record | at TT on the workload, SRAM at 0.5 mW each | partition 20.9 mW, top 179.0 mW | partition 20.9 mW, top 178.2 mW | top 178.2 mW | partition 22.5 mW, top 193.2 mW | partition 22.4 mW, top 192.4 mW | top 192.4 mW |
+| static IR drop | 1.5% a level, 3% in all (C0 to D1: 1.0% partition, 2.0% top) | partition 0.67%, top 1.36% | partition 0.67%, top 1.39% | top 1.39% | partition 0.72%, top 1.49% | partition 0.72%, top 1.51% | top 1.51% |
 | channels | at most 10 um | 5.83 um | 4.21 um | 4.21 um | 4.21 um | 2.70 um | 2.70 um |
 | pins | B0: west and south as A0, north in A0 order; B1: as B0; C0: as B1; D0: as C0 | - | `make compare-pins`: 10 of 10 rules pass | `make compare-pins-b1`: 9 of 9 rules, every pin as in B0 | `make compare-pins-c0`: 9 of 9 rules, every pin as in B1 | `make compare-pins-d0`: 9 of 9 rules, every pin as in C0 | `make compare-pins-d1`: 9 of 9 rules, every pin as in D0 |
 | routing layers | partition M1 to M6, top M1 to M7, a third of M6 left to the top | as stated | as stated | as stated | as stated | as stated | changed nets on M2 to M6; V6, M7 and above as D0 |
-| SLVT share | at most 25% | 0% | 0% | 0% | partition 3.5%, top 2.6% in the final layouts (1.6% and 6.2% placed) | partition 2.3%, top 3.3% in the final layouts (1.9% and 9.7% placed) | top 3.3% (D0's cells) |
-| size | estimate about 170,000 placed cells and 32 SRAMs | 194,834 placed before the clock tree (8 x 22,685 + 13,354, without taps), 222,765 in the final layouts (8 x 25,315 + 20,245), 176,277 synthesized; 32 SRAMs | 195,130 placed before the clock tree (8 x 22,710 + 13,450, without taps), 223,481 in the final layouts (8 x 25,342 + 20,745); 32 SRAMs | 223,578 in the final layouts (8 x 25,342 + 20,842) | 192,556 placed before the clock tree (8 x 22,545 + 12,196, without taps), 219,785 in the final layouts (8 x 25,042 + 19,449); 32 SRAMs | 197,292 placed before the clock tree (8 x 22,992 + 13,356, without taps), 227,643 in the final layouts (8 x 25,860 + 20,763), spares included; 32 SRAMs | D0's cells, 48 spares connected |
-| ECO | B1: no B0 cell moved or removed, at most twice the plan's 80 cells added | - | - | 97 added (80 and 17 scan hold buffers), 0 moved, 0 removed | functional pass found nothing to repair; the shift-mode pass added 7 cells for the hold of the scan inputs | neither pass found anything to repair | metal-only: 0 cells added, removed, moved or resized; 92 nets rerouted, each with changed pins; M1 to M6 and V1 to V5 change |
-| mutants | caught | 28 of 30, 19 of 20 in control logic; the three survivors proved harmless under stated rules | same bench | 28 of 30, 19 of 20 on the patched RTL | 28 of 30, 19 of 20 on the B1 RTL at 0.909 ns | 28 of 30, 19 of 20 on the B1 RTL at 0.909 ns | 28 of 30, 19 of 20 on the D1 RTL at 0.909 ns; one drawn mutant in the new logic, caught |
-| bench at other core periods | C0: every run at 0.909 and 0.833 ns, `reg_clk` at 4.0 ns | 24 of 24 (`make bench-periods` on e725be7) | same RTL | 24 of 24 (`make REVISION=b1 bench-periods` on e725be7) | the B1 RTL's 24 of 24 (e725be7); the sign-off bench runs at 0.909 ns, 16 of 16 items at the top | C0's RTL; the sign-off bench runs at 0.909 ns, 16 of 16 items at the top | `make REVISION=d1 bench-periods`: 24 of 24; the sign-off bench, 16 of 16 items |
-| spare gate groups | every standard cell within 20 um of a complete gate group | none | none | none | none | partition 20 on a 5 x 4 grid, worst 19.65 um; top 69 on a cover of the rows, worst 18.03 um | 60 of 69 complete; a cell 41.13 um from a complete group (reported) |
-| spare flop groups | every cell of the control regions within 10 um of a flop group on the clock of the registers beside it | none | none | none | none | partition 22 (5 on `clk`, 17 on the gated clock), worst 7.55 um; top 16 (10 on `clk`, 6 on `reg_clk`), worst 7.52 um | 12 of 16 complete (6 on `clk`, 6 on `reg_clk`); control cells up to 14.08 um from one (reported) |
-| spare insertion cost at placement | at most 5 ps of placed worst slack | - | - | - | - | none: placed partition +67.1 ps (C0 +64.9), top +91.3 ps (C0 +85.6) | - |
-| control-region slack | the worst SS setup slack of each region at least one insertion's cost (46.8 ps at 10 um, derived in [doc/spare_cost.txt](doc/spare_cost.txt)) | - | - | - | - | every region meets: top request +104.8 ps the least, partition regions +156.5 ps and more (flat, SS) | not reported |
-| endpoints behind a changed net | within the shift computed before the tap (D1) | - | - | - | - | - | unmet: 36 of 148 (worst 106.2 ps against 6.7 ps computed, at a scan input) |
-| other endpoints | within 1 ps of D0 (D1) | - | - | - | - | - | unmet: 5,496 of 6,635 (worst 8.2 ps; clock arrival +2.4 ps on average) |
+| SLVT share | at most 25% | 0% | 0% | 0% | partition 4.2%, top 4.3% in the final layouts (2.3% and 4.4% placed) | partition 4.8%, top 4.8% in the final layouts (3.3% and 8.3% placed) | top 4.8% (D0's cells) |
+| size | estimate about 170,000 placed cells and 32 SRAMs | 194,269 placed before the clock tree (8 x 22,670 + 12,909, without taps), 224,040 in the final layouts (8 x 25,428 + 20,616), 176,574 synthesized; 32 SRAMs | 195,392 placed before the clock tree (8 x 22,742 + 13,456, without taps), 222,018 in the final layouts (8 x 25,374 + 19,026); 32 SRAMs | 222,115 in the final layouts (8 x 25,374 + 19,123) | 193,145 placed before the clock tree (8 x 22,596 + 12,377, without taps), 218,745 in the final layouts (8 x 24,898 + 19,561); 32 SRAMs | 197,138 placed before the clock tree (8 x 22,959 + 13,466, without taps), 225,335 in the final layouts (8 x 25,553 + 20,911), spares included; 32 SRAMs | D0's cells, 48 spares connected |
+| ECO | B1: no B0 cell moved or removed, at most twice the plan's 80 cells added | - | - | 97 added (80 and 17 scan hold buffers), 0 moved, 0 removed | neither the functional nor the shift-mode pass found anything to repair | neither pass found anything to repair | metal-only: 0 cells added, removed, moved or resized; 93 nets rerouted, each with changed pins; M1 to M6 and V1 to V5 change |
+| mutants | caught | 28 of 30, 18 of 20 in control logic at the top, 28 of 30, 20 of 20 at the partition; the survivors are listed under the known limitations | top 28 of 30, 18 of 20, partition 28 of 30, 20 of 20 | 28 of 30, 18 of 20 on the patched RTL | top 28 of 30, 18 of 20, partition 28 of 30, 20 of 20 on the B1 RTL at 0.909 ns | top 28 of 30, 18 of 20, partition 28 of 30, 20 of 20 on the B1 RTL at 0.909 ns | 28 of 30, 18 of 20 on the D1 RTL at 0.909 ns |
+| bench at other core periods | C0: every run at 0.909 and 0.833 ns, `reg_clk` at 4.0 ns | `make bench-periods`: 24 of 24 | same RTL | `make REVISION=b1 bench-periods`: 24 of 24 | the B1 RTL's 24 of 24; the sign-off bench runs at 0.909 ns, 16 of 16 items at the top | C0's RTL; the sign-off bench runs at 0.909 ns, 16 of 16 items at the top | `make REVISION=d1 bench-periods`: 24 of 24; the sign-off bench, 16 of 16 items |
+| spare gate groups | every standard cell within 20 um of a complete gate group | none | none | none | none | partition 20 on a 5 x 4 grid, worst 19.65 um; top 69 on a cover of the rows, worst 17.76 um | 60 of 69 complete; a cell 40.38 um from a complete group (reported) |
+| spare flop groups | every cell of the control regions within 10 um of a flop group on the clock of the registers beside it | none | none | none | none | partition 22 (4 on `clk`, 18 on the gated clock), worst 8.12 um; top 18 (11 on `clk`, 7 on `reg_clk`), worst 7.64 um | 14 of 18 complete (7 on `clk`, 7 on `reg_clk`); control cells up to 10.07 um from one (reported) |
+| spare insertion cost at placement | at most 5 ps of placed worst slack | - | - | - | - | unmet against C0: placed partition +46.8 ps (C0 +70.1), top +50.5 ps (C0 +82.8); at the insertion itself the partition keeps +53.2 ps | - |
+| control-region slack | the worst SS setup slack of each region at least one insertion's cost (46.8 ps at 10 um, derived in [doc/spare_cost.txt](doc/spare_cost.txt)) | - | - | - | - | every region meets: top request +76.7 ps the least, partition regions +183.8 ps and more (flat, SS) | not reported |
+| endpoints behind a changed net | within the shift computed before the tap (D1) | - | - | - | - | - | unmet: 82 of 194 (worst 104.7 ps against 6.8 ps computed, at a scan input) |
+| other endpoints | within 1 ps of D0 (D1) | - | - | - | - | - | unmet: 5,599 of 6,595 (worst 8.9 ps) |
 
 The partition and flat setup and hold figures include the SRAM paths, and
 `fakeram7_64x28` has a timing view only at the typical corner, so those
@@ -103,23 +107,31 @@ lowest value allowed, and nothing was padded or cut.
 
 ## Known limitations
 
-- The B0 and B1 tops meet setup by 2.2 and 2.3 ps at sign-off (flat +6.0 and
-  +5.9 ps). B0's repairs keep the A0 logic, so the holder search keeps its
-  synthesized form.
+- B0's repairs keep the A0 logic, so the holder search keeps its synthesized
+  form. After the repairs of the RTL its top missed setup by 75 ps after the
+  clock tree, and the flow's setup repair closed it.
 - Only the functional and shift modes are timed. A scan capture cycle is not.
-- Three mutants of the top's draw survive the bench. `make prove-survivors`
-  proves that they change no output, mutant 9 only for a master that keeps
-  the handshake and mutants 16 and 92 only under two rules of `pmu_access`
-  that were read from its RTL, not proved. The two survivors of the
-  partition's draw move a read's answer between the two latencies that the
-  interface note allows, which no test of the note can catch, and the miter
-  fails on them ([runs/bench.rst](runs/bench.rst)).
+- Four mutants of the top's draw survive the bench. `make prove-survivors`
+  proves that mutants 9, 16 and 92 change no output, mutant 9 only for a
+  master that keeps the handshake and mutants 16 and 92 only under two rules
+  of `pmu_access` that were read from its RTL, not proved
+  ([runs/bench.rst](runs/bench.rst)). Mutant 109 (`drain_count[1]` of a
+  partition inverted) lengthens the drain after a disable from 140 to 142
+  cycles, which only keeps that partition's clock running two cycles
+  longer; this was worked out from the RTL, not proved. Two survivors of the
+  partition's draw (2, `enable_q` held at 1, and 8, the clock gate's test
+  enable held at 1) keep the partition's clock running while its thread is
+  idle, which the interface note allows ("Memory protection"), so no test of
+  the note can catch them. Their miters in `make prove-survivors` fail, as
+  expected for changes that show at the pins.
 - Only one of the 30 mutants of the B1 run lies in the freeze logic, so the
   wrong-model runs of that record carry most of the evidence for the B1
   tests.
 - The bench's twelve runs take more simulator time than the 40 s that
-  sign-off asks for: 41 s for B1 on a loaded machine, and 53 to 54 s at each
-  C0 level, because a register transfer spans more core cycles at 0.909 ns.
+  sign-off asks for at some levels: 41 s for B1, 43 to 44 s at the C0 and
+  D0 partitions, 55 s at the C0 top and 56 s at D1 (the D0 top 35 s,
+  A0 and B0 26 to 35 s). A register transfer spans more core cycles at
+  0.909 ns, and the D1 bench has the most tests.
 - In the B1 random test, only threads alone on their `irq` line are armed,
   and no route is written while a thread is armed, so that the model knows
   each armed thread's interrupt exactly.
@@ -127,27 +139,31 @@ lowest value allowed, and nothing was padded or cut.
   counter accesses in one take interval, which the register port cannot
   bring about. The bench reaches W + 109 and checks the rule from the `irq`
   rise exactly.
-- The B1 router moved 498 nets whose pins did not change. The ECO report
-  holds every endpoint's slack against B0, and none within 18.4 ps of
-  failing lost more than 1 ps.
-- The C0 partition meets hold at FF by 7.1 ps alone (13.3 ps inside the flat
-  top), the least margin of any C0 figure.
+- The B1 router moved 78 nets whose pins did not change (138 rerouted, 60
+  with changed pins). The ECO report holds every endpoint's slack against
+  B0: 882 of 6,721 lost more than 1 ps, and the least slack left at any of
+  them is 12.4 ps (FF hold at `u_access.req_wdata[11]`'s scan input).
+- The C0 partition meets hold at FF by 4.4 ps alone (10.8 ps inside the
+  flat top), the least margin of any figure.
 - C0's occupancy registers are not clocked at the early edge of the port
   registers' window, as the plan's "Revision C0" has them, because the
   classifier group that this serves met without it. In flat timing at SS the
-  top's port registers stand 14 to 21 ps before the mean of all registers,
+  top's port registers stand 0 to 11.2 ps after the mean of all registers,
   partitions' included, inside the 30 ps limit.
 - C0's partition budgets were set from the measured shares of both levels,
   not taken from the plan's first values
   ([runs/c0-budgets.rst](runs/c0-budgets.rst)).
 - The clock report gives the slew at the clock tree's buffer and gate pins
-  as well, without judging it. A0's `reg_clk` root buffer input has 76.0 ps
+  as well, without judging it. A0's `reg_clk` root buffer input has 70.4 ps
   at TT, over the 60 ps that sign-off holds the registers' clock pins to.
-- The D0 partition meets setup by 10.6 ps alone (C0 30.9 ps; flat +34.3 ps
-  over the whole D0 block). Its worst paths are fan-out inputs whose
-  registers the wider partition's tree clocks 32 ps before the mean arrival
-  that the budget counts from, and the hold buffers that the budget's
-  `-min 0` asks for take the rest ([runs/d0-part.rst](runs/d0-part.rst)).
+- The D0 partition meets setup by 26.4 ps alone (C0 35.0 ps; flat +33.5 ps
+  over the whole D0 block).
+- D0 misses its own target for the spares' cost at placement against C0:
+  the placed partition has +46.8 ps (C0 +70.1 ps) and the placed top
+  +50.5 ps (C0 +82.8 ps). The two placements differ beyond the spares (D0's
+  wider partition, its own global placement); at the insertion itself the
+  partition's worst slack stays +53.2 ps, and the top's was not measured
+  there.
 - D0's control region for the clock-gate enable holds the registers that
   form the enable (`enable_q`, `rst_q`), not the gate itself, which the
   tree builder places after the spares stand. Flop groups are planned per
@@ -155,34 +171,43 @@ lowest value allowed, and nothing was padded or cut.
   its clock.
 - The spare check reads `dont_touch` from the spare list that the flow
   writes, because a DEF does not carry it.
-- The D0 bench takes 45 to 52 s of simulator time per level, over the 40 s
-  that sign-off asks for, as C0's does.
 - D1 misses both shift targets of its review (D1-1). Behind the changed
-  nets, 112 of 148 endpoints move by more than their computed shift plus
-  1 ps, the most at the scan inputs after the `CAUSE` flops (106.2 ps
-  against 6.7 ps computed, with 664 ps of slack left), since the estimate of
-  a changed net does not see its route's detours. Elsewhere, 1,139 of 6,635
-  endpoints move by more than 1 ps, by 8.2 ps at most: the held clock wires
-  and request bus in the spine now run beside and across new wires, whose
-  coupling sign-off's extraction counts as grounded capacitance (`clk`
-  arrives 2.4 ps later on average). Three spacings of the new wires were
-  tried; none met it, and none brought a new setup or hold failure
-  ([runs/d1-eco.rst](runs/d1-eco.rst)).
+  nets, 112 of 194 endpoints move by more than their computed shift plus
+  1 ps, the most at a scan input after a `CAUSE` flop (104.7 ps against
+  6.8 ps computed at `spare_f01_c0`, with 662.8 ps of slack left),
+  since the estimate of a changed net does not see its route's detours.
+  Elsewhere, 996 of 6,595 endpoints move by more than 1 ps, by 8.9 ps at
+  most: held wires now run beside and across new wires, whose coupling
+  sign-off's extraction counts as grounded capacitance. Neither brought a
+  new setup or hold failure (ECO report of the D1 layout; the spacings
+  tried are in [runs/d1-eco.rst](runs/d1-eco.rst)).
+- A split access needs the layout's spread, which zero-delay simulation does
+  not have, and the sign-off bench may not reach inside the design, so the
+  register reset's repair is shown by a unit test with a model of the spread
+  (`tests/repair/access_split_tb.sv`), not by the sign-off bench, and by the
+  reset-reach check on the netlists. That check does not follow a one-cycle
+  split into the registers that read a register that the reset resets
+  (`req_sel`, `top_pending`), and takes the outputs of macros and
+  partitions as registers.
+- The bench test of the ECC repair meets the fold that forwards from R - 4
+  on thread 0 only in the access that it aims at after a core reset: one
+  word off, mutants in partition 0 pass, and nothing in the test checks the
+  aim. A second report from the R - 2 forward lands before software's clear
+  and cannot be seen in `ECC_STATUS`, so a mutant that ignores `newer_hit`
+  there would survive the bench (the draws above hold none).
 - `IRQ_CAUSE`'s set-wins rule and the clear at E0 + 1 cannot be seen at the
   pins, so no bench test checks them: an RTL copy with the clear winning
   passes every test. Sign-off's `equiv` and `rtl` prove that the D1 layout
   implements the RTL's set-wins form.
 - After D1 the spare rules of D0 no longer hold at the top: control cells
-  lie up to 14.08 um from a complete `clk` flop group (10 um in D0) and
-  some cells 41.13 um from a complete gate group (20 um). The spare check
+  lie up to 10.07 um from a complete `clk` flop group (10 um in D0) and
+  some cells 40.38 um from a complete gate group (20 um). The spare check
   reports these distances and judges only that each region keeps a complete
-  group. Nine gate groups beside the read block (`spare_g40`, `spare_g41`)
-  and three flop-group cells were left out because the router could not
+  group. The gate groups beside the read block (`spare_g40`, `spare_g41`)
+  and three flop-group cells are left out because the router could not
   reach their pins past the held wires.
-- D1's write data taps share their nets' fan-out with the request bus,
-  since no branch of those trees serves the access block alone.
-- The D1 bench takes 53 to 56 s of simulator time (56 s in the release 1.4
-  run), over the 40 s that sign-off asks for.
+- D1's write data taps share their nets with buffers of the write data
+  tree, at a computed cost of 3.0 to 12.9 ps to those loads.
 - The partition's hand-off shift SDC sets the clock gate's test enable to 0,
   because OpenSTA passes no rising edge through the kit's gate while it is 1.
   A plain session then times every register, and integration sees warning
@@ -221,6 +246,8 @@ under `$FLOW_HOME`, Verilator, KLayout and OpenROAD.
 | `make doc-pictures` | the pictures in `doc/images` from the final DEFs |
 | `make bench-periods`, `make REVISION=b1 bench-periods` | every sign-off bench run with `clk` at each of `BENCH_PERIODS` (0.909 and 0.833 ns) and `reg_clk` at 4.0 ns |
 | `make test-bench-faults` | the bench and model copies with one deliberate error each, which must all fail |
+| `make test-repairs` | the tests of the three repairs on the mended sources of the A0, B1 and D1 lineages, which must pass, and on the sources before the mends, which must fail |
+| `make reset-reach`, `make REVISION=d1 reset-reach`, `make test-reset-reach` | the check that no asynchronously asserted reset reaches a register that it does not reset, on the synthesized netlists of a revision's two levels, and its failure cases |
 | `make prove-survivors` | the equivalence proofs behind the reasons for the surviving mutants (about 25 minutes) |
 
 The hand-off of each level (`pmu_top` and the `pmu_part` abstract) holds its
@@ -235,18 +262,20 @@ must provide and what changes from one revision to the next.
 CI runs the sign-off bench at both levels with coverage and mutants at the
 top, the B1 bench with coverage and mutants on the patched RTL, and the D1
 bench with coverage on its patched RTL (its mutants are drawn by the whole
-sign-off of `pmu_top_d1` in `make signoff`); the B1
-bench with `clk` at 0.909 ns and the bench fault cases; the partition's flow
-through placement, which fails on an unconstrained endpoint, a constraint
-that matches nothing, an illegal macro or an open supply; the equivalence of
-that placed netlist with the RTL; the early sign-off of both levels of A0,
-C0 and D0 (the C0 and D0 legs build their partition to its routed views and
-place their top on them); the floorplan, SLVT and B0 outline checks; and the
-cases of the floorplan check and the B0 pin comparison, each seen to fail on
-its bad inputs. The legs run in four lanes side by side with fixed shares
-of the 15 cores (sign-off of the tops, the B1 bench, the D1 bench, the
-layouts), after the
-B1 sources are patched once; `build/ci/legs.txt` gives each leg's wall and
-processor time. From a clean checkout of commit 002a0f2, with no `HOME`,
-on an otherwise idle machine, the 20 legs passed in 1,010 s (17 minutes);
-beside the release 1.4 run they took 1,679 s (commit 17288ea). `build/` holds every output and is never committed.
+sign-off of `pmu_top_d1` in `make signoff`); the B1 bench with `clk` at
+0.909 ns and the bench fault cases; the tests of the repairs on the mended
+and pre-mend sources, and the cases of the reset-reach check; the
+partition's flow through placement, which fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an open
+supply; the equivalence of that placed netlist with the RTL; the early
+sign-off of both levels of A0, C0 and D0 (the C0 and D0 legs build their
+partition to its routed views and place their top on them); the floorplan,
+SLVT and B0 outline checks; and the cases of the floorplan check and the B0
+pin comparison, each seen to fail on its bad inputs. The legs run in four
+lanes side by side with fixed shares of the 15 cores (sign-off of the tops,
+the B1 bench, the D1 bench and the repair tests, the layouts), after the
+patched sources and benches are made once; `build/ci/legs.txt` gives each
+leg's wall and processor time. From a clean checkout of commit 3eb9eae,
+with no `HOME`, the 22 legs passed in 1,406 s (23 minutes) while sign-off
+and hand-off runs of the working build shared the machine. `build/` holds
+every output and is never committed.
