@@ -668,13 +668,13 @@ stays as in B0.
 
 SLVT was to go first to the long buffer chains and the classifier. In the
 flow the choice is made by slack. Synthesis prices an SLVT cell 4% larger
-than its LVT twin and took 848 in the partition (of 21,171 cells) and 199
-at the top (of 6,390), 4.0% and 3.1%. The placement's repairs swap a cell's threshold where its paths are
+than its LVT twin and took 811 in the partition (of 21,178 cells) and 297
+at the top (of 6,517), 3.8% and 4.6%. The placement's repairs swap a cell's threshold where its paths are
 short of slack. From the clock tree on, the top's repairs may add only LVT
 buffers and inverters: when they could choose SLVT ones (c0-top-2), the
 rebuffers and slew buffers of long wires took the top from 6.2% SLVT
 placed to 24.4% final, next to the 25% limit, for little time per cell.
-The final layouts hold 3.5% (partition) and 2.6% (top) SLVT
+The final layouts hold 4.2% (partition) and 4.3% (top) SLVT
 (``make REVISION=c0 slvt-share-final``).
 
 Top floorplan and placement in C0
