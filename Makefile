@@ -101,6 +101,9 @@ REPAIR_DIR := $(BUILD)/repair
 REPAIR_BASE.a0 := tb/pmu_tb.sv
 REPAIR_BASE.b1 := $(B1_SOURCE_DIR)/tb/pmu_tb.sv
 REPAIR_BASE.d1 := $(D1_SOURCE_DIR)/tb/pmu_tb.sv
+REPAIR_MODEL.a0 := tb/pmu_model.sv
+REPAIR_MODEL.b1 := $(B1_SOURCE_DIR)/tb/pmu_model.sv
+REPAIR_MODEL.d1 := $(D1_SOURCE_DIR)/tb/pmu_model.sv
 REPAIR_BENCHES := $(foreach lineage,a0 b1 d1,$(REPAIR_DIR)/$(lineage)/pmu_tb.sv)
 BENCH_SOURCES := $(B1_SOURCES) $(D1_SOURCES) $(REPAIR_BENCHES)
 

@@ -12,9 +12,7 @@ REPAIR_JOBS := $(if $(filter 1 2 3,$(SIGNOFF_JOBS)),$(SIGNOFF_JOBS),4)
 test-repairs: THREADS := 1
 test-repairs: $(SIM_CELLS) $(RELEASED_RTL) $(BENCH_SOURCES) $(wildcard tests/repair/*) scripts/repair_runs.py
 	python3 scripts/repair_runs.py --rtl $(RELEASED_RTL) --access rtl/pmu_access.sv $(B1_RTL) $(D1_RTL) \
-	    --bench tb/pmu_model.sv:$(REPAIR_DIR)/a0/pmu_tb.sv \
-	    $(B1_SOURCE_DIR)/tb/pmu_model.sv:$(REPAIR_DIR)/b1/pmu_tb.sv \
-	    $(D1_SOURCE_DIR)/tb/pmu_model.sv:$(REPAIR_DIR)/d1/pmu_tb.sv \
+	    --bench $(foreach lineage,a0 b1 d1,$(REPAIR_MODEL.$(lineage)):$(REPAIR_DIR)/$(lineage)/pmu_tb.sv) \
 	    --cells $(SIM_CELLS) --sram $(SIM_SRAM) --out $(REPAIR_TEST_DIR) --jobs $(REPAIR_JOBS) \
 	    --simulate "$(call simulate,{files},{top})"
 
@@ -24,16 +22,14 @@ test-repairs: $(SIM_CELLS) $(RELEASED_RTL) $(BENCH_SOURCES) $(wildcard tests/rep
 # functional mode. The partition's rst_n reaches only its reset register, so
 # the top takes that pin as a sampled reset input.
 RESET_REACH_DIR := $(BUILD)/checks$(LEVEL_SUFFIX)/reset_reach
-RESET_REACH_PART := $(PART_SYNTH_DIR)/pmu_part.v
-RESET_REACH_TOP := $(BUILD)/synth_pmu_top$(if $(filter b1,$(REVISION)),_b1)$(if $(filter d1,$(REVISION)),_d1,$(C0_SUFFIX))/pmu_top.v
 RESET_REACH_PART_LIB := $(BUILD)/pmu_part$(C0_SUFFIX)/pmu_part_SS.lib
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x28.lib
 
-reset-reach: $(RESET_REACH_PART) $(RESET_REACH_TOP) $(RESET_REACH_PART_LIB) scripts/reset_reach.py
+reset-reach: $(PART_NETLIST) $(TOP_NETLIST) $(RESET_REACH_PART_LIB) scripts/reset_reach.py
 	mkdir -p $(RESET_REACH_DIR)
-	python3 scripts/reset_reach.py $(RESET_REACH_PART) --reset rst_n --case scan_en=0 --liberty $(SRAM_LIB) \
+	python3 scripts/reset_reach.py $(PART_NETLIST) --reset rst_n --case scan_en=0 --liberty $(SRAM_LIB) \
 	    | tee $(RESET_REACH_DIR)/pmu_part.txt
-	python3 scripts/reset_reach.py $(RESET_REACH_TOP) --reset rst_n --reset reg_rst_n --case test_mode=0 \
+	python3 scripts/reset_reach.py $(TOP_NETLIST) --reset rst_n --reset reg_rst_n --case test_mode=0 \
 	    --case scan_en=0 --sampled-input pmu_part:rst_n --liberty $(RESET_REACH_PART_LIB) \
 	    | tee $(RESET_REACH_DIR)/pmu_top.txt
 

@@ -106,8 +106,7 @@ BENCH_JOBS ?= 4
 BENCH_DESIGN := designs/pmu_top$(if $(filter b1,$(REVISION)),_b1)$(if $(filter d1,$(REVISION)),_d1,$(C0_SUFFIX)).json
 # The sign-off bench of each level is its lineage's copy with the repair tests.
 BENCH_LINEAGE := $(if $(filter d1,$(REVISION)),d1,$(if $(filter b1 c0 d0,$(REVISION)),b1,a0))
-BENCH_MODEL := $(if $(filter d1,$(REVISION)),$(D1_SOURCE_DIR)/tb/pmu_model.sv,$(if $(filter b1 c0 d0,$(REVISION)),$(B1_SOURCE_DIR)/tb/pmu_model.sv,tb/pmu_model.sv))
-BENCH_FILES := $(BENCH_MODEL) $(REPAIR_DIR)/$(BENCH_LINEAGE)/pmu_tb.sv
+BENCH_FILES := $(REPAIR_MODEL.$(BENCH_LINEAGE)) $(REPAIR_DIR)/$(BENCH_LINEAGE)/pmu_tb.sv
 BENCH_PERIOD_DIR := $(SIM_DIR)/bench_periods
 
 bench-periods: THREADS := 1

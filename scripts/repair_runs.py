@@ -43,7 +43,7 @@ def unit_verdict(log, status):
 def bench_verdict(log, status):
     if "BENCH FAIL" in log:
         return "fail"
-    if log.rstrip().splitlines()[-1:] == ["BENCH PASS"] or re.search(r"^BENCH PASS$", log, re.M):
+    if re.search(r"^BENCH PASS$", log, re.M):
         return "pass" if status == 0 else "no result"
     return "no result"
 
