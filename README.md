@@ -63,11 +63,20 @@ B1 and D1 are made by the same stages on the new tops.
 
 The figures come from the sign-off runs with `--record` of commit 3eb9eae on
 the working build (the partitions' and the A0, B0 and D0 tops' runs started
-at 50fe8a3, which differs only in D1's ECO stage), whose layouts are those
-of [runs/repairs.rst](runs/repairs.rst), and from the own checks, flow
-reports and bench runs on the same layouts, unless a cell names another run.
-The figures of the layouts before the repairs are in the release 1.4 record
-([runs/release-1.4.rst](runs/release-1.4.rst)).
+at 50fe8a3, which differs only in D1's ECO stage; result lines in
+[runs/signoff-repairs.txt](runs/signoff-repairs.txt)), whose layouts are
+those of [runs/repairs.rst](runs/repairs.rst). Flat timing, scan, pins,
+SLVT, spares, the D1 ECO report and the other own checks come from `make
+own-checks` of each revision on the same layouts (A0 and B0 at 50fe8a3,
+the others at 3eb9eae), sizes and
+utilization from the flow reports of those layouts, and the bench at other
+periods from `make bench-periods` at 50fe8a3, unless a cell names another
+run. The figures of the layouts before the repairs are in the release 1.4
+record ([runs/release-1.4.rst](runs/release-1.4.rst)). Closed: every
+sign-off check at every level, and every target of the table but the rows
+marked unmet; open: those unmet rows (D0's spare cost at placement against
+C0, D1's two shift targets), each with its cause under the known
+limitations.
 
 | target | specification | A0 | B0 | B1 | C0 | D0 | D1 |
 |---|---|---|---|---|---|---|---|
