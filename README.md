@@ -284,8 +284,8 @@ pin comparison, each seen to fail on its bad inputs. The legs run in four
 lanes side by side with fixed shares of the 15 cores (sign-off of the tops,
 the B1 bench, the D1 bench and the repair tests, the layouts), after the
 patched sources and benches are made once; `build/ci/legs.txt` gives each
-leg's wall and processor time. From a clean checkout of commit b2dd296,
-with no `HOME`, on an otherwise idle machine, the 22 legs passed in 1,075 s
-(18 minutes); from one of 3eb9eae, beside sign-off and hand-off runs of the
+leg's wall and processor time. From a clean checkout of commit 4bcd051,
+with no `HOME`, on an otherwise idle machine, the 22 legs passed in 964 s
+(16 minutes); from one of 3eb9eae, beside sign-off and hand-off runs of the
 working build, in 1,406 s. `build/` holds
 every output and is never committed.
