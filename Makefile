@@ -438,14 +438,17 @@ part-signoff-top-layout: signoff-part-full layout-top
 # top C0's top synthesis, and D0's top sign-off the routed C0 top. A top's
 # sign-off needs its partition's to have passed (the levels check), so it
 # runs in a later phase. A phase runs one job for each of its targets, at
-# most three of them sign-off runs.
+# most two of them sign-off runs, since three beside a top layout and an own
+# check ran out of the machine's 47 GB.
 # The B1 sources are patched in the first phase, because the B1 and C0 tops
 # read them side by side.
 # The hand-offs and own checks of A0 to C0 run one after the other, since a
-# revision's hand-off and its SDC check build the same files; D0's run beside
-# them. D1 is laid out once the D0 top is, and signed off beside the
-# hand-offs. Its hand-off takes the partition's views from D0's, and its ECO
-# report the D0 top's own extraction, so its hand-off and checks come last.
+# revision's hand-off and its SDC check build the same files, and B1's own
+# checks read the extraction that B0's build, so they follow both. D1 is
+# laid out once the D0 top is, and signed off beside D0's top. D0's hand-off
+# follows its top's sign-off, and D1's hand-off takes the partition's views
+# from D0's and its ECO report the D0 top's own extraction, so it comes
+# last.
 b0_run = $(MAKE) --no-print-directory REVISION=b0 $(1)
 b1_run = $(MAKE) --no-print-directory REVISION=b1 $(1)
 c0_run = $(MAKE) --no-print-directory REVISION=c0 $(1)
@@ -457,10 +460,10 @@ signoff:
 	$(MAKE) --no-print-directory -k -j 3 signoff-top-full b0-part-signoff-top-layout c0-layout-part
 	$(MAKE) --no-print-directory -k -j 5 b0-signoff-top-full own-checks b1-layout-top c0-layout-top \
 	    d0-layout-part
-	$(MAKE) --no-print-directory -k -j 5 b1-signoff-top-full b0-own-checks c0-signoff-part-full \
-	    d0-signoff-part-full d0-layout-top
-	$(MAKE) --no-print-directory -k -j 4 c0-signoff-top-full d0-signoff-top-full b1-own-checks d1-layout-top
-	$(MAKE) --no-print-directory -k -j 3 handoffs-a0-c0 d0-handoff-checks d1-signoff-top-full
+	$(MAKE) --no-print-directory -k -j 3 b1-signoff-top-full c0-signoff-part-full d0-layout-top
+	$(MAKE) --no-print-directory -k -j 4 c0-signoff-top-full d0-signoff-part-full b0-own-checks d1-layout-top
+	$(MAKE) --no-print-directory -k -j 3 d0-signoff-top-full d1-signoff-top-full handoffs-a0-c0
+	$(MAKE) --no-print-directory -k -j 2 b1-own-checks d0-handoff-checks
 	$(MAKE) --no-print-directory -k d1-handoff-checks
 
 .PHONY: handoffs-a0-c0 handoff-checks
