@@ -59,7 +59,7 @@ First review
      - serious
      - Size from placed area; B0 partitions about 4% wider, taken from the
        channels and the west column; die width fixed from the B0 need.
-     - ``make check-floorplan`` on the placed partition (44.8%) and
+     - ``make check-floorplan`` on the placed partition (44.7%) and
        ``make b0-outline`` (48.0%), both in CI
    * - DR-5
      - The busiest spine cut carried about 1,146 wires against about 840
@@ -108,7 +108,7 @@ First review
      - not a fault
      - Budgets count from the mean clock arrival at the port registers,
        which stay within 30 ps of that mean.
-     - sign-off ``clocks`` check on the routed top (port skew 5.5 ps) and
+     - sign-off ``clocks`` check on the routed top (port skew 8.4 ps) and
        ``make clock-report``
    * - DR-11
      - "Enabled threads see every slot exactly once" is false with a thread
@@ -254,10 +254,9 @@ ECO script was written, with the same method.
        allows no repair by moving.
      - serious
      - One new leaf buffer. Its parent is the candidate whose computed
-       arrival shift leaves the most slack at every flop under it (3.2 ps at
-       SS against at least 13.2 ps of slack).
-     - ECO report (largest shift 4.2 ps, smallest slack left 4.1 ps, port
-       registers within 8.3 ps); sign-off ``clocks`` and ``slack`` of
+       arrival shift leaves the most slack at every flop under it.
+     - ECO report (largest clock shift 3.7 ps, smallest slack left after it
+       11.0 ps); sign-off ``clocks`` (port skew 6.6 ps) and ``slack`` of
        ``pmu_top_b1``
    * - ECO-2
      - Appending the flops at the end of a chain routes a new 200 um net
@@ -270,8 +269,9 @@ ECO script was written, with the same method.
        double spacing on the touched nets was tried and took 2.7 ps from the
        worst read path through the nets that global routing moved, so the
        touched nets are routed with the router's slack weighting instead.
-     - ECO report (no endpoint within 18.4 ps of failing lost more than
-       1 ps; worst setup 5.1 to 5.0 ps); scan shift of chain 34 (435 flops)
+     - ECO report (the least slack left at an endpoint that lost more than
+       1 ps is 12.4 ps; worst setup 31.4 ps before and after); scan shift
+       of chain 34 (436 flops)
    * - ECO-3
      - The cheapest read-back edit puts a gate after the gathered OR at the
        read register's input, on the critical response hop.
@@ -309,7 +309,7 @@ Revision C0
 
 The plan of revision C0, the B1 block laid out again at both levels for a
 0.909 ns core clock, was reviewed with the same method. Where the layouts
-then took another course than the fix, the row says so.
+take another course than the fix, the row says so.
 
 .. list-table:: Review of revision C0
    :header-rows: 1
@@ -325,7 +325,7 @@ then took another course than the fix, the row says so.
        would run the register port at 3.636 ns instead of its own 4.0 ns.
      - serious
      - The bench runs ``reg_clk`` at its own period at any core period from
-       0.8 to 1.0 ns. It was changed before C0 and is held unchanged for it.
+       0.8 to 1.0 ns, unchanged from B1.
      - run "bench, register clock at its own period" (sign-off bench of A0,
        B0 and B1 at 1.0 ns, 12 of 12 each; ``make bench-periods`` 24 of 24
        at 0.909 and 0.833 ns on each RTL); ``make test-bench-faults``, every
@@ -335,28 +335,22 @@ then took another course than the fix, the row says so.
      - The fallback acted only below -5% of the period at placement, while
        the B0 top lost 43.6 ps from placement to extraction.
      - serious
-     - Escalate when the top's placed slack is under +50 ps. c0-top-1
-       placed at +49.6 ps on its occupancy inputs, a step of the plan not yet
-       done; with it done c0-top-2 placed at +85.6 ps, so no escalation was
-       taken.
-     - runs/c0-top.rst: c0-top-1 to c0-top-3 with their placed, routed and
-       sign-off figures; the final top lost 29 ps from placement (+85.6 ps)
-       to sign-off (+56.6 ps)
+     - Escalate when the top's placed slack is under +50 ps. The C0 top
+       places at +82.8 ps, so no escalation is taken.
+     - runs/c0-top.rst; the placed C0 top (+82.8 ps) and sign-off of
+       ``pmu_top_c0`` (+65.8 ps)
    * - C0-3
      - Cutting the partition's output delays gave the partition more of the
        cycle without asking what the top's response hop needs.
      - serious
-     - Budgets per port group from the top's placed arrivals, with the
-       partition's clock insertion counted. The first values (fan-out 0.76,
-       control and request 0.50, outputs 0.52 ns) were changed, because the
-       partition failed by -10.7 ps at global route with three hold buffers
-       on each fan-out input, and the placed top needs its responses earlier
-       and delivers ``rst_n`` later. The budgets are fan-out 0.68, control
-       0.70, request 0.50, outputs 0.58 and ``init_busy`` 0.63 ns, every
-       minimum 0.
-     - runs/c0-budgets.rst; ``make REVISION=c0 flat-timing``: func +42.0 ps
-       setup at SS and +13.2 ps hold at FF, shift +13.2 ps hold, all four
-       runs passing; sign-off of ``pmu_part_c0`` (+30.9 ps, +7.1 ps)
+     - Budgets per port group from the top's placed arrivals and the
+       partition's need, with the partition's clock insertion counted and
+       room for three hold buffers on each fan-out input: fan-out 0.68,
+       control 0.70, request 0.50, outputs 0.58 and ``init_busy`` 0.63 ns,
+       every minimum 0.
+     - runs/c0-budgets.rst; ``make REVISION=c0 flat-timing``: func +35.8 ps
+       setup at SS and +10.8 ps hold at FF, shift +7.3 ps hold, all four
+       runs passing; sign-off of ``pmu_part_c0`` (+35.0 ps, +4.4 ps)
    * - C0-4
      - The B0 partition at 47.7% left 24 um2 below 48% for the repairs
        that 0.909 ns asks for.
@@ -375,29 +369,29 @@ then took another course than the fix, the row says so.
      - serious
      - Straight M7 nets: the registers above their pins, the pins' nets kept
        from the repairs, the port buffers above the pins. The registers are
-       not clocked at the early edge: the classifier group met with
-       +85.6 ps placed, and the early edge would take the inputs' time. No
-       hold buffers were needed beside them.
-     - ``make REVISION=c0 clock-report`` (port registers within 3.6 ps of
-       the mean at every corner); sign-off ``clocks`` of ``pmu_top_c0``
-       (16 of 16); flat timing, hold at FF +13.2 ps at worst over the whole
-       top, the occupancy inputs included
+       not clocked at the early edge, because the classifier group meets
+       without it and the early edge would take the inputs' time. No hold
+       buffers stand beside them.
+     - ``make REVISION=c0 clock-report`` (port registers of the top within
+       5.8 ps of its mean at every corner); sign-off ``clocks`` of
+       ``pmu_top_c0`` (16 of 16); flat timing, hold at FF +10.8 ps at worst
+       over the whole top, the occupancy inputs included
    * - C0-6
      - Duplicating the classifier's output registers, as a fallback, only
        moves the long wire ahead of the registers.
      - moderate
      - Dropped. The fallback is to mirror the east-half partitions, then
        RTL changes that keep every port cycle.
-     - no fallback was taken (runs/c0-top.rst); the RTL of C0 is B1's
+     - no fallback is taken; the RTL of C0 is B1's
    * - C0-7
      - The plan allowed SLVT without saying where it goes first.
      - minor
      - SLVT where paths are short of time: synthesis prices it 4% larger,
        the placement's repairs choose it by slack, and from the clock tree
-       on the repairs add LVT buffers only (in c0-top-2 their SLVT buffers
-       had taken the top to 24.4%).
-     - ``make REVISION=c0 slvt-share slvt-share-final``: partition 1.6%
-       placed and 3.5% final, top 6.2% and 2.6%
+       on the repairs add LVT buffers only (with SLVT buffers allowed there,
+       c0-top-2 reached 24.4%).
+     - ``make REVISION=c0 slvt-share slvt-share-final``: partition 2.3%
+       placed and 4.2% final, top 4.4% and 4.3%
    * - C0-8
      - The IR estimate left out SLVT leakage, about six times LVT's at SS
        100 C.
@@ -411,8 +405,8 @@ then took another course than the fix, the row says so.
      - Joined to the response step. The cones from ``rsp_valid`` and
        ``init_busy`` into the request registers are placed by rule with the
        read register's.
-     - request registers +112.5 ps placed (c0-top-3); sign-off ``slack`` of
-       ``pmu_top_c0`` 42 of 42 items, setup +56.6 ps
+     - sign-off ``slack`` of ``pmu_top_c0``, 42 of 42 items, setup
+       +65.8 ps
 
 
 Revision D0
@@ -469,7 +463,7 @@ in the base layers, was reviewed with the same method.
        net costs the wire in, the gate and the wire out, about 35 ps at
        10 um and 55 ps at 20 um with 5% OCV. The densest spares stand over
        the request stage, ``EVSEL`` and the read mux, among C0's tightest
-       groups, where the partition signs off at +30.9 ps. Keeping off C0's
+       groups, where the partition signs off at +35.0 ps. Keeping off C0's
        worst rows named a placement that D0 does not reuse.
      - moderate
      - The distance is set by the whole insertion, priced from the kit
@@ -478,8 +472,10 @@ in the base layers, was reviewed with the same method.
        one insertion at its distance and lists the regions that miss.
        Groups keep off D0's own rows of paths within 20 ps of failing, and
        inserting them may cost at most 5 ps of placed worst slack.
-     - the region slack table in the D0 run records; placed worst slack of
-       D0 against C0 at both levels (C0 +64.9 ps partition, +85.6 ps top)
+     - the region slack of ``make REVISION=d0 flat-timing`` (every region
+       meets, +76.7 ps the least); placed worst slack of D0 against C0 at
+       both levels, unmet (partition +46.8 against +70.1 ps, top +50.5
+       against +82.8 ps)
 
 Revision D1
 -----------
@@ -503,7 +499,8 @@ plan was corrected.
        ``top_pending``) and ``thread_irq``, which feeds the ``irq`` routing
        and ``FREEZE``. A new pin slows every other load of its net, so
        "every endpoint off a changed path within 1 ps" cannot hold, and a
-       60 ps shift on a request-bus path would fail the top's +62.7 ps.
+       60 ps shift on a request-bus path would use most of the top's
+       +51.3 ps.
      - serious
      - Every net of the source's buffer tree is priced before the tap is
        chosen, on D0's extraction with the candidate estimated, and the one
@@ -518,13 +515,14 @@ plan was corrected.
        computed shift, and listed; every other endpoint within 1 ps.
      - ``make REVISION=d1 eco-report`` (every endpoint before and after,
        the tapped nets and their loads, the computed shift) and its failure
-       cases; sign-off ``slack`` of ``pmu_top_d1``
+       cases: no new failure, both shift targets unmet (112 of 194 and 996
+       of 6,595 endpoints over); sign-off ``slack`` of ``pmu_top_d1``
    * - D1-2
      - Mapping the difference of the changed registers' next-state cones
        rebuilds whole cones, because a fresh synthesis keeps no D0 gate or
        net name: over 150 gates against 40 spare gates near the access
        block, and a three-level OR tree of spares costs about 140 ps
-       against the request region's +104.8 ps.
+       against the request region's +76.7 ps.
      - serious
      - The patch is written at pins found by query from register names
        (``eco/d1/patch.tcl``): the 0xF4 term on the address side of the
@@ -544,7 +542,7 @@ plan was corrected.
      - Gates from the gate groups first, with the AO22 and INV of the four
        flop groups that hold ``CAUSE`` where they sit nearer; ``CAUSE`` on
        both flops of four ``clk`` flop groups, chosen so that the regions
-       stay nearest a complete group; six complete ``clk`` groups left in
+       stay nearest a complete group; seven complete ``clk`` groups left in
        each region, and the distance on what is left reported.
      - ``make REVISION=d1 check-spares`` (the used spares named, one
        complete group judged per region, distances reported) and its

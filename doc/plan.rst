@@ -23,9 +23,12 @@ Names
    * - levels
      - ``pmu_top``, ``pmu_part``
    * - revisions
-     - A0 (base outline), B0 (height 0.94 of A0)
+     - A0 (base outline), B0 (height 0.94 of A0), B1 (B0 with the counter
+       freeze, by ECO), C0 (B1 at 0.909 ns), D0 (C0 with spare cells), D1
+       (D0 with ``IRQ_CAUSE``, metal only)
    * - clocks
-     - ``clk`` 1.0 ns, ``reg_clk`` 4.0 ns, both 10 ns in scan shift
+     - ``clk`` 1.0 ns (C0, D0 and D1: 0.909 ns), ``reg_clk`` 4.0 ns, both
+       10 ns in scan shift
    * - resets
      - ``rst_n``, ``reg_rst_n``
    * - modes
@@ -377,7 +380,7 @@ accepts, which leaves 44 programmable counters beside the 52 fixed ones.
      - 22,673
      - 3,424
 
-The planned size at 96 is therefore:
+The A0 layouts at 96 (cells without taps and fill):
 
 .. list-table::
    :header-rows: 1
@@ -386,17 +389,17 @@ The planned size at 96 is therefore:
      - placed before the clock tree
      - in the final layout
    * - partition
-     - 22,673
-     - 25,315
+     - 22,670
+     - 25,428
    * - top alone
-     - 13,502
-     - 20,245
+     - 12,909
+     - 20,616
    * - whole design
-     - 194,886 and 32 SRAMs
-     - 222,765 and 32 SRAMs
+     - 194,269 and 32 SRAMs
+     - 224,040 and 32 SRAMs
 
-The final figures hold the clock trees and the port and hold buffers (A0
-sign-off runs). Nothing was added or removed to move these numbers.
+The final figures hold the clock trees and the port and hold buffers.
+Nothing was added or removed to move these numbers.
 
 B1 adds to the routed B0 top what the counter freeze needs, counted from its
 logic before the layout:
@@ -509,8 +512,8 @@ rebuild the holder search's logic as the A0 repairs did (run record
 
 In A0 the partitions are placed at x = 21.168, 127.872, 234.576 and 341.280 um,
 the south row at y = 1.08 um (R0) and the north row at y = 112.86 um (MX).
-Outside the partitions and their halos the top's cells and taps take
-1,832 um2 of 17,474 um2 (10.5%).
+Outside the partitions and their halos the placed top's cells and taps take
+1,598 um2 of 17,474 um2 (9.1%).
 
 The spine width is set by the wires that cross it. A global route of the
 placed top carries about 870 nets across the middle of the spine, on M2, M4
@@ -560,18 +563,16 @@ of the cells of each level. Both levels are synthesized again from the
 patched B1 RTL with the SLVT views read by the flow, and the holder search
 may be restructured, since C0 does not keep the A0 logic.
 
-The plan for C0 started from the released layouts timed at 0.909 ns with
-the sign-off SDC and extraction, where every path between registers of one
-clock loses exactly 91 ps (figures of that plan, not timed again here): the
-B0 partition (b0-part-3) had +0.3 ps, the A0 top (top-route) -53.4 ps and
-the B0 top (b0-top-3) -88.8 ps with 212 failing endpoints. None of these
-layouts used SLVT. In the B0 top the masked column
-OR into the read register lay 212 um off the straight route. The classifier
-had 30 cells of holder search and select, 182 um of transport and 60 ps of
-skew from launch to capture. The occupancy inputs took 241 um of route for
-90 um, because no buffer can sit over ``u_part0``, into an early capture
-clock. The fan-out to ``u_part3`` and ``u_part7`` ran 411 um through 17
-buffers, and the request registers failed too.
+The measures below come from the B0 layouts timed at 0.909 ns with the
+sign-off SDC and extraction, where every path between registers of one
+clock loses 91 ps. There the B0 partition kept +0.3 ps and the B0 top
+missed by 88.8 ps, without SLVT. In the B0 top the masked column OR into
+the read register lay 212 um off the straight route, and the classifier had
+30 cells of holder search and select, 182 um of transport and 60 ps of skew
+from launch to capture. The occupancy inputs took 241 um of route for 90 um,
+because no buffer can sit over ``u_part0``, into an early capture clock. The
+fan-out to ``u_part3`` and ``u_part7`` ran 411 um through 17 buffers, and
+the request registers failed too.
 
 Partition port budgets in C0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -639,21 +640,18 @@ scan ports take the request and output budgets, all held in the partition's
 sign-off configuration and SDC. Each level's own check takes the 30 ps setup
 uncertainty off its share, so the margins above are before it on either
 side. Flat timing of the C0 top with its eight partitions is the check that
-the two shares agree. In the routed C0 top the partitions' clock pins stand
-187 ps ahead of the top's registers at SS, for an insertion of 180.7 ps in
-the partition's view.
+the two shares agree. The top's tree clocks the partitions' clock pins
+ahead of its own registers by about the partition's insertion.
 
-The first values were 0.76 ns for the fan-out, 0.50 ns for the request and
-control inputs and 0.52 ns for the outputs. At a minimum input delay of 0,
-hold at FF needs about 34 ps from pin to input register, because the
-reference register is clocked early and the capture register late by the
-derates, with 8 ps of uncertainty and 7 ps of hold time on top. The three
-hold buffers that this puts on each fan-out input did not fit in what 0.76
-ns left. The partition placed at +28.1 ps, had 0.0 ps on the fan-out at the
-clock tree stage and failed by -10.7 ps at global route (TNS -1023 ps, hold
-TNS -1556 ps). The placed top needs its responses earlier than 0.52 ns
-allows and delivers ``rst_n`` later than 0.50 ns. ``init_busy`` has a budget
-of its own because the top needs it earliest, to start an access.
+At a minimum input delay of 0, hold at FF needs about 34 ps from pin to
+input register, because the reference register is clocked early and the
+capture register late by the derates, with 8 ps of uncertainty and 7 ps of
+hold time on top. The fan-out budget leaves the partition room for the
+three hold buffers that this puts on each fan-out input. The placed top
+needs its responses early and delivers ``rst_n`` late, which sets the
+output and control budgets. ``init_busy`` has a budget of its own because
+the top needs it earliest, to start an access. The derivation from the
+first budgets is in runs/c0-budgets.rst.
 
 Partition area and SLVT
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -661,21 +659,16 @@ Partition area and SLVT
 The partition keeps the B0 core of 100.98 x 76.68 um and may fill 48% of it
 before the clock tree. To gain speed it takes SLVT before upsizing and
 duplicates nothing, and it widens into the 4.21 um channels only if it
-passes 48%. At the first budgets it placed 3,338.5 um2 of cells and
-351.1 um2 of SRAMs, 47.7%, and reached 49.8% after the tree. With the
-budgets above (run c0-part-1) it placed at 47.6%, so the outline
-stays as in B0.
+passes 48%. With the budgets above it places at 47.6% (50.2% after the
+tree), so the outline stays as in B0.
 
-SLVT was to go first to the long buffer chains and the classifier. In the
-flow the choice is made by slack. Synthesis prices an SLVT cell 4% larger
-than its LVT twin and took 811 in the partition (of 21,178 cells) and 297
-at the top (of 6,517), 3.8% and 4.6%. The placement's repairs swap a cell's threshold where its paths are
-short of slack. From the clock tree on, the top's repairs may add only LVT
-buffers and inverters: when they could choose SLVT ones (c0-top-2), the
-rebuffers and slew buffers of long wires took the top from 6.2% SLVT
-placed to 24.4% final, next to the 25% limit, for little time per cell.
-The final layouts hold 4.2% (partition) and 4.3% (top) SLVT
-(``make REVISION=c0 slvt-share-final``).
+The flow chooses SLVT by slack. Synthesis prices an SLVT cell 4% larger
+than its LVT twin, and the placement's repairs swap a cell's threshold
+where its paths are short of slack. From the clock tree on, the top's
+repairs may add only LVT buffers and inverters, because with SLVT allowed
+the rebuffers and slew buffers of long wires took the top from 6.2% SLVT
+placed to 24.4% final (run c0-top-2), next to the 25% limit, for little
+time per cell.
 
 Top floorplan and placement in C0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -699,51 +692,19 @@ rule:
 The occupancy registers and the gates ahead of them stand above their pins,
 and each pin's net is kept from the repairs, so that no buffer is
 legalized into the west column or a channel. From the clock tree on the net
-ends at the port's buffer, placed above the pin in the spine. In c0-top-1,
-before this rule, the nets of the pins under ``u_part0`` were buffered
-through the west column, and the occupancy group placed at +49.6 ps; with
-it (c0-top-2) the group placed at +171.4 ps.
+ends at the port's buffer, placed above the pin in the spine. Without this
+rule the nets of the pins under ``u_part0`` were buffered through the west
+column, and the occupancy group placed 122 ps worse (runs c0-top-1 and
+c0-top-2).
 
-The holder search and the classifier were to be placed as one group between
-the occupancy registers and the slot input stage. The layout sets no region
-for them: its repairs may rebuild the holder search in C0, and the
-classifier group placed at +85.6 ps (c0-top-2) without one.
+The holder search and the classifier get no placement region, since the
+repairs may rebuild the holder search in C0 and the classifier group meets
+without one.
 
-The occupancy registers were to be clocked at the early edge of the port
-registers' 30 ps window, with hold buffers beside them. The early clock was
-not applied: the classifier group, which it would serve, placed at
-+85.6 ps and routed with the rest of the top at +46.9 ps, and the early
-edge would take its time from the occupancy inputs. The port registers of
-the final top stay within 3.6 ps of the mean at every corner (``make
-REVISION=c0 clock-report``), and flat timing reads hold at FF of +13.2 ps
-at worst over the whole top, the occupancy inputs included.
-
-The C0 layouts, at SS for setup and FF for hold (records in runs/c0-part.rst
-and runs/c0-top.rst):
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - placed
-     - routed
-     - sign-off
-   * - c0-part-1
-     - +64.9 ps, 47.6%
-     - +28.2 ps setup, +9.2 ps hold after extraction
-     - +30.9 ps setup, +7.1 ps hold
-   * - c0-top-1
-     - +49.6 ps
-     - +43.7 ps setup, +10.1 ps hold
-     - hold in shift mode -6.0 ps
-   * - c0-top-2
-     - +85.6 ps
-     - +53.4 ps setup, +11.1 ps hold
-     - not run (24.4% SLVT)
-   * - c0-top-3
-     - +85.6 ps
-     - +46.9 ps setup, +12.9 ps hold
-     - +56.6 ps setup, +11.7 ps hold; flat +42.0 ps setup, +13.2 ps hold
+The occupancy registers are clocked with the other port registers, not at
+the early edge of the 30 ps window, because the classifier group that the
+early edge would serve meets without it, and the early edge would take its
+time from the occupancy inputs. No hold buffers stand beside them.
 
 Escalation
 ~~~~~~~~~~
@@ -753,27 +714,19 @@ the B0 top lost 43.6 ps between placement and extraction (+48.7 to +5.1 ps,
 b0-top-3). The first measure is to mirror the east-half partitions, the
 second an RTL change that keeps every port cycle, as a patch that make
 applies to a copy. Duplicated classifier output registers are not a measure,
-since they only move the long wire ahead of them. c0-top-1 placed at
-+49.6 ps, under the mark, but its worst group was the occupancy inputs, of
-a step of this plan not yet carried out (the straight occupancy nets), and
-neither measure of the escalation acts on them. With that step in place
-c0-top-2 placed at +85.6 ps, so no escalation was taken, and no RTL
-changed. From placement to sign-off the final top lost 29 ps (+85.6 to
-+56.6 ps; the flow's own extraction read +46.9 ps).
+since they only move the long wire ahead of them. The C0 top places at
++82.8 ps, so no escalation is taken, and no RTL changes for timing.
 
 Power and bench in C0
 ~~~~~~~~~~~~~~~~~~~~~
 
 The 3% static drop of each rail is split 1.0% to the partition and 2.0% to
 the top, where A0 and B0 gave 1.5% to each. At SS 100 C an SLVT cell leaks
-about six times as much as its LVT twin; with about 3% of the cells SLVT
-that adds little. Sign-off read 0.72% in the partition and 1.49% at the top.
+about six times as much as its LVT twin, and with about 5% of the cells
+SLVT that adds little.
 
-The bench was brought to run ``reg_clk`` at its own period before C0, and
-C0 uses it unchanged (run "bench, register clock at its own period": 24 of
-24 at 0.909 and 0.833 ns on the released and on the B1 RTL). The C0
-sign-off runs its twelve B1 runs at 0.909 ns at both levels, all passing,
-with ``bench_read_latency_max`` 19 core cycles from E0 to ``reg_ack``.
+The bench runs ``reg_clk`` at its own period at any core period from 0.8 to
+1.0 ns, and the C0 sign-off runs the B1 bench at 0.909 ns at both levels.
 
 Revision D0
 -----------
@@ -947,9 +900,9 @@ that each group still holds its mix.
   102.06 x 76.68 um D0 core the pitch is 20.41 x 19.17 um, so no point of
   the core is more than 19.8 um from a grid point.
 - Top gate groups are set by a greedy cover of a 1.5 um lattice on every
-  row, planned 2.5 um inside the rule. The repairs add some 5,000 buffers at
-  the top, and a cover of the placed cells alone left some of them 29.5 um
-  from a group (run d0-top-1).
+  row, planned 2.5 um inside the rule, because the repairs add some 5,000
+  buffers at the top, and a cover of the placed cells alone left some of
+  them 29.5 um from a group (run d0-top-1).
 - Flop groups are set by a greedy cover of the registers of the regions of
   each clock, planned 2.5 um inside the 10 um, so that a register that
   legalization moves stays within the rule. A flop group serves every
@@ -961,8 +914,8 @@ that each group still holds its mix.
 
 Inserting the groups may cost at most 5 ps of placed worst slack at each
 level, measured as D0's placed slack against C0's at the same stage. The
-placed D0 partition must therefore reach +59.9 ps (C0 +64.9 ps) and the
-placed D0 top +80.6 ps (C0 +85.6 ps).
+placed D0 partition must therefore reach +65.1 ps (C0 +70.1 ps) and the
+placed D0 top +77.8 ps (C0 +82.8 ps).
 
 Area
 ~~~~
@@ -1014,9 +967,8 @@ sign-off of both levels run as in C0.
 D0 figures
 ~~~~~~~~~~
 
-From the final layouts of the runs after the repairs of the RTL
-(``runs/repairs.rst``; ``spares.tsv`` of each level and ``make REVISION=d0
-check-spares``):
+From the final layouts of release 1.5 (``spares.tsv`` of each level and
+``make REVISION=d0 check-spares``):
 
 .. list-table::
    :header-rows: 1
@@ -1046,9 +998,9 @@ check-spares``):
 The worst distances in the final layouts are 19.65 um (partition) and
 17.76 um (top) to a gate group, and 8.12 um (partition) and 7.64 um (top)
 to a flop group of the right clock. D0's placed worst slack is 23.3 ps
-(partition) and 32.3 ps (top) below C0's, against the 5 ps that the spares
-may cost, but the two placements differ beyond the spares: at the insertion
-itself the partition keeps +53.2 ps. Flat over the whole block at SS, every
+(partition) and 32.3 ps (top) below C0's, so the 5 ps target is missed,
+but the two placements differ beyond the spares: at the insertion itself
+the partition keeps +53.2 ps. Flat over the whole block at SS, every
 control region meets the cost of one insertion (46.8 ps), the top's request
 region by the least, +76.7 ps (``make REVISION=d0 flat-timing``).
 
@@ -1120,8 +1072,7 @@ y = 101.5 um for every cell, and the AO22s of ``spare_f02`` and
 ``spare_f04`` and the INV of ``spare_f04``.
 
 The full list, with each cell's position, function and the distance to its
-farthest load, is ``pmu_top.used_spares.tsv`` of the hand-off, and the run
-record ``runs/repairs.rst`` has it too. The farthest loads lie up to 81.6 um
+farthest load, is ``pmu_top.used_spares.tsv`` of the hand-off. The farthest loads lie up to 81.6 um
 from a cell (``CAUSE[7]``'s inverter in ``spare_g42``), where a bit's flop
 and gate groups stand at opposite ends of the access block. In the ECO
 report (each patch cell's worst inputs on the top's own extraction), the
