@@ -418,3 +418,21 @@ power figure are estimates.
      - 0
      - 0 beyond stock markers
      - every own check and hand-off; no release cut
+   * - `release-1.5, first attempt <release-1.5.rst>`_
+     - all ten levels, clean checkout of 4db98c3
+     - stopped in the fifth phase: ``pmu_top_b1``'s sign-off killed for memory
+     - 
+     - 
+     - 
+     - 
+     - 
+     - three sign-off runs, an own check and a top layout in 47 GB; 1624cfa allows two sign-off runs a phase
+   * - `release-1.5 <release-1.5.rst>`_
+     - all ten levels, clean checkout of 1624cfa
+     - SIGNOFF PASS with --release at all ten levels, all own checks and hand-offs, exit 0
+     - A0 +32.0, B0 +27.6, B1 +26.5, C0 +65.8, D0 +51.3, D1 +51.3 (tops)
+     - 0
+     - A0 +11.9, B0 +10.3, B1 +9.9, C0 +8.4, D0 +11.1, D1 +11.1 (tops)
+     - 0
+     - 0 beyond stock markers
+     - 187 min from an empty build folder; every final DEF equals the repairs sign-off's
