@@ -33,50 +33,39 @@ something is in [runs/](runs/index.rst). Which tool runs each step is in
 
 ## Status
 
-All ten levels are signed off on the repaired RTL. Three faults in sources
-that every revision shares were mended: a counter write after a wrap lost
-the overflow flag, one ECC error was reported twice on an idle thread, and a
-register reset falling just before E0 could split an access. Every level was
-laid out again from the mended sources, A0 to D0 as new runs of both levels
-and B1 and D1 again as ECOs of the new B0 and D0 tops
-([runs/repairs.rst](runs/repairs.rst)). The sign-off runs with `--record` on
-the working build of commit 3eb9eae gave `SIGNOFF PASS` at all ten levels,
-and every own check passed on the same layouts, D1's spare check and ECO
-report included. No release has been cut from these layouts; release 1.4
-(commit 248a459) holds the layouts from before the repairs. D1 is a
-metal-only change of the routed D0 top: no cell added, moved, removed or
-resized, 93 nets rerouted, M1 to M6 and V1 to V5 changed. Two of its own
-targets, the shift of the endpoints behind and away from the changed nets,
-are missed and listed under the known limitations, as is D0's own target for
-the spares' cost at placement against C0. Open items are listed with their
-figure and cause in [signoff/pending](signoff/pending), which is empty. The
-RTL was last changed in commit 94783a3. B1's and D1's changes to
+Release 1.5 (commit 1624cfa) is signed off. One `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with an empty
+`build/` and an empty `HOME`, rebuilt all ten levels to GDS, B1's and D1's
+ECOs included, gave `SIGNOFF PASS` at every level, passed every own check and
+built every hand-off, in 187 minutes ([runs/release-1.5.rst](runs/release-1.5.rst)).
+Later commits change only documents (`README.md`, `doc/`, `runs/`). Three of the project's own
+targets are unmet: D0's spare cost at placement against C0, and D1's two
+shift targets, each with its figure and cause under the known limitations.
+[signoff/pending](signoff/pending) is empty.
+
+The RTL was last changed in commit 94783a3. B1's and D1's changes to
 `pmu_access` are patches in [eco/b1](eco/b1) and [eco/d1](eco/d1) that make
 applies to copies, so `rtl/` and `tb/` stay as delivered, and D0 lays out
-C0's netlists again. The tests of the repairs are in
-[tests/repair](tests/repair): two bench tests that a patch of their own adds
-to each lineage's sign-off bench, and unit tests of the access unit and the
-register side (`make test-repairs`). No ECO script or patch became unneeded:
-B1 and D1 are made by the same stages on the new tops.
+C0's netlists again. The tests of the three repairs that every revision
+shares (the overflow flag on a write after a wrap, one report of an ECC
+error on an idle thread, an access that a register reset just before E0
+could split) are in [tests/repair](tests/repair): two bench tests that a
+patch of their own adds to each lineage's sign-off bench, and unit tests of
+the access unit and the register side (`make test-repairs`).
 
 ## Targets and results
 
-The figures come from the sign-off runs with `--record` of commit 3eb9eae on
-the working build (the partitions' and the A0, B0 and D0 tops' runs started
-at 50fe8a3, which differs only in D1's ECO stage; result lines in
-[runs/signoff-repairs.txt](runs/signoff-repairs.txt)), whose layouts are
-those of [runs/repairs.rst](runs/repairs.rst). Flat timing, scan, pins,
-SLVT, spares, the D1 ECO report and the other own checks come from `make
-own-checks` of each revision on the same layouts (A0 and B0 at 50fe8a3,
-the others at 3eb9eae), sizes and
-utilization from the flow reports of those layouts, and the bench at other
-periods from `make bench-periods` at 50fe8a3, unless a cell names another
-run. The figures of the layouts before the repairs are in the release 1.4
-record ([runs/release-1.4.rst](runs/release-1.4.rst)). Closed: every
-sign-off check at every level, and every target of the table but the rows
-marked unmet; open: those unmet rows (D0's spare cost at placement against
-C0, D1's two shift targets), each with its cause under the known
-limitations.
+The figures come from release 1.5 (commit 1624cfa): its sign-off runs
+(result lines in [runs/signoff-release-1.5.txt](runs/signoff-release-1.5.txt)),
+the own checks of the same run (flat timing, scan, pins, SLVT, spares, the
+ECO reports), and the flow reports of its layouts (sizes and utilization).
+The bench at other core periods is not part of `make signoff` and comes
+from `make bench-periods` of A0, B1 and D1 on a working tree of the same
+commit (D1's of 66a886e, which adds documents only), 24 of 24 each.
+Closed: every sign-off check at every level, every own check, and every
+target of the table but the rows marked unmet. Open: those three rows (D0's
+spare cost at placement against C0, D1's two shift targets), each with its
+cause under the known limitations.
 
 | target | specification | A0 | B0 | B1 | C0 | D0 | D1 |
 |---|---|---|---|---|---|---|---|
@@ -103,8 +92,8 @@ limitations.
 | spare flop groups | every cell of the control regions within 10 um of a flop group on the clock of the registers beside it | none | none | none | none | partition 22 (4 on `clk`, 18 on the gated clock), worst 8.12 um; top 18 (11 on `clk`, 7 on `reg_clk`), worst 7.64 um | 14 of 18 complete (7 on `clk`, 7 on `reg_clk`); control cells up to 10.07 um from one (reported) |
 | spare insertion cost at placement | at most 5 ps of placed worst slack | - | - | - | - | unmet against C0: placed partition +46.8 ps (C0 +70.1), top +50.5 ps (C0 +82.8); at the insertion itself the partition keeps +53.2 ps | - |
 | control-region slack | the worst SS setup slack of each region at least one insertion's cost (46.8 ps at 10 um, derived in [doc/spare_cost.txt](doc/spare_cost.txt)) | - | - | - | - | every region meets: top request +76.7 ps the least, partition regions +183.8 ps and more (flat, SS) | not reported |
-| endpoints behind a changed net | within the shift computed before the tap (D1) | - | - | - | - | - | unmet: 82 of 194 (worst 104.7 ps against 6.8 ps computed, at a scan input) |
-| other endpoints | within 1 ps of D0 (D1) | - | - | - | - | - | unmet: 5,599 of 6,595 (worst 8.9 ps) |
+| endpoints behind a changed net | within the shift computed before the tap (D1) | - | - | - | - | - | unmet: 112 of 194 move by more than that plus 1 ps (worst 104.7 ps against 6.8 ps computed, at a scan input) |
+| other endpoints | within 1 ps of D0 (D1) | - | - | - | - | - | unmet: 996 of 6,595 move by more than 1 ps (worst 8.9 ps) |
 
 The partition and flat setup and hold figures include the SRAM paths, and
 `fakeram7_64x28` has a timing view only at the typical corner, so those
@@ -116,9 +105,9 @@ lowest value allowed, and nothing was padded or cut.
 
 ## Known limitations
 
-- B0's repairs keep the A0 logic, so the holder search keeps its synthesized
-  form. After the repairs of the RTL its top missed setup by 75 ps after the
-  clock tree, and the flow's setup repair closed it.
+- B0 lays out A0's netlists again, so the holder search keeps its
+  synthesized form, and the B0 top meets setup only once the flow's setup
+  repair after the clock tree has run.
 - Only the functional and shift modes are timed. A scan capture cycle is not.
 - Four mutants of the top's draw survive the bench. `make prove-survivors`
   proves that mutants 9, 16 and 92 change no output, mutant 9 only for a
@@ -137,10 +126,10 @@ lowest value allowed, and nothing was padded or cut.
   wrong-model runs of that record carry most of the evidence for the B1
   tests.
 - The bench's twelve runs take more simulator time than the 40 s that
-  sign-off asks for at some levels: 41 s for B1, 43 to 44 s at the C0 and
-  D0 partitions, 55 s at the C0 top and 56 s at D1 (the D0 top 35 s,
-  A0 and B0 26 to 35 s). A register transfer spans more core cycles at
-  0.909 ns, and the D1 bench has the most tests.
+  sign-off asks for at some levels in release 1.5: 44 s for B1, 45 and
+  50 s at the C0 and D0 partitions and 50 s at the C0 top (the other levels
+  27 to 38 s). A register transfer spans more core cycles at 0.909 ns, and
+  the B1 and D1 benches have more tests.
 - In the B1 random test, only threads alone on their `irq` line are armed,
   and no route is written while a thread is armed, so that the model knows
   each armed thread's interrupt exactly.
@@ -155,13 +144,10 @@ lowest value allowed, and nothing was padded or cut.
 - The C0 partition meets hold at FF by 4.4 ps alone (10.8 ps inside the
   flat top), the least margin of any figure.
 - C0's occupancy registers are not clocked at the early edge of the port
-  registers' window, as the plan's "Revision C0" has them, because the
-  classifier group that this serves met without it. In flat timing at SS the
+  registers' window, because the classifier group that this would serve
+  meets without it. In flat timing at SS the
   top's port registers stand 0 to 11.2 ps after the mean of all registers,
   partitions' included, inside the 30 ps limit.
-- C0's partition budgets were set from the measured shares of both levels,
-  not taken from the plan's first values
-  ([runs/c0-budgets.rst](runs/c0-budgets.rst)).
 - The clock report gives the slew at the clock tree's buffer and gate pins
   as well, without judging it. A0's `reg_clk` root buffer input has 70.4 ps
   at TT, over the 60 ps that sign-off holds the registers' clock pins to.
@@ -229,6 +215,8 @@ lowest value allowed, and nothing was padded or cut.
 - [Release 1.2](runs/release-1.2.rst), commit 50a8f6a, adds C0.
 - [Release 1.3](runs/release-1.3.rst), commit 29ec5c3, adds D0.
 - [Release 1.4](runs/release-1.4.rst), commit 248a459, adds D1.
+- [Release 1.5](runs/release-1.5.rst), commit 1624cfa, the six revisions
+  laid out again on the repaired RTL.
 
 ## Building
 
@@ -286,6 +274,4 @@ the B1 bench, the D1 bench and the repair tests, the layouts), after the
 patched sources and benches are made once; `build/ci/legs.txt` gives each
 leg's wall and processor time. From a clean checkout of commit 4bcd051,
 with no `HOME`, on an otherwise idle machine, the 22 legs passed in 964 s
-(16 minutes); from one of 3eb9eae, beside sign-off and hand-off runs of the
-working build, in 1,406 s. `build/` holds
-every output and is never committed.
+(16 minutes). `build/` holds every output and is never committed.
