@@ -8,15 +8,15 @@ commit 1624cfa, with an empty ``build/``, on 15 cores, with a fresh empty
 0.909 ns, D0 from C0's netlists with spare groups, D1 by the metal-only ECO
 of the routed D0 top), ran the sign-off command with ``--release`` on each,
 then every own check and the hand-off views of the six revisions. It
-started at 07:03 UTC on 2026-12-28, took 11,209 s (187 min) and
-ended with exit status 0. These are the first layouts of the repaired
-RTL to pass a whole run (the repairs are in `repairs.rst <repairs.rst>`_).
+started at 07:03 UTC on 2026-12-28, took 11,209 s (187 min) and ended
+with exit status 0. These are the first layouts of the repaired RTL to pass
+a whole run (the repairs are in `repairs.rst <repairs.rst>`_).
 
 Only the simulator runs of ``make bench-periods`` (below) shared the
 machine, for its first three minutes. A 16 GB swap file had been added to
 the machine after the attempt below. A monitor sampled memory every 30 s:
-at most 32.5 GB in use (at 09:01, in the sixth phase),
-and the swap file was not used beyond 1 MB.
+at most 32.5 GB was in use (at 09:01, in the sixth phase), and the swap
+file was not used beyond 1 MB.
 
 The first attempt
 -----------------
@@ -33,14 +33,15 @@ run's main process::
 
 Just after the kill, the B1 run's six timing sessions still held about
 1.6 GB each, and each partition run a routing tile of 4.4 GB beside its own
-3 to 4 GB, next to the layout and the checks. A failed phase ends ``make signoff``, so the
-attempt was stopped there; the ``pmu_part`` and ``pmu_part_b0`` runs that
-had passed by then do not count. Commit 1624cfa lets a phase run at most
-two sign-off runs: the fifth phase now signs off the B1 top and the C0
-partition beside the D0 top's layout, the sixth the C0 top and the D0
-partition beside B0's own checks and D1's layout, the seventh the D0 and
-D1 tops beside the A0 to C0 hand-offs, and B1's own checks (which read
-B0's extraction) run with D0's hand-off before D1's. The run below took 187 minutes, against release 1.4's 218.
+3 to 4 GB, next to the layout and the checks. A failed phase ends ``make
+signoff``, so the attempt was stopped there, and the ``pmu_part`` and
+``pmu_part_b0`` runs that had passed by then do not count. Commit 1624cfa
+lets a phase run at most two sign-off runs: the fifth phase now signs off
+the B1 top and the C0 partition beside the D0 top's layout, the sixth the
+C0 top and the D0 partition beside B0's own checks and D1's layout, the
+seventh the D0 and D1 tops beside the A0 to C0 hand-offs, and B1's own
+checks (which read B0's extraction) run with D0's hand-off before D1's.
+The whole run of 1624cfa took 187 minutes, against release 1.4's 218.
 
 Verdicts
 --------
