@@ -421,11 +421,11 @@ power figure are estimates.
    * - `release-1.5, first attempt <release-1.5.rst>`_
      - all ten levels, clean checkout of 4db98c3
      - stopped in the fifth phase: ``pmu_top_b1``'s sign-off killed for memory
-     - 
-     - 
-     - 
-     - 
-     - 
+     - not judged (stopped run)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
      - three sign-off runs, an own check and a top layout in 47 GB; 1624cfa allows two sign-off runs a phase
    * - `release-1.5 <release-1.5.rst>`_
      - all ten levels, clean checkout of 1624cfa

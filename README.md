@@ -37,8 +37,9 @@ Release 1.5 (commit 1624cfa) is signed off. One `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit, with an empty
 `build/` and an empty `HOME`, rebuilt all ten levels to GDS, B1's and D1's
 ECOs included, gave `SIGNOFF PASS` at every level, passed every own check and
-built every hand-off, in 187 minutes ([runs/release-1.5.rst](runs/release-1.5.rst)).
-Later commits change only documents (`README.md`, `doc/`, `runs/`). Three of the project's own
+built every hand-off, in 187 minutes
+([runs/release-1.5.rst](runs/release-1.5.rst)). Later commits change only
+documents (`README.md`, `doc/`, `runs/`). Three of the project's own
 targets are unmet: D0's spare cost at placement against C0, and D1's two
 shift targets, each with its figure and cause under the known limitations.
 [signoff/pending](signoff/pending) is empty.
@@ -272,6 +273,6 @@ pin comparison, each seen to fail on its bad inputs. The legs run in four
 lanes side by side with fixed shares of the 15 cores (sign-off of the tops,
 the B1 bench, the D1 bench and the repair tests, the layouts), after the
 patched sources and benches are made once; `build/ci/legs.txt` gives each
-leg's wall and processor time. From a clean checkout of commit 4bcd051,
-with no `HOME`, on an otherwise idle machine, the 22 legs passed in 964 s
-(16 minutes). `build/` holds every output and is never committed.
+leg's wall and processor time. From a clean checkout of commit fbbc43b,
+with no `HOME`, on an otherwise idle machine, the 22 legs passed in 818 s
+(14 minutes). `build/` holds every output and is never committed.
